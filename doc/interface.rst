@@ -1,0 +1,568 @@
+Alcor-DSTX interface
+====================
+
+Alcor-DSTX takes Ethernet frames from the queue manager, encrypts and
+authenticates each one with GCM-AES-128 under the key of its association,
+wraps it in a MACsec SecTAG and ICV behind a 10G-EPON preamble, and sends it
+on the line as 64B/66B blocks protected by RS(255,223) stream FEC. This note
+gives what is seen at the ports and registers, fully enough to verify the
+block from. The plan (doc/plan.rst) gives how it is built.
+
+Ports
+-----
+
+All ports are active high unless the name ends in ``_n``. Every output comes
+from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1.125 GHz; the test clock in scan shift
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset
+   * - ``frm_valid``
+     - in
+     - 1
+     - core
+     - a frame word is offered
+   * - ``frm_ready``
+     - out
+     - 1
+     - core
+     - the word is taken in a cycle with ``frm_valid``
+   * - ``frm_data``
+     - in
+     - 64
+     - core
+     - frame bytes, byte *i* of the word in bits ``8i+7:8i``, byte 0 first
+   * - ``frm_sop``
+     - in
+     - 1
+     - core
+     - first word of a frame
+   * - ``frm_eop``
+     - in
+     - 1
+     - core
+     - last word of a frame
+   * - ``frm_empty``
+     - in
+     - 3
+     - core
+     - unused bytes at the top of the last word (0 to 7)
+   * - ``frm_llid``
+     - in
+     - 16
+     - core
+     - LLID of the frame, read with ``frm_sop``
+   * - ``frm_sa``
+     - in
+     - 8
+     - core
+     - association (table entry) of the frame, read with ``frm_sop``
+   * - ``clk_line``
+     - in
+     - 1
+     -
+     - line clock from the SerDes, 161.13 MHz
+   * - ``rst_line_n``
+     - in
+     - 1
+     - async
+     - line reset
+   * - ``tx_data``
+     - out
+     - 64
+     - line
+     - line word, ``tx_data[0]`` sent first
+   * - ``clk_ahb``
+     - in
+     - 1
+     -
+     - AHB clock (HCLK), 750 MHz
+   * - ``rst_ahb_n``
+     - in
+     - 1
+     - ahb
+     - AHB reset (HRESETn), synchronous to ``clk_ahb``
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     -
+     - ahb
+     - AHB-Lite slave inputs (HSEL, HADDR[11:0], HTRANS, HWRITE, HSIZE, HWDATA, HREADY)
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - ahb
+     - AHB-Lite slave outputs
+   * - ``ahb_irq``
+     - out
+     - 1
+     - ahb
+     - interrupt, level
+   * - ``pass_in``
+     - in
+     - 576
+     - core
+     - passing bus from the traffic manager
+   * - ``pass_out``
+     - out
+     - 576
+     - core
+     - passing bus to the next slice
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode, 1 in both test modes
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - 1 only in scan shift
+   * - ``scan_in``
+     - in
+     - 32
+     - shift
+     - chain inputs, eight a shift group
+   * - ``scan_out``
+     - out
+     - 32
+     - shift
+     - chain outputs (tied low in the RTL; the scan step connects them)
+
+In functional mode ``test_mode`` and ``scan_en`` are 0.
+
+Frame input
+-----------
+
+A word is transferred in each ``clk_core`` cycle in which ``frm_valid`` and
+``frm_ready`` are both 1. A frame is the sequence of words from one with
+``frm_sop`` to one with ``frm_eop`` (both may be set on one word). The frame
+holds the Ethernet frame from the destination address to the end of the
+payload, without FCS. ``frm_empty`` counts the unused bytes at the top of the
+``frm_eop`` word and is 0 on other words. ``frm_llid`` and ``frm_sa`` are
+read from the ``frm_sop`` word.
+
+The frame length (the Ethernet frame with its FCS) is 64 to 2000 bytes, so a
+frame holds 60 to 1996 bytes at this port. The queue manager may hold
+``frm_valid`` low anywhere in a frame.
+
+- A frame is sent only once it is wholly in the frame buffer (store and
+  forward). The buffer holds 8,192 bytes, over four frames of the largest
+  length, so a legal frame never waits for its own end.
+- A frame of more than 1996 bytes is not stored past byte 1996. Its remaining
+  words are taken and discarded at full rate up to ``frm_eop``, and the frame
+  is dropped as oversize. A frame of under 60 bytes is dropped as undersize.
+- A ``frm_sop`` inside a frame ends the open frame, which is dropped as
+  malformed, and starts a new one. Words outside a frame (no ``frm_sop``
+  seen) are taken and discarded.
+- ``frm_ready`` is 0 while the core is in reset and until the table sweep
+  that follows it has ended, and while the buffer has no room for a word or
+  the descriptor queue (16 frames) is full.
+- Frames leave in the order in which they arrived.
+
+Line output
+-----------
+
+``tx_data`` carries one 64-bit word a ``clk_line`` cycle, bit 0 first. The
+words are a gearbox of 66-bit blocks. Bit ``b[0]`` of a block is sent first.
+
+Blocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - ``b[1:0]``
+     - Payload ``b[65:2]``
+   * - data
+     - ``b[0]=0, b[1]=1``
+     - eight data bytes, byte 0 in ``b[9:2]``
+   * - start (type 0x78)
+     - ``b[0]=1, b[1]=0``
+     - type byte 0x78, then the seven preamble bytes
+   * - terminate T\ *k* (k = 0 to 7)
+     - ``b[0]=1, b[1]=0``
+     - type byte (0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1, 0xFF for k = 0
+       to 7), then *k* data bytes, then zeros
+   * - idle (type 0x1E)
+     - ``b[0]=1, b[1]=0``
+     - type byte 0x1E, then zeros
+   * - parity *j* (j = 0 to 3)
+     - 00, 11, 11, 00 for j = 0 to 3
+     - 64 parity bits
+
+A payload byte's bit 0 is sent first. The payload of every block except
+parity blocks is scrambled by the self-synchronising scrambler
+x\ :sup:`58` + x\ :sup:`39` + 1 in the order sent. Its 58-bit state is all
+ones when the line path starts, after any reset.
+
+Frames on the line
+~~~~~~~~~~~~~~~~~~
+
+A frame is sent as a start block, data blocks and one terminate block, whose
+bytes in order are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 7 (in the start block)
+     - preamble
+     - 0x55, 0xD5, 0x55, 0x55, LLID[15:8], LLID[7:0], CRC-8
+   * - 12
+     - DA, SA
+     - bytes 0 to 11 of the input frame
+   * - 2
+     - MACsec EtherType
+     - 0x88, 0xE5
+   * - 1
+     - TCI and AN
+     - 0x2C, or 0x2D where ``frm_sa[0]`` is 1
+   * - 1
+     - SL
+     - 0x00
+   * - 4
+     - PN
+     - the packet number, most significant byte first
+   * - 8
+     - SCI
+     - SCI_MAC[47:0] then LLID[15:0], most significant byte first
+   * - L - 12
+     - secure data
+     - bytes 12 to L-1 of the input frame, encrypted
+   * - 16
+     - ICV
+     - the GCM tag
+   * - 4
+     - FCS
+     - CRC-32 of DA to ICV, as Ethernet sends it
+
+L is the input frame's length in bytes (60 to 1996), so the secure data
+always holds at least 48 bytes and SL is 0. TCI has SC=1 (SCI included), E=1
+and C=1, and AN is ``{1'b0, frm_sa[0]}``.
+
+CRC-8 uses x\ :sup:`8` + x\ :sup:`2` + x + 1 with a start value of 0 over the
+five bytes from 0xD5 to LLID[7:0], each byte taken bit 0 first: for each bit,
+``f = crc[7] ^ bit``, ``crc = {crc[6:0], 1'b0} ^ (f ? 8'h07 : 8'h00)``.
+
+GCM follows NIST SP 800-38D with a 96-bit IV:
+
+- K is the entry's key, whose byte 0 is KEY0[31:24]; H = AES(K, 0) is the
+  entry's hash subkey.
+- IV is SCI (8 bytes) followed by PN (4 bytes).
+- The additional data are the 28 bytes from DA to the end of the SCI.
+- The plaintext is the secure data, and the tag is 16 bytes.
+
+The terminate block is the first block that is not full of frame bytes (T0
+where the frame's byte count is a multiple of 8).
+
+Gap rule: after a terminate block T\ *k* the framer sends at least one idle
+block where k <= 3 and at least two where k >= 4, so that the gap between
+frames is at least 12 bytes. It sends idle blocks at no other time, except
+when no frame is ready.
+
+FEC and rate
+~~~~~~~~~~~~
+
+With FEC on (CTRL.FEC_EN = 1) the line is a sequence of codewords of 31
+block slots: 27 blocks from the encoder path, then the four parity blocks.
+The encoder path is stalled in parity slots, so the scrambler and the FEC
+encoder see only the 27 blocks that are sent. This is the same as a MAC that
+runs at the full line rate and has one idle block deleted for each parity
+block sent.
+
+Each codeword's message is 223 symbols of 8 bits: 29 zero bits, then the 27
+blocks, each as its 65 bits ``b[1]`` to ``b[65]`` after scrambling. The first
+bit of each group of eight is the symbol's bit 0, and the first symbol is the
+highest coefficient. The field is GF(2\ :sup:`8`) with x\ :sup:`8` +
+x\ :sup:`4` + x\ :sup:`3` + x\ :sup:`2` + 1, and the generator is the
+product of (x - a\ :sup:`i`) for i = 0 to 31, with a = 0x02. The 32 parity
+symbols, highest coefficient first, bit 0 of each first, make the 256 bits of
+parity blocks 0 to 3. The 29 zero bits are not sent.
+
+With FEC off, every slot carries a block from the encoder path.
+
+Codewords start at the first block after a reset of either the core or the
+line, and after a change of CTRL.FEC_EN takes effect.
+
+Figures
+~~~~~~~
+
+``underrun_blocks`` counts idle blocks between one frame's terminate block and
+the next frame's start block, beyond those that the gap rule requires, where
+the next frame was wholly in the buffer, with a usable entry, before that
+terminate block entered the encoder. Latency at the start of traffic and after
+a pause is not counted. It must be 0.
+
+``pass_latency_cycles`` is the number of ``clk_core`` cycles from a value on
+``pass_in`` to the same value on ``pass_out``. It is 2, within the four that
+the specification allows.
+
+Line side during resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+While the line reset is asserted ``tx_data`` is 0. While the core is in
+reset, or when the TX FIFO runs empty, the line sends all-zero words. After
+it was empty the line side waits until the FIFO holds four words and then
+reads one word a cycle.
+
+Association table
+-----------------
+
+The table holds 256 entries, addressed by ``frm_sa``, each with a 128-bit key,
+its 128-bit hash subkey and a 32-bit packet number. Entry *2n* and *2n+1*
+serve as the current and next key of LLID slot *n*; the choice is the queue
+manager's.
+
+- An entry is usable when its packet number is not 0 and all nine words pass
+  their parity check. Each 32-bit word carries two even parity bits, one for
+  bits 15:0 and one for bits 31:16, so an all-zero word is valid.
+- A frame on a usable entry is sent with the entry's packet number P, and P+1
+  is written back, or 0 where P is 0xFFFFFFFF, so that a number is never used
+  twice under a key.
+- A frame on an unusable entry is dropped and the entry is left unchanged, so
+  every later frame on it is dropped too, until a key load.
+- The read of an entry and its write-back are one atomic step against key
+  loads and zeroize. Back-to-back frames on one entry get consecutive packet
+  numbers.
+- A key load writes the key, the hash subkey AES(K, 0) and the initial packet
+  number into the entry, all nine words together.
+- Zeroize writes 0 into every word of every entry. The end of each core reset
+  runs the same sweep, with ``frm_ready`` at 0 and commands held until it
+  ends.
+
+Registers
+---------
+
+The AHB-Lite slave answers every transfer with zero wait states and an OKAY
+response. Registers are 32 bits, at word addresses. A read of an unmapped
+address returns 0 and a write to one is ignored. Transfers other than 32 bits
+are ignored on write and read the whole word. A read returns the register as
+it was before any write in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x44535458
+     - block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000001
+     - bit 0 FEC_EN
+   * - 0x008
+     - SCI_HI
+     - RW
+     - 0
+     - SCI_MAC[47:16]
+   * - 0x00C
+     - SCI_LO
+     - RW
+     - 0
+     - bits 15:0 SCI_MAC[15:0]
+   * - 0x010 to 0x01C
+     - KEY0 to KEY3
+     - WO, read 0
+     - 0
+     - staged key, KEY0 holds key bytes 0 to 3 with byte 0 in bits 31:24
+   * - 0x020
+     - PN_INIT
+     - WO, read 0
+     - 0
+     - staged initial packet number
+   * - 0x024
+     - CMD
+     - WO, read 0
+     -
+     - bits 7:0 INDEX, bits 10:8 OP, bit 16 PARITY_INVERT
+   * - 0x028
+     - STATUS
+     - RO
+     - 0
+     - bit 0 PENDING, bit 1 BUSY, bit 2 CORE_READY, bit 3 LINE_READY
+   * - 0x02C
+     - EVENTS
+     - RW1C
+     - 0
+     - bit 0 LOAD_DONE, 1 ZEROIZE_DONE, 2 DROP_UNUSABLE, 3 DROP_PARITY,
+       4 DROP_LENGTH, 5 DROP_LINE, 6 CMD_ERROR, 7 SNAPSHOT_DONE
+   * - 0x030
+     - IRQ_EN
+     - RW
+     - 0
+     - one enable for each EVENTS bit
+   * - 0x040
+     - CNT_SENT
+     - RO
+     - 0
+     - frames sent, from the last snapshot
+   * - 0x044
+     - CNT_UNUSABLE
+     - RO
+     - 0
+     - frames dropped on an unusable entry
+   * - 0x048
+     - CNT_PARITY
+     - RO
+     - 0
+     - frames dropped on a parity error
+   * - 0x04C
+     - CNT_LENGTH
+     - RO
+     - 0
+     - frames dropped as oversize, undersize or malformed
+   * - 0x050
+     - CNT_LINE
+     - RO
+     - 0
+     - frames cut by a line reset
+
+``ahb_irq`` is the OR of the EVENTS bits whose IRQ_EN bit is set, one cycle
+after the change. An event and a write that clears the same bit in one cycle
+leave the bit set.
+
+Counters
+~~~~~~~~
+
+The core counts frames in 32-bit counters that stop at 0xFFFFFFFF. The
+CNT registers hold a snapshot, taken by the command SNAPSHOT. A core reset
+clears the core's counters, and an AHB reset clears the snapshot.
+
+Commands
+~~~~~~~~
+
+A write to CMD issues one command to the core. OP selects it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - OP
+     - Command
+     - Action
+   * - 1
+     - LOAD
+     - write KEY0 to KEY3, their hash subkey and PN_INIT into entry INDEX;
+       with PARITY_INVERT, every parity bit of the entry is written inverted
+   * - 2
+     - ZEROIZE
+     - write 0 into every word of the table
+   * - 3
+     - CONFIG
+     - the core takes CTRL, SCI_HI and SCI_LO
+   * - 4
+     - SNAPSHOT
+     - copy the core's counters into the CNT registers
+   * - 0, 5 to 7
+     -
+     - none; CMD_ERROR is set
+
+STATUS.PENDING is 1 from the write of CMD until the core accepts the command.
+The core accepts one command at a time, when the previous one has ended and
+no sweep runs. STATUS.BUSY is 1 while the core runs a command or a sweep.
+
+- A LOAD copies the staging registers at acceptance, and KEY0 to KEY3 and
+  PN_INIT clear in the cycle of acceptance. The entry is written about 30
+  core cycles later, and LOAD_DONE is set after that.
+- A ZEROIZE is accepted only when no load runs. It also clears the staging
+  registers when written. ZEROIZE_DONE is set when the sweep ends (256 core
+  cycles).
+- A CONFIG takes effect at the next frame boundary. After a core reset the
+  core uses FEC_EN = 1 and SCI_MAC = 0 until the next CONFIG.
+- SNAPSHOT sets SNAPSHOT_DONE when the CNT registers hold the new values.
+
+Where requests meet:
+
+- A write of CMD, KEY0 to KEY3 or PN_INIT while PENDING is 1 is ignored and
+  sets CMD_ERROR. Software waits for PENDING to fall before it writes the
+  next key.
+- A frame and a key load on one entry: the load is written either wholly
+  before the frame's read or wholly after its write-back. The order is free.
+- A zeroize issued right after a load's acceptance waits for the load to be
+  written and then clears it, so no key survives a zeroize.
+- Two frames back to back on one entry get P and P+1.
+- A command written while the core is in reset or sweeping stays pending and
+  is accepted after the sweep.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it resets
+   * - ``rst_core_n``
+     - 64 ``clk_core`` cycles
+     - every core register, the frame buffer's contents, the counters; the
+       table sweep runs after it
+   * - ``rst_line_n``
+     - 8 ``clk_line`` cycles
+     - the line side of the TX FIFO and the output register
+   * - ``rst_ahb_n``
+     - 2 ``clk_ahb`` cycles
+     - every AHB register
+
+``rst_core_n`` and ``rst_line_n`` are asserted asynchronously and released
+synchronously inside the block. ``rst_ahb_n`` is an AHB input, sampled on
+``clk_ahb``. The core reset's minimum covers three ``clk_line`` cycles, so
+that the line side sees it.
+
+Each reset alone:
+
+- Core reset: frames in the buffer are lost. ``frm_ready`` is 0 until the
+  sweep ends, 256 cycles after the release. The line sends zeros once the
+  TX FIFO is empty. STATUS.CORE_READY is 0, and a pending command waits.
+- Line reset: ``tx_data`` is 0. The core sees the reset, holds its line path
+  (encoder, scrambler, FEC, rate loop, gearbox, FIFO write side) in reset, and
+  cuts a frame in progress, which is counted as DROP_LINE. Buffered frames
+  wait. After the release the line path starts a new codeword.
+  STATUS.LINE_READY is 0 meanwhile.
+- AHB reset: the registers take their reset values, and a command that the
+  core has not accepted is withdrawn. The core and the line carry on, with the
+  core's configuration unchanged. The slave takes a transfer in the first
+  cycle after ``rst_ahb_n`` rises.
+
+No port takes a transfer while the logic behind it is in reset.
+
+Passing bus
+-----------
+
+``pass_out`` is ``pass_in`` two ``clk_core`` cycles later, through a register
+at the north edge and one at the south edge. The bus has no reset.
+``pass_out[i]`` sits at the same x as ``pass_in[i]``.
+
+Test
+----
+
+``test_mode`` = 1 and ``scan_en`` = 1 select scan shift, in which the test
+clock on ``clk_core`` drives four shift clocks of 200 MHz, each a quarter
+period after the one before. ``scan_in[8g+c]`` and ``scan_out[8g+c]`` are
+chain *c* of group *g*, timed against ``clk_shift<g>``. ``test_mode`` = 1 and
+``scan_en`` = 0 select scan capture with the functional clocks at 200 MHz. The
+tester stops ``clk_core`` low before it changes ``scan_en``.
