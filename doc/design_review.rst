@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each fault below was shown with a failing
+case, and the plan was fixed for each. The last column names the test or run
+that covers the case, and its state at the commit that holds this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Shift groups by band hold about 1,050, 2,270, 1,250 and 1,570 flops,
+       so chains differ by far more than 5%.
+     - high
+     - Groups are four x-slices cut after the first global placement at equal
+       flop counts, bus pins spread over the whole width, flops joined to
+       their slice's root, straddling clock gates cloned.
+     - chain-balance check on the placed database; scan shift simulation
+   * - R2
+     - A free-running divider has phases high when ``scan_en`` rises, so some
+       groups see an extra edge at the start of shift.
+     - high
+     - Divider held in reset while ``scan_en`` is 0, out of the chains, a
+       clock gate on each phase, ``clk_core`` stopped low by the tester.
+     - netlist simulation of capture, shift, capture; shift timing
+   * - R3
+     - Sign-off adds ``macro_mw`` to the macros' own Liberty power, so the 11
+       macros would count about 52 mW instead of 16.8 mW.
+     - high
+     - Power analysis reads run-time copies of the macro Liberty files with
+       internal and leakage power set to zero.
+     - ``power_mw`` and ``macro_power_mw`` of the sign-off report
+   * - R4
+     - Point feeds at a 50 um checkerboard on a narrow die drop 20 to 30 mV at
+       1.25 times the peak, over the 21 mV allowed.
+     - high
+     - Outline near 166 x 150 um, dense M8 and M9 mesh, 80 mW peak budget,
+       clock gating of idle units.
+     - sign-off ``ir`` at the workload; own IR script at 1.25 times the peak
+   * - R5
+     - Slices stacked at a pitch that is not a multiple of 50 um see the bumps
+       at eight offsets, and some fail the drop.
+     - high
+     - Slice pitch a multiple of 50 um; our IR script also runs the swapped
+       checkerboard.
+     - own IR script at both phases
+   * - R6
+     - Abutted slices bury the north-edge pins of the lower slice.
+     - medium
+     - Slices stack with a routing channel, ``pass_out[i]`` at the x of
+       ``pass_in[i]``.
+     - pin-order file; floorplan check of pin sides
+   * - R7
+     - Idle deletion after the scrambler and RS encoder breaks the ONU's
+       descrambler and covers 31 blocks with parity while 27 are sent.
+     - high
+     - The encoder path stalls in parity slots, so the scrambler and RS
+       encoder see only the 27 blocks that are sent.
+     - bench check of every codeword's parity and every frame after
+       descrambling; reference model
+   * - R8
+     - ``underrun_blocks`` as first written counts pipeline latency, so its
+       goal of 0 could never be met.
+     - medium
+     - Only idles beyond the gap rule count, and only where the next frame
+       was ready before the terminate block entered the encoder.
+     - workload FIGURE line; hand-counted short trace
+   * - R9
+     - Macros power up with arbitrary contents, so a never-loaded entry can
+       read as usable with good parity.
+     - medium
+     - Even parity, so a zero word is valid; every core reset ends with the
+       zeroize sweep, with ``frm_ready`` low and commands held.
+     - bench frames on never-loaded entries; gate simulation from random and
+       all-ones starts
+   * - R10
+     - A two-flop synchronizer on ``rst_ahb_n`` drops a transfer in the first
+       cycle after reset.
+     - high
+     - ``rst_ahb_n`` registered once as an AHB input.
+     - bench access in the first cycle after each reset
+   * - R11
+     - A zeroize issued right after a load's acceptance can pass the entry
+       before the load writes it, leaving a live key.
+     - medium
+     - The core takes one command at a time, and zeroize waits for an idle
+       key-load engine.
+     - Murphi protocol model; bench zeroize right after a load's acceptance
+   * - R12
+     - A macro clock that leads by 50 ps at SS leads by only 30 ps at FF,
+       against the macros' 50 ps hold.
+     - medium
+     - Macro clocks lead their driving flops by at least 45 ps at FF; hold
+       buffers go in band 1.
+     - hold at FF in sign-off, on macro input pins
+   * - S1
+     - A packet number written back after a dropped frame revives an entry:
+       after zeroize (0 becomes 1), after wrap (0 becomes 1 under the old
+       key), or after a parity upset (a lower number gets fresh parity).
+     - high
+     - The write-back happens only for a usable entry whose nine words pass
+       parity; otherwise the entry is left unchanged.
+     - Murphi pipeline model; bench runs of several frames after each kind of
+       drop
+   * - S2
+     - A two-bit Johnson divider rests with two phases high, so their clock
+       gates hold enable through capture, and re-entering shift gives 16
+       chains an extra edge that loses the captured bit nearest
+       ``scan_out``.
+     - high
+     - Four phase flops in a shift chain, all reset to 0, the first fed by
+       the inverse of the second, so every phase rests low.
+     - scan simulation of shift, capture, shift
+   * - S3
+     - No rule says when a frame may start. Starting at end of frame hangs on
+       a frame over 8 KB, and starting at start of frame starves when the
+       source pauses.
+     - medium
+     - Store and forward, with frames cut at 1996 bytes and dropped, so the
+       largest legal frame (2000 bytes with FCS) always fits the 8 KB
+       buffer and a source pause never starves the line.
+     - bench oversize, undersize and paused-source frames

@@ -1,0 +1,303 @@
+Alcor-DSTX plan
+===============
+
+Alcor-DSTX is the downstream transmitter of one 10G-EPON OLT port. Frames
+from the queue manager are buffered, encrypted and authenticated with
+GCM-AES-128 under a key chosen per association, framed with a 10G-EPON
+preamble and a MACsec SecTAG, encoded in 64B/66B, scrambled, protected by
+RS(255,223) stream FEC and sent to the SerDes as 64-bit words. The block also
+carries the traffic manager's 576-bit bus from its north edge to its south
+edge. It is one of eight identical slices on the line card chip, built in
+ASAP7 as one flat level named ``alcor_dstx``.
+
+This plan is the specification of the implementation. The ports, registers
+and line format are in doc/interface.rst, the review findings in
+doc/design_review.rst, and the integration rules in doc/integration.rst.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Source
+   * - ``clk_core``
+     - func
+     - 0.88889 ns (1.125 GHz)
+     - 26.67 ps
+     - port, SS 0.63 V 100 C
+   * - ``clk_line``
+     - func
+     - 6.2062 ns (161.13 MHz)
+     - 186.19 ps
+     - port, from the SerDes
+   * - ``clk_ahb``
+     - func
+     - 1.33334 ns (750 MHz)
+     - 40.0 ps
+     - port, fabric clock
+   * - ``clk_test``
+     - shift
+     - 1.25 ns (800 MHz)
+     - 37.5 ps
+     - port ``clk_core``
+   * - ``clk_shift0`` to ``clk_shift3``
+     - shift
+     - 5.0 ns (200 MHz)
+     - 150 ps
+     - divider phases, edges at 0, 1.25, 2.5 and 3.75 ns
+   * - all three ports
+     - capture
+     - 5.0 ns
+     - 150 ps
+     - asynchronous to each other
+
+Hold uncertainty is 8 ps in every mode. The three functional clocks are
+asynchronous to each other. Setup and hold close in every mode at SS, and
+hold also at FF.
+
+Mode control is static: ``test_mode`` is 0 in func and 1 in both test modes,
+and ``scan_en`` is 1 only in shift. In shift the test clock on ``clk_core``
+drives four phase flops in a shift chain, whose first flop takes the inverse
+of the second. All four reset to 0, and they are held in reset while
+``scan_en`` is 0, so every phase rests low and every shift starts in the same
+phase. Each phase passes a clock gate enabled by ``scan_en``. Six clock
+multiplexers at the tree roots (four core groups, line, AHB) select the
+functional clock unless ``test_mode`` and ``scan_en`` are both 1. The tester
+stops ``clk_core`` low before ``scan_en`` changes, so both inputs of every
+multiplexer are low when it switches.
+
+We use four phase flops rather than a two-bit Johnson counter, because such a
+counter rests with two phases high. Their clock gates would then hold their
+enable through capture, and the next rise of ``scan_en`` would give those
+groups an extra shift edge.
+
+Rates
+-----
+
+- The line carries 64 bits a ``clk_line`` cycle, 10.3125 Gb/s, so a 66-bit
+  block every 6.40 ns, or every 7.20 core cycles.
+- A codeword is 27 data blocks and 4 parity blocks, 198.4 ns or 223.2 core
+  cycles. Its 27 blocks of 65 bits and 29 pad bits are 223 symbols. At two
+  symbols a cycle the encoder needs 112 cycles a codeword.
+- The payload capacity with FEC is 10.3125 x 64/66 x 27/31 = 8.71 Gb/s. The
+  AES core gives 128 bits every 10 cycles, 14.4 Gb/s.
+- A 64-byte frame (60 bytes at the input) is 15 blocks on the line: the
+  start block, 12 data blocks (DA and SA, SecTAG, 48 bytes of secure data,
+  ICV and FCS make 96 bytes), a T0 block and one idle block. With FEC that is
+  15 x 7.2 x 31/27 = 124 core cycles. It needs 4 AES blocks (J0 and 3 of
+  data), or 40 cycles, and 6 GHASH blocks (2 of AAD, 3 of data, lengths), 24
+  cycles at a 32-bit digit.
+
+Units
+-----
+
+The data path runs west to east in four bands. The core units take one of
+four group clocks by band in the RTL, and the scan step moves each flop to
+the root of its placement slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Band
+     - Function
+   * - Frame input
+     - ``dstx_frame_in``
+     - 0
+     - input register, packing into 128-bit lines, descriptor queue of 16
+       frames, length checks
+   * - Frame buffer
+     - ``dstx_frame_buffer``
+     - 0
+     - two 256x128 macros, even lines in one and odd in the other, write
+       before read
+   * - Framer
+     - ``dstx_framer`` and its sub-modules
+     - 1
+     - frame scheduling, table read, preamble, SecTAG, ICV, FCS, gap rule
+   * - AES-128
+     - ``dstx_aes_core``
+     - 1
+     - encryption with the key expanded on the fly, also the hash subkey at
+       key load
+   * - GHASH
+     - ``dstx_ghash``
+     - 1
+     - digit-serial multiplier, one digit step a cycle
+   * - Association table
+     - ``dstx_assoc_table``
+     - 2
+     - nine 256x34 macros, frame reads with packet number write-back, load
+       writes, sweep, parity
+   * - Key load
+     - ``dstx_key_load``
+     - 2
+     - takes commands, requests the hash subkey, writes the entry
+   * - AHB register file
+     - ``dstx_ahb_regs``, ``dstx_cmd_cdc``, ``dstx_event_sync``
+     - 2
+     - AHB-Lite slave, staging registers, status, events, interrupt
+   * - Counters
+     - ``dstx_counters``
+     - 2
+     - saturating frame counters and their snapshot
+   * - Line path
+     - ``dstx_line_path`` and its sub-modules
+     - 3
+     - 64B/66B encoder, scrambler, RS encoder, rate loop, gearbox, TX FIFO,
+       line output
+   * - Clock and test control
+     - ``dstx_clock_ctrl``, ``dstx_reset_sync``
+     - all
+     - divider, six root multiplexers, reset synchronizers
+   * - Passing bus
+     - ``dstx_pass_bus``
+     - all
+     - a register at each edge, 2 x 576
+
+SRAMs, clock gates, clock multiplexers and synchronizers sit behind the
+wrappers ``dstx_sram_256x128``, ``dstx_sram_256x34``, ``dstx_clock_gate``,
+``dstx_clock_mux`` and ``dstx_sync``. Every SRAM input comes from a register
+and every SRAM output goes straight to a register. Chip enables are off while
+``scan_en`` is 1.
+
+Three loops stay in one cycle by design: the GHASH digit step, the two-symbol
+RS remainder update, and the rate loop's choice of block kind.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.0
+     - frame buffer, 8 KB
+   * - ``fakeram7_256x34``
+     - 9
+     - 8.93 x 42.0
+     - association table: key (4), hash subkey (4), packet number (1)
+
+Both have one read-write port and typical-only Liberty, so their timing
+carries a 10% derate and figures that rest on them are estimates. Their pins
+are on the left edge on M4 and need 50 ps of hold at every corner.
+
+Association table
+-----------------
+
+The entry index is ``frm_sa``. A packet number of 0 marks an entry unusable,
+and parity is even, so an all-zero word is valid and a swept table holds no
+usable entry. The end of every core reset starts the 256-cycle sweep, because
+the macros power up with arbitrary contents.
+
+- The framer reads an entry once a frame. The packet number is written back
+  incremented in the next free cycle, and only where the entry was usable and
+  all nine words passed parity. A dropped frame leaves the entry as it was,
+  so a dead entry stays dead until a key load.
+- The read and its write-back are atomic against load and sweep writes.
+- A key load runs one AES block to get the hash subkey and writes the nine
+  words together. A zeroize waits for an idle key-load engine.
+
+Crossings and resets
+--------------------
+
+- Core to line: the TX FIFO, with Gray pointers through two-flop
+  synchronizers.
+- AHB to core: commands over one request and acknowledge handshake, with the
+  AHB side holding the payload stable while the request is up.
+- Core to AHB: status levels through synchronizers, events through toggle
+  synchronizers, counters by a snapshot held stable over the handshake.
+- ``rst_core_n`` and ``rst_line_n`` are synchronized in their own domains and
+  act synchronously. ``rst_ahb_n`` is registered once as an AHB input.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - ``frm_*``
+     - 355 ps
+     -
+     - 507 ps to the first register
+   * - ``pass_in``
+     - 480 ps
+     -
+     - 382 ps
+   * - ``pass_out``
+     -
+     - 445 ps
+     - 417 ps from the clock
+   * - ``ahb_*``
+     - 600 ps
+     - 600 ps
+     - 693 ps each way
+   * - ``tx_data``
+     -
+     - 2.8 ns
+     - 3.22 ns
+
+``frm_ready`` has no budget in the requirements. We assume the 445 ps of
+``pass_out``, and the integration notes repeat it.
+
+Floorplan
+---------
+
+The outline follows from the synthesized cell area with scan flops and the
+macro area at 53% utilization, with an aspect of at most 1.3. The slice pitch
+(height and routing channel) is a multiple of 50 um, so that every slice sees
+the bump checkerboard either as signed off or with VDD and VSS swapped.
+
+- Band 0, west: FB0 flush with the west edge and FB1 beside it, both
+  mirrored so that their pins face east.
+- Band 1: framer, AES, GHASH.
+- Band 2: the nine table macros in three columns of three, pins facing west
+  toward band 1, flush with the north or south edge. The key-load engine sits
+  beside them and the AHB register file north of them, under the AHB pins.
+- Band 3, east: the line path, next to the ``tx_data`` pins.
+- The passing bus pins spread across the whole width, ``pass_out[i]`` at the
+  x of ``pass_in[i]``, and its registers fill the first rows inside each
+  edge.
+- Rows shorter than 14 um beside a macro are blocked, since they get no taps.
+
+Scan
+----
+
+Full scan with SDFH flops, clock gates with their test enable on ``scan_en``,
+32 chains in four groups of eight. The groups are four vertical slices of the
+die, cut after the first global placement so that each holds a quarter of the
+flops within 2%. Each core flop is connected to the root of its slice, and a
+clock gate whose flops fall in two slices is cloned. A lockup latch goes
+wherever a chain passes from one clock tree to another. The divider's flops
+are kept out of the chains.
+
+Power grid and IR drop
+----------------------
+
+Signals use M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps, and M8
+and M9 as a dense mesh that carries only power. Bumps form a VDD and VSS
+checkerboard at a 50 um pitch aligned to the die origin, each one feed point
+on M9.
+
+The limit is 3% per rail at 1.25 times the peak functional power. The
+workload is the peak load, so sign-off holds the drop at the workload to
+2.4%, 16.8 mV at TT and 0.7 V. Each 256x34 counts 1.2 mW and each 256x128
+3 mW, so power analysis reads run-time copies of the macro Liberty files with
+their own power set to zero.
