@@ -11,8 +11,10 @@ block from. The plan (doc/plan.rst) gives how it is built.
 Ports
 -----
 
-All ports are active high unless the name ends in ``_n``. Every output comes
-from a register.
+All ports are active high unless the name ends in ``_n``. Every output that
+switches comes from a register. ``ahb_hreadyout`` is tied to 1 and
+``ahb_hresp`` to 0, and ``scan_out`` is tied to 0 until the scan step
+connects it.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +493,15 @@ no sweep runs. STATUS.BUSY is 1 while the core runs a command or a sweep.
 - A ZEROIZE is accepted only when no load runs. It also clears the staging
   registers when written. ZEROIZE_DONE is set when the sweep ends (256 core
   cycles).
-- A CONFIG takes effect at the next frame boundary. After a core reset the
+- A CONFIG takes CTRL, SCI_HI and SCI_LO as they were when CMD was written,
+  and takes effect at the next frame boundary. After a core reset the
   core uses FEC_EN = 1 and SCI_MAC = 0 until the next CONFIG.
-- SNAPSHOT sets SNAPSHOT_DONE when the CNT registers hold the new values.
+- SNAPSHOT sets SNAPSHOT_DONE when the CNT registers hold the new values. It
+  does not clear the core's counters.
+- The staging registers clear only when a LOAD is accepted or a ZEROIZE is
+  written.
+- STATUS.CORE_READY rises when the sweep after a core reset ends and stays 1
+  through later zeroize sweeps, which show in STATUS.BUSY.
 
 Where requests meet:
 

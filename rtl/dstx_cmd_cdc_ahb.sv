@@ -1,0 +1,122 @@
+// AHB side of the command handshake to the core.
+module dstx_cmd_cdc_ahb (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         issue,               // CMD written with a valid OP while idle
+  input  logic [2:0]   issue_op,
+  input  logic [7:0]   issue_index,
+  input  logic         issue_parity_invert,
+  input  logic         issue_fec_en,
+  input  logic [47:0]  issue_sci_mac,
+  input  logic [127:0] stage_key,
+  input  logic [31:0]  stage_pn,
+  output logic         pending,
+  output logic         accepted,            // the core has taken the command, one cycle
+  output logic [2:0]   accepted_op,
+  output logic         request,
+  output logic [2:0]   request_op,
+  output logic [7:0]   request_index,
+  output logic [127:0] request_key,
+  output logic [31:0]  request_pn,
+  output logic         request_parity_invert,
+  output logic         request_fec_en,
+  output logic [47:0]  request_sci_mac,
+  input  logic [1:0]   handshake_state      // from the core, asynchronous
+);
+
+  localparam logic [1:0] IDLE = 2'b00;
+
+  // Resets during a handshake:
+  // - AHB reset before the core has seen the request: the request drops, and
+  //   the command is withdrawn. A short request pulse may still reach the
+  //   core, which then takes or drops it as in the next case.
+  // - AHB reset while the core presents the command: the core drops it when
+  //   it sees the request fall, unless it accepted it in the same cycles, in
+  //   which case the command runs and only its acknowledge is lost.
+  // - AHB reset after the acknowledge: the core sees the request fall and
+  //   returns to idle through RELEASE.
+  // - Core reset with the request pending: the core state returns to IDLE,
+  //   the request stays, and the core presents it again after its reset and
+  //   takes it after the sweep.
+  // - Core reset after acceptance, before the AHB side has seen it: the
+  //   state jumps from ACCEPTED to IDLE and is read here either as PRESENT
+  //   (the request stays, and the command runs again after the sweep) or as
+  //   RELEASE (accepted, as it was).
+  // - Both together: both sides restart from idle.
+  // The payload is copied into the request registers only when a request is
+  // raised, which needs the core seen in IDLE and the settle count expired.
+  // These registers are not reset, so neither an AHB reset nor a register
+  // write can change what a core still presenting an old request reads.
+  // The settle count holds the first request after an AHB reset for nine
+  // cycles after the old request fell. That covers the state synchronizer's
+  // reset value and an old request still inside the core's synchronizer, as
+  // long as the core clock is faster than a third of the AHB clock.
+
+  logic [1:0] state_seen;
+  logic [2:0] settle;
+  logic [2:0] issued_op;
+  logic [7:0] issued_index;
+  logic       issued_parity_invert;
+  logic       issued_fec_en;
+  logic [47:0] issued_sci_mac;
+  logic       raise;
+
+  dstx_sync #(.WIDTH(2)) u_sync_state (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (handshake_state),
+    .q     (state_seen)
+  );
+
+  // COMMAND CAPTURE
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      issued_op <= issue_op;
+      issued_index <= issue_index;
+      issued_parity_invert <= issue_parity_invert;
+      issued_fec_en <= issue_fec_en;
+      issued_sci_mac <= issue_sci_mac;
+    end
+  end
+
+  // REQUEST
+
+  assign raise = pending & ~request & (state_seen == IDLE) & (settle == 3'd0);
+  assign accepted = request & state_seen[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 3'd7;
+      pending <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      if (settle != 3'd0) begin
+        settle <= settle - 3'd1;
+      end
+      if (issue) begin
+        pending <= 1'b1;
+      end else if (raise) begin
+        request <= 1'b1;
+      end else if (accepted) begin
+        request <= 1'b0;
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (raise) begin
+      request_op <= issued_op;
+      request_index <= issued_index;
+      request_key <= stage_key;
+      request_pn <= stage_pn;
+      request_parity_invert <= issued_parity_invert;
+      request_fec_en <= issued_fec_en;
+      request_sci_mac <= issued_sci_mac;
+    end
+  end
+
+  assign accepted_op = request_op;
+
+endmodule

@@ -1,0 +1,133 @@
+// Core side of the command handshake, the configuration shadow and the status.
+module dstx_cmd_cdc_core (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         request,            // from the AHB side, asynchronous
+  input  logic [2:0]   request_op,         // payload, held by the AHB side
+  input  logic [7:0]   request_index,
+  input  logic [127:0] request_key,
+  input  logic [31:0]  request_pn,
+  input  logic         request_parity_invert,
+  input  logic         request_fec_en,
+  input  logic [47:0]  request_sci_mac,
+  output logic [1:0]   handshake_state,    // Gray coded, to the AHB side
+  output logic         cmd_valid,
+  input  logic         cmd_accept,
+  output logic [2:0]   cmd_op,
+  output logic [7:0]   cmd_index,
+  output logic [127:0] cmd_key,
+  output logic [31:0]  cmd_pn,
+  output logic         cmd_parity_invert,
+  input  logic         cfg_take,
+  input  logic         snap_take,
+  output logic         cfg_fec_en,
+  output logic [47:0]  cfg_sci_mac,
+  input  logic         load_busy,
+  input  logic         sweep_busy,
+  output logic         status_busy,
+  output logic         status_core_ready
+);
+
+  localparam logic [2:0] OP_CONFIG = 3'd3;
+  localparam logic [2:0] OP_SNAPSHOT = 3'd4;
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] PRESENT = 2'b01;
+  localparam logic [1:0] ACCEPTED = 2'b11;
+  localparam logic [1:0] RELEASE = 2'b10;
+
+  logic request_seen;
+  logic take_wait;        // accepted, waiting for cfg_take or snap_take
+  logic needs_take;
+  logic take_now;
+
+  // HANDSHAKE
+
+  dstx_sync u_sync_request (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  assign needs_take = (request_op == OP_CONFIG) || (request_op == OP_SNAPSHOT);
+  assign take_now = cfg_take | snap_take;
+
+  // The acknowledge of CONFIG and SNAPSHOT waits for the take pulse, so the
+  // payload is still held when the shadow copies it, and the snapshot is
+  // already stable when the AHB side sees the acknowledge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handshake_state <= IDLE;
+      take_wait <= 1'b0;
+    end else begin
+      case (handshake_state)
+        IDLE: begin
+          if (request_seen) begin
+            handshake_state <= PRESENT;
+          end
+        end
+        PRESENT: begin
+          if (take_wait) begin
+            if (take_now) begin
+              take_wait <= 1'b0;
+              handshake_state <= ACCEPTED;
+            end
+          end else if (!request_seen) begin
+            handshake_state <= IDLE;
+          end else if (cmd_accept) begin
+            if (needs_take && !take_now) begin
+              take_wait <= 1'b1;
+            end else begin
+              handshake_state <= ACCEPTED;
+            end
+          end
+        end
+        ACCEPTED: begin
+          if (!request_seen) begin
+            handshake_state <= RELEASE;
+          end
+        end
+        default: begin
+          handshake_state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign cmd_valid = (handshake_state == PRESENT) & request_seen & ~take_wait;
+  assign cmd_op = request_op;
+  assign cmd_index = request_index;
+  assign cmd_key = request_key;
+  assign cmd_pn = request_pn;
+  assign cmd_parity_invert = request_parity_invert;
+
+  // CONFIGURATION SHADOW
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_fec_en <= 1'b1;
+      cfg_sci_mac <= '0;
+    end else if (cfg_take) begin
+      cfg_fec_en <= request_fec_en;
+      cfg_sci_mac <= request_sci_mac;
+    end
+  end
+
+  // STATUS TOWARD THE AHB SIDE
+
+  // Ready is set when the sweep after reset ends and stays set through
+  // later zeroize sweeps.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_busy <= 1'b0;
+      status_core_ready <= 1'b0;
+    end else begin
+      status_busy <= load_busy | sweep_busy;
+      if (!sweep_busy) begin
+        status_core_ready <= 1'b1;
+      end
+    end
+  end
+
+endmodule
