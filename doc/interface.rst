@@ -302,7 +302,9 @@ parity blocks 0 to 3. The 29 zero bits are not sent.
 With FEC off, every slot carries a block from the encoder path.
 
 Codewords start at the first block after a reset of either the core or the
-line, and after a change of CTRL.FEC_EN takes effect.
+line. Slots are counted in groups of 31 from that block whether FEC is on or
+off, and a change of CTRL.FEC_EN takes effect at the start of the next group,
+so turning FEC on can wait up to 31 blocks.
 
 Figures
 ~~~~~~~
