@@ -1,0 +1,178 @@
+// Word queue of the framer and the XGMII word stream that the line path pulls.
+module dstx_framer_out #(
+  parameter int DEPTH       = 8,
+  parameter int START_WORDS = 6,
+  parameter int START_IDLES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        line_down,
+
+  input  logic        wr_valid,
+  input  logic [63:0] wr_data,
+  input  logic        wr_start,
+  input  logic        wr_term,
+  input  logic [2:0]  wr_lane,
+  output logic [$clog2(DEPTH+1)-1:0] free_count,
+
+  output logic [63:0] xg_data,
+  output logic [7:0]  xg_ctrl,
+  input  logic        xg_next,
+
+  output logic        ev_sent,
+  output logic        ev_drop_line
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int WAIT_BITS = $clog2(START_IDLES + 1);
+  localparam logic [63:0] IDLE_DATA = {8{8'h07}};
+
+  // QUEUE
+  logic [63:0]             queue_data [DEPTH];
+  logic [4:0]              queue_flags [DEPTH];   // start, term, lane
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic                    pop;
+  logic [63:0]             head_data;
+  logic                    head_start;
+  logic                    head_term;
+  logic [2:0]              head_lane;
+
+  assign head_data = queue_data[read_pointer];
+  assign {head_start, head_term, head_lane} = queue_flags[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      queue_data[write_pointer] <= wr_data;
+      queue_flags[write_pointer] <= {wr_start, wr_term, wr_lane};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (wr_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      count <= count + COUNT_BITS'(wr_valid) - COUNT_BITS'(pop);
+    end
+  end
+
+  assign free_count = COUNT_BITS'(DEPTH) - count;
+
+  // FRAME STATE
+  logic                 in_frame;      // start word taken from the queue, terminate not yet
+  logic                 out_frame;     // the output register holds a word of a frame
+  logic                 out_term;
+  logic                 dropping;
+  logic [1:0]           gap;
+  logic [WAIT_BITS-1:0] idle_wait;
+  logic                 take;
+  logic                 cut;
+  logic                 can_start;
+  logic                 send;
+  logic                 discard;
+
+  // A frame goes out only with START_WORDS of it queued, and not within START_IDLES pulls of a line start. While
+  // its FIFO fills, the line path pulls faster than the keystream can follow, so it gets idles then.
+  assign take = xg_next && !line_down;
+  assign cut = line_down && (out_frame || (in_frame && !dropping));
+  assign can_start = (idle_wait == '0) && (count >= COUNT_BITS'(START_WORDS)) && head_start;
+
+  // Words of a cut frame leave the queue without being sent, until its terminate.
+  always_comb begin
+    discard = (dropping || cut) && in_frame && (count != '0);
+    send = 1'b0;
+    if (!dropping && !cut && take && gap == 2'd0) begin
+      if (in_frame) begin
+        send = (count != '0);
+      end else begin
+        send = can_start;
+      end
+    end
+  end
+
+  assign pop = discard || send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      out_frame <= 1'b0;
+      out_term <= 1'b0;
+      dropping <= 1'b0;
+      gap <= 2'd0;
+      idle_wait <= WAIT_BITS'(START_IDLES);
+      ev_sent <= 1'b0;
+      ev_drop_line <= 1'b0;
+    end else begin
+      ev_sent <= take && out_term;
+      ev_drop_line <= cut;
+
+      if (line_down) begin
+        idle_wait <= WAIT_BITS'(START_IDLES);
+      end else if (take && idle_wait != '0) begin
+        idle_wait <= idle_wait - 1'b1;
+      end
+
+      if (cut) begin
+        out_frame <= 1'b0;
+        out_term <= 1'b0;
+        gap <= 2'd0;
+        dropping <= in_frame;
+      end else if (take) begin
+        out_frame <= send;
+        out_term <= send && head_term;
+        if (gap != 2'd0) begin
+          gap <= gap - 1'b1;
+        end
+      end
+
+      if (pop && head_start) begin
+        in_frame <= 1'b1;
+      end
+
+      if (pop && head_term) begin
+        in_frame <= 1'b0;
+        if (discard) begin
+          dropping <= 1'b0;
+        end else begin
+          gap <= (head_lane >= 3'd4) ? 2'd2 : 2'd1;
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xg_data <= IDLE_DATA;
+      xg_ctrl <= 8'hFF;
+    end else if (cut) begin
+      xg_data <= IDLE_DATA;
+      xg_ctrl <= 8'hFF;
+    end else if (take) begin
+      if (send) begin
+        xg_data <= head_data;
+        if (head_start) begin
+          xg_ctrl <= 8'h01;
+        end else if (head_term) begin
+          xg_ctrl <= 8'hFF << head_lane;
+        end else begin
+          xg_ctrl <= 8'h00;
+        end
+      end else begin
+        xg_data <= IDLE_DATA;
+        xg_ctrl <= 8'hFF;
+      end
+    end
+  end
+
+endmodule
