@@ -127,3 +127,24 @@ that covers the case, and its state at the commit that holds this file.
        largest legal frame (2000 bytes with FCS) always fits the 8 KB
        buffer and a source pause never starves the line.
      - bench oversize, undersize and paused-source frames
+   * - M1
+     - Model: a core reset after a load is written but before its
+       acknowledge reaches the AHB side makes the core take the same staged
+       key again, so a packet number is sent twice.
+     - high
+     - A load is written only after its handshake has closed.
+     - Murphi protocol model; bench core reset at each cycle of a load
+   * - M2
+     - Model: after an AHB reset the core still sees the request for about
+       three cycles and can accept a load from staging registers being
+       cleared.
+     - high
+     - The core resets its side of the handshake on the synchronized AHB
+       reset and drops a load whose handshake has not closed.
+     - Murphi protocol model; bench AHB reset at each cycle of a load
+   * - M3
+     - Model: ZEROIZE_DONE is set while a long frame that read the key before
+       the sweep is still leaving under it.
+     - medium
+     - ZEROIZE_DONE waits until the framer holds no such frame.
+     - Murphi protocol model; bench zeroize during a 1996-byte frame

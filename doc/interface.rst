@@ -493,8 +493,10 @@ no sweep runs. STATUS.BUSY is 1 while the core runs a command or a sweep.
   PN_INIT clear in the cycle of acceptance. The entry is written about 30
   core cycles later, and LOAD_DONE is set after that.
 - A ZEROIZE is accepted only when no load runs. It also clears the staging
-  registers when written. ZEROIZE_DONE is set when the sweep ends (256 core
-  cycles).
+  registers when written. ZEROIZE_DONE is set when the sweep (256 core
+  cycles) has ended and no frame that read its entry before then still has
+  words to send. A zeroize cut short by a core reset sets no ZEROIZE_DONE,
+  since the reset's own sweep clears the table.
 - A CONFIG takes CTRL, SCI_HI and SCI_LO as they were when CMD was written,
   and takes effect at the next frame boundary. After a core reset the
   core uses FEC_EN = 1 and SCI_MAC = 0 until the next CONFIG.
@@ -553,8 +555,9 @@ Each reset alone:
   cuts a frame in progress, which is counted as DROP_LINE. Buffered frames
   wait. After the release the line path starts a new codeword.
   STATUS.LINE_READY is 0 meanwhile.
-- AHB reset: the registers take their reset values, and a command that the
-  core has not accepted is withdrawn. The core and the line carry on, with the
+- AHB reset: the registers take their reset values, and a command whose
+  handshake has not closed is withdrawn. A load withdrawn so is not written
+  and sets no LOAD_DONE, even where PENDING had already fallen. The core and the line carry on, with the
   core's configuration unchanged. The slave takes a transfer in the first
   cycle after ``rst_ahb_n`` rises.
 

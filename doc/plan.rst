@@ -205,9 +205,37 @@ the macros power up with arbitrary contents.
   incremented in the next free cycle, and only where the entry was usable and
   all nine words passed parity. A dropped frame leaves the entry as it was,
   so a dead entry stays dead until a key load.
-- The read and its write-back are atomic against load and sweep writes.
+- The read and its write-back are atomic against load and sweep writes. The
+  table's port serves, in this order, a frame's write-back, a sweep write, a
+  load write and a frame read, and sweep and load writes wait while a frame is
+  between its read and its write-back.
 - A key load runs one AES block to get the hash subkey and writes the nine
   words together. A zeroize waits for an idle key-load engine.
+
+We model-checked this protocol in Murphi before writing the table's RTL
+(``make model``). The message model covers commands over the handshake, the
+key-load engine, zeroize and reset sweeps, frames, and a core or AHB reset at
+any point, with two entries, two keys and a packet number that wraps at 3.
+The pipeline model follows the table cycle by cycle against an atomic
+reference. Their counterexamples forced three decisions:
+
+- A load is written only after its handshake has closed (the core has seen
+  the request fall). Otherwise a core reset between the write and the
+  acknowledge's arrival makes the core take the same staged key again after
+  the sweep, and a packet number is sent twice.
+- The core treats the synchronized AHB reset as a reset of its side of the
+  handshake. It accepts nothing while it sees it, and drops a load whose
+  handshake has not closed. Otherwise a request that the AHB side has already
+  withdrawn can be accepted from staging registers that are being cleared.
+- ZEROIZE_DONE waits until the framer holds no frame that read its entry
+  before the sweep ended, since a long frame can leave under the old key for
+  over a thousand cycles after the sweep.
+
+The models leave out CONFIG, SNAPSHOT, events, the line reset, more than one
+frame inside the framer, parity per word (the pipeline model keeps one flag
+an entry) and a core reset inside the pipeline. The pipeline model shows that
+correctness does not rest on the 8-cycle frame spacing, because the
+write-back always wins the port.
 
 Crossings and resets
 --------------------
