@@ -13,8 +13,8 @@ Ports
 
 All ports are active high unless the name ends in ``_n``. Every output that
 switches comes from a register. ``ahb_hreadyout`` is tied to 1 and
-``ahb_hresp`` to 0, and ``scan_out`` is tied to 0 until the scan step
-connects it.
+``ahb_hresp`` to 0. ``scan_out`` is tied to 0 in the RTL, and after the scan
+step it carries the last flop of each chain in every mode.
 
 .. list-table::
    :header-rows: 1
