@@ -1,0 +1,90 @@
+# RUN
+set design alcor_dstx
+set threads $::env(THREADS)
+set platform $::env(PLATFORM_DIR)
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# OUTLINE
+# Synthesis with GHASH_DIGIT 32 gives 12,509.4 um2, of which the macros' Liberty views take 6,041.2, so the cells
+# take 6,468.2 um2. Each of the 9,108 flops that the scan step swaps grows by 0.0729 um2 (SDFHx1 against
+# DFFHQNx1), which adds 664.0 um2. With the 6,184.5 um2 that the macros' outlines cover, 53% utilization needs a
+# core of (7,132.2 + 6,184.5) / 0.53 = 25,125.8 um2.
+#
+# The height is 150.12 um (556 rows). The bumps lie on a 50 um checkerboard from the die origin, so rows of bumps
+# at y = 0, 50, 100 and 150 all fall on the die and no corner is far from a feed. Slices stack with a 49.88 um
+# routing channel, which makes the slice pitch 200 um, four bump pitches, so every slice sees the bumps as this one
+# does. The width is 25,125.8 / 150.12 = 167.37 um, rounded up to 3,100 sites, and the aspect ratio is 1.12.
+# GHASH_DIGIT 16 would give 162.00 um by the same sum. Core and die are the same box.
+set die_height 150.12
+set die_width 167.40
+
+# MACROS
+# Frame buffer, band 0: FB0 flush with the west edge, FB1 east of it beyond a channel for FB0's pins. Both are
+# mirrored so that their pins face east, and both are centred in height so that full-height rows lie above and
+# below them.
+set frame_buffer_master fakeram_256x128
+set frame_buffer_channel 10.0
+
+# Association table, band 2: three columns of three macros flush with the south edge, pins facing west. Each
+# column's pins face an 8 um channel, or the rows of band 1 for the first column. The field ends the width of
+# band 3 short of the east edge.
+set table_master fakeram7_256x34
+set table_channel 8.0
+set line_band_width 25.0
+
+# Macros keep rows this far away. Row pieces narrower or lower than the row limit get no tap, so they are dropped
+# and the channels between macros stay free of cells.
+set macro_halo 1.0
+set row_limit 14.0
+
+# TAPS
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# PINS
+# Horizontal pins sit on M6, because FB0 blocks M4 along the west edge. The passing bus uses M5, and the other
+# pins on the north edge use M7 so that they can share the x of a bus pin.
+set side_pin_layer M6
+set bus_pin_layer M5
+set top_pin_layer M7
+set side_track_offset 0.016
+set side_track_pitch 0.064
+set bus_track_offset 0.012
+set bus_track_pitch 0.048
+set top_track_offset 0.016
+set top_track_pitch 0.064
+
+# POWER GRID
+# M5 and M6 straps as in the platform. M7 straps only carry the supply from M6 up to the M8 and M9 mesh, which
+# holds nothing else. Straps just under 0.5 um keep the 0.04 um spacing of narrow wires.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m7_width 0.288
+set m7_spacing 0.096
+set m7_pitch 10.8
+set mesh_width 0.48
+set mesh_spacing 0.04
+set mesh_pitch 1.04
+
+# pdngen's default cut pitches break the via spacing rules above M6.
+set m6_m7_cut_pitch {0.34 0.08}
+set m8_m9_cut_pitch 0.114
+
+# M8 and M9 have no resistance in the platform's layer values. These are the extraction rules' figures.
+set m8_resistance 8.44656e-3
+set m9_resistance 8.89465e-3
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.62
+set bus_rows 8
