@@ -77,3 +77,6 @@ ci-flow: checks
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/checks
+
+# HAND-OFF
+include scripts/pin_order.mk

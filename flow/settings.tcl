@@ -20,6 +20,9 @@ set site_width 0.054
 set die_height 150.12
 set die_width 167.40
 
+# Slices stack with this channel between them, so that die height and channel make a pitch of 200 um.
+set channel_height 49.88
+
 # MACROS
 # Frame buffer, band 0: FB0 flush with the west edge, FB1 east of it beyond a channel for FB0's pins. Both are
 # mirrored so that their pins face east, and both are centred in height so that full-height rows lie above and
@@ -88,3 +91,24 @@ set clock_layers M4-M7
 # PLACEMENT
 set place_density 0.62
 set bus_rows 8
+
+# CLOCK TREE
+# Slew and skew are aimed at the slow corner, below the 60 ps clock-pin slew that sign-off reads at TT and the
+# 30 ps that it allows port registers from the mean.
+set clock_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_slew 50
+set cts_max_skew 25
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+# The SRAM clock pins lead the flops that drive them, so that their 50 ps hold holds at FF.
+set macro_clock_pin clk
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_lead_slow 80
+set macro_lead_fast 45
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10
