@@ -11,3 +11,10 @@ LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null)
 
 # Each stage script runs in a fresh session that ends with the script. laypnr reads OpenROAD's Tcl.
 layout = $(LAYOUT) -exit $(1)
+
+# LAYOUT VIEWS
+# KLayout's Python module streams the GDS and draws the picture.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_VERSION := $(shell $(KLAYOUT_PYTHON) -c "import klayout.db as db; print(db.__version__)" 2>/dev/null)
+
+layout_view = $(KLAYOUT_PYTHON) $(1)
