@@ -15,6 +15,7 @@ SYNTH_PARAMETERS :=
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_CONSTRAINTS := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
 SETUP := flow/setup.tcl flow/settings.tcl
+SCENES := flow/scenes.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 SCAN := $(sort $(wildcard flow/scan_*.tcl flow/scan_*.py))
 
 export TOP PLATFORM_DIR MACROS VTS THREADS SYNTH_PARAMETERS
@@ -23,7 +24,7 @@ export RTL_FILES := $(RTL)
 
 STAMP = $(PYTHON) flow/stamp.py $(BUILD)/$(1)/inputs.sha256 $(BUILD)/$(1)/$(1).log
 
-.PHONY: all synth floorplan place checks ci-flow clean
+.PHONY: all synth floorplan place checks ci-flow cts route eco finish gds picture clean
 
 all: place
 
@@ -61,6 +62,62 @@ place: floorplan
 	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
 	  -- $(call layout,flow/place.tcl)
 
+# CLOCK TREES
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+
+cts: place
+	@mkdir -p $(BUILD)/cts
+	@PLACE_DB=$(PLACE_DB) STAGE_DIR=$(BUILD)/cts \
+	$(call STAMP,cts) --inputs $(PLACE_DB) $(SETUP) $(SCENES) flow/cts.tcl \
+	  --outputs $(CTS_DB) $(BUILD)/cts/$(TOP).def \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  -- $(call layout,flow/cts.tcl)
+	@cat $(BUILD)/cts/summary.rpt
+
+# ROUTING
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+
+route: cts
+	@mkdir -p $(BUILD)/route
+	@CTS_DB=$(CTS_DB) STAGE_DIR=$(BUILD)/route \
+	$(call STAMP,route) --inputs $(CTS_DB) $(SETUP) $(SCENES) flow/route.tcl \
+	  --outputs $(ROUTE_DB) $(BUILD)/route/$(TOP).def \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  -- $(call layout,flow/route.tcl)
+	@cat $(BUILD)/route/summary.rpt
+
+# ECO ON THE ROUTED DATABASE
+ECO_DB := $(BUILD)/eco/$(TOP).odb
+
+eco: route
+	@mkdir -p $(BUILD)/eco
+	@ROUTED_DB=$(ROUTE_DB) STAGE_DIR=$(BUILD)/eco \
+	$(call STAMP,eco) --inputs $(ROUTE_DB) $(SETUP) $(SCENES) flow/eco.tcl \
+	  --outputs $(ECO_DB) $(BUILD)/eco/$(TOP).def \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  -- $(call layout,flow/eco.tcl)
+	@cat $(BUILD)/eco/summary.rpt
+
+# FILL, FINAL DATABASE, NETLIST AND PARASITICS
+FINAL := $(BUILD)/final
+
+finish: eco
+	@mkdir -p $(FINAL)
+	@ROUTED_DB=$(ECO_DB) STAGE_DIR=$(FINAL) \
+	$(call STAMP,final) --inputs $(ECO_DB) $(SETUP) $(SCENES) flow/finish.tcl \
+	  --outputs $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  -- $(call layout,flow/finish.tcl)
+	@cat $(FINAL)/summary.rpt
+
+# GDS
+gds: finish
+	@$(call layout_view,flow/gds.py) $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds
+
+# PICTURE
+picture: gds
+	@$(call layout_view,flow/picture.py) $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png
+
 # CHECKS
 MODES := func shift capture
 
@@ -76,7 +133,8 @@ checks: place
 ci-flow: checks
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/checks
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/checks $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
+	  $(FINAL)
 
 # HAND-OFF
 include scripts/pin_order.mk

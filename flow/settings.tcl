@@ -105,6 +105,7 @@ set cts_cluster_diameter 40
 
 # The SRAM clock pins lead the flops that drive them, so that their 50 ps hold holds at FF.
 set macro_clock_pin clk
+set macro_clock_driver BUFx12f_ASAP7_75t_L
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set macro_lead_slow 80
 set macro_lead_fast 45
@@ -112,3 +113,11 @@ set macro_lead_fast 45
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
+
+# ROUTING
+# Share of each layer's tracks that global routing keeps back for the detailed router.
+set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set route_congestion_iterations 100
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
