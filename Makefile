@@ -1,4 +1,6 @@
 include tools/tools.mk
+include tools/equivalence.mk
+include tools/simulation.mk
 
 TOP := alcor_dstx
 BUILD := build
@@ -138,3 +140,34 @@ clean:
 
 # HAND-OFF
 include scripts/pin_order.mk
+
+# PROTOCOL MODELS (outside CI)
+include model/model.mk
+
+# SIGN-OFF AND OWN CHECKS
+include scripts/checks.mk
+
+model-test:
+	@cd model && $(PYTHON) -m pytest -q
+
+# CI
+CI_STEPS := ci-flow equivalence scan-chains model-test check-floorplan check-slvt check-pass-bus check-bumps signoff-early
+
+.PHONY: ci model-test
+ci: ci-checks
+
+# SCAN CHECKS
+CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst LVT,L,$(vt))_1x_220121a.lef) \
+             $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+SCAN_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
+
+.PHONY: scan-chains scan-sim
+scan-chains: place
+	$(PYTHON) scripts/check_chains.py $(BUILD)/place/$(TOP).def --lef $(CELL_LEFS) --report $(BUILD)/place/chains.rpt
+
+scan-sim: place
+	@mkdir -p $(BUILD)/scan_sim
+	@STAGE_DB=$(BUILD)/place/$(TOP).odb NETLIST_OUT=$(BUILD)/scan_sim/$(TOP).v $(call layout,flow/netlist.tcl) > $(BUILD)/scan_sim/netlist.log 2>&1
+	$(PYTHON) scripts/scan_sim.py --netlist $(BUILD)/scan_sim/$(TOP).v --chains $(BUILD)/place/scan_chains.tsv \
+	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(BUILD)/scan_sim
+	cd $(BUILD)/scan_sim && $(call simulate,files.f,scan_sim_tb)

@@ -1,0 +1,65 @@
+# SIGN-OFF CONFIGURATION
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CORES ?= 4
+FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
+PLACED_DEF := $(BUILD)/place/$(TOP).def
+LAYOUT_DEF ?= $(PLACED_DEF)
+
+.PHONY: macro-liberty check-floorplan check-slvt check-pass-bus check-bumps own-checks signoff-design signoff-early ci-checks
+
+# MACRO VIEWS FOR POWER
+# Copies of the kit's SRAM views with internal and leakage power at zero, for sign-off's power and IR checks.
+MACRO_LIBS := $(BUILD)/lib/fakeram_256x128.lib $(BUILD)/lib/fakeram7_256x34.lib
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_liberty.py
+	@$(PYTHON) scripts/macro_liberty.py $< $@
+
+macro-liberty: $(MACRO_LIBS)
+
+# OWN CHECKS
+check-floorplan:
+	@$(PYTHON) scripts/check_floorplan.py $(LAYOUT_DEF) --floorplan $(FLOORPLAN_DEF) --settings flow/settings.tcl
+
+check-slvt:
+	@$(PYTHON) scripts/check_slvt.py $(LAYOUT_DEF)
+
+check-pass-bus:
+	@$(PYTHON) scripts/check_pass_bus.py $(LAYOUT_DEF)
+
+check-bumps:
+	@$(PYTHON) scripts/power_sources.py --settings flow/settings.tcl --def $(FLOORPLAN_DEF) --check $(SIGNOFF_CONFIG)
+
+own-checks: check-floorplan check-slvt check-pass-bus check-bumps
+
+# SIGN-OFF COMMAND
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-design
+
+signoff-early: macro-liberty
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
+
+# CI
+# Every step runs even when an earlier one failed, and the last line counts them. Steps in CI_BACKGROUND need no
+# layout, so they run beside the flow, and their output is printed once they end.
+CI_BACKGROUND ?= signoff-design
+CI_STEPS ?= check-floorplan check-slvt check-pass-bus check-bumps signoff-early
+CI_LOGS := $(BUILD)/ci
+
+ci-checks:
+	@mkdir -p $(CI_LOGS); \
+	passed=0; failed=0; failures=""; \
+	for step in $(CI_BACKGROUND); do \
+	  ( $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	done; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  echo "=== $$step"; cat $(CI_LOGS)/$$step.log; \
+	  if [ "$$(cat $(CI_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
