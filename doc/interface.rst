@@ -490,8 +490,9 @@ The core accepts one command at a time, when the previous one has ended and
 no sweep runs. STATUS.BUSY is 1 while the core runs a command or a sweep.
 
 - A LOAD copies the staging registers at acceptance, and KEY0 to KEY3 and
-  PN_INIT clear in the cycle of acceptance. The entry is written about 30
-  core cycles later, and LOAD_DONE is set after that.
+  PN_INIT clear in the cycle of acceptance. The entry is written once the
+  hash subkey is ready and the handshake has closed, about 15 core cycles
+  later when the AES core is free, and LOAD_DONE is set after that.
 - A ZEROIZE is accepted only when no load runs. It also clears the staging
   registers when written. ZEROIZE_DONE is set when the sweep (256 core
   cycles) has ended and no frame that read its entry before then still has
@@ -547,7 +548,9 @@ that the line side sees it.
 
 Each reset alone:
 
-- Core reset: frames in the buffer are lost. ``frm_ready`` is 0 until the
+- Core reset: frames in the buffer are lost. A load accepted but not yet
+  written is lost too: PENDING has already fallen and no LOAD_DONE comes, so
+  software repeats a load whose LOAD_DONE does not arrive. ``frm_ready`` is 0 until the
   sweep ends, 256 cycles after the release. The line sends zeros once the
   TX FIFO is empty. STATUS.CORE_READY is 0, and a pending command waits.
 - Line reset: ``tx_data`` is 0. The core sees the reset, holds its line path

@@ -1,6 +1,6 @@
 // Alcor-DSTX, the 10G-EPON OLT downstream transmitter slice.
 module alcor_dstx #(
-  parameter int GHASH_DIGIT = 32
+  parameter int GHASH_DIGIT = 16
 ) (
   input  logic          clk_core,
   input  logic          rst_core_n,
@@ -97,6 +97,7 @@ module alcor_dstx #(
   logic [127:0] hk_key;
   logic         hk_done;
   logic [127:0] hk_h;
+  logic         key_in_use;
 
   // CRYPTO CORES
 
@@ -139,6 +140,8 @@ module alcor_dstx #(
 
   logic         cmd_valid;
   logic         cmd_accept;
+  logic         cmd_closed;
+  logic         cmd_withdrawn;
   logic [2:0]   cmd_op;
   logic [7:0]   cmd_index;
   logic [127:0] cmd_key;
@@ -309,7 +312,8 @@ module alcor_dstx #(
     .ev_sent              (ev_sent),
     .ev_drop_unusable     (ev_drop_unusable),
     .ev_drop_parity       (ev_drop_parity),
-    .ev_drop_line         (ev_drop_line)
+    .ev_drop_line         (ev_drop_line),
+    .key_in_use           (key_in_use)
   );
 
   dstx_aes_core u_aes (
@@ -373,10 +377,13 @@ module alcor_dstx #(
     .cmd_key           (cmd_key),
     .cmd_pn            (cmd_pn),
     .cmd_parity_invert (cmd_parity_invert),
+    .cmd_closed        (cmd_closed),
+    .cmd_withdrawn     (cmd_withdrawn),
     .cfg_take          (cfg_take),
     .snap_take         (snap_take),
     .sweep_busy        (sweep_busy),
     .sweep_start       (sweep_start),
+    .key_in_use        (key_in_use),
     .hk_req            (hk_req),
     .hk_key            (hk_key),
     .hk_done           (hk_done),
@@ -397,6 +404,7 @@ module alcor_dstx #(
     .clk                   (clk_core_g2),
     .rst_n                 (rst_core_g2_n),
     .request               (request),
+    .ahb_reset_n           (rst_ahb_q_n),
     .request_op            (request_op),
     .request_index         (request_index),
     .request_key           (request_key),
@@ -407,6 +415,8 @@ module alcor_dstx #(
     .handshake_state       (handshake_state),
     .cmd_valid             (cmd_valid),
     .cmd_accept            (cmd_accept),
+    .cmd_closed            (cmd_closed),
+    .cmd_withdrawn         (cmd_withdrawn),
     .cmd_op                (cmd_op),
     .cmd_index             (cmd_index),
     .cmd_key               (cmd_key),

@@ -30,9 +30,10 @@ module dstx_cmd_cdc_ahb (
   // - AHB reset before the core has seen the request: the request drops, and
   //   the command is withdrawn. A short request pulse may still reach the
   //   core, which then takes or drops it as in the next case.
-  // - AHB reset while the core presents the command: the core drops it when
-  //   it sees the request fall, unless it accepted it in the same cycles, in
-  //   which case the command runs and only its acknowledge is lost.
+  // - AHB reset while the core presents the command: the core sees the
+  //   registered AHB reset and drops it. A load that the core had accepted
+  //   but whose handshake had not closed is withdrawn and never written;
+  //   ZEROIZE, CONFIG and SNAPSHOT already accepted still run.
   // - AHB reset after the acknowledge: the core sees the request fall and
   //   returns to idle through RELEASE.
   // - Core reset with the request pending: the core state returns to IDLE,

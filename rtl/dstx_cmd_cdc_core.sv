@@ -3,6 +3,7 @@ module dstx_cmd_cdc_core (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         request,            // from the AHB side, asynchronous
+  input  logic         ahb_reset_n,        // registered AHB reset, asynchronous
   input  logic [2:0]   request_op,         // payload, held by the AHB side
   input  logic [7:0]   request_index,
   input  logic [127:0] request_key,
@@ -13,6 +14,8 @@ module dstx_cmd_cdc_core (
   output logic [1:0]   handshake_state,    // Gray coded, to the AHB side
   output logic         cmd_valid,
   input  logic         cmd_accept,
+  output logic         cmd_closed,         // the request fell after the acknowledge
+  output logic         cmd_withdrawn,      // AHB reset seen before that
   output logic [2:0]   cmd_op,
   output logic [7:0]   cmd_index,
   output logic [127:0] cmd_key,
@@ -37,6 +40,7 @@ module dstx_cmd_cdc_core (
   localparam logic [1:0] RELEASE = 2'b10;
 
   logic request_seen;
+  logic ahb_up;
   logic take_wait;        // accepted, waiting for cfg_take or snap_take
   logic needs_take;
   logic take_now;
@@ -50,14 +54,28 @@ module dstx_cmd_cdc_core (
     .q     (request_seen)
   );
 
+  // The AHB reset falls one AHB cycle ahead of the request and crosses through
+  // an equal synchronizer, so it is seen no later than the request's fall.
+  dstx_sync u_sync_ahb_reset (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ahb_reset_n),
+    .q     (ahb_up)
+  );
+
   assign needs_take = (request_op == OP_CONFIG) || (request_op == OP_SNAPSHOT);
   assign take_now = cfg_take | snap_take;
 
   // The acknowledge of CONFIG and SNAPSHOT waits for the take pulse, so the
   // payload is still held when the shadow copies it, and the snapshot is
   // already stable when the AHB side sees the acknowledge.
+  // While the AHB side is in reset the core drops its view of the request and
+  // of its acknowledge, and a command not yet closed is withdrawn.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      handshake_state <= IDLE;
+      take_wait <= 1'b0;
+    end else if (!ahb_up) begin
       handshake_state <= IDLE;
       take_wait <= 1'b0;
     end else begin
@@ -95,7 +113,9 @@ module dstx_cmd_cdc_core (
     end
   end
 
-  assign cmd_valid = (handshake_state == PRESENT) & request_seen & ~take_wait;
+  assign cmd_valid = (handshake_state == PRESENT) & request_seen & ~take_wait & ahb_up;
+  assign cmd_closed = (handshake_state == ACCEPTED) & ~request_seen & ahb_up;
+  assign cmd_withdrawn = (handshake_state == ACCEPTED) & ~ahb_up;
   assign cmd_op = request_op;
   assign cmd_index = request_index;
   assign cmd_key = request_key;
@@ -108,7 +128,7 @@ module dstx_cmd_cdc_core (
     if (!rst_n) begin
       cfg_fec_en <= 1'b1;
       cfg_sci_mac <= '0;
-    end else if (cfg_take) begin
+    end else if (cfg_take && ahb_up) begin
       cfg_fec_en <= request_fec_en;
       cfg_sci_mac <= request_sci_mac;
     end

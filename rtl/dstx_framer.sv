@@ -66,7 +66,10 @@ module dstx_framer (
   output logic         ev_sent,
   output logic         ev_drop_unusable,
   output logic         ev_drop_parity,
-  output logic         ev_drop_line
+  output logic         ev_drop_line,
+
+  // Key-load engine
+  output logic         key_in_use
 );
 
   logic         accept;
@@ -74,6 +77,9 @@ module dstx_framer (
   logic         next_ok;
   logic         gcm_idle;
   logic         read_idle;
+  logic         sched_busy;
+  logic         build_busy;
+  logic         out_busy;
 
   logic         ctx_valid;
   logic         ctx_take;
@@ -137,6 +143,7 @@ module dstx_framer (
     .tbl_rsp_pn           (tbl_rsp_pn),
     .accept               (accept),
     .drop                 (drop),
+    .busy                 (sched_busy),
     .ctx_valid            (ctx_valid),
     .ctx_take             (ctx_take),
     .ctx_sci_mac          (ctx_sci_mac),
@@ -244,7 +251,8 @@ module dstx_framer (
     .piece_kind  (piece_kind),
     .piece_data  (piece_data),
     .piece_count (piece_count),
-    .piece_crc   (piece_crc)
+    .piece_crc   (piece_crc),
+    .busy        (build_busy)
   );
 
   // PACKING AND FCS
@@ -280,7 +288,20 @@ module dstx_framer (
     .xg_ctrl      (xg_ctrl),
     .xg_next      (xg_next),
     .ev_sent      (ev_sent),
-    .ev_drop_line (ev_drop_line)
+    .ev_drop_line (ev_drop_line),
+    .busy         (out_busy)
   );
+
+  // KEY IN USE
+  // A zeroize is reported done only when this has fallen, so it covers every
+  // accepted frame from its table read until its last word is taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_in_use <= 1'b0;
+    end else begin
+      key_in_use <= sched_busy || ctx_valid || !gcm_idle || tag_valid || build_busy
+                    || pack_busy || (pipe_words != 2'd0) || out_busy;
+    end
+  end
 
 endmodule

@@ -38,7 +38,8 @@ module dstx_framer_build (
   output logic [1:0]   piece_kind,
   output logic [63:0]  piece_data,
   output logic [3:0]   piece_count,
-  output logic         piece_crc
+  output logic         piece_crc,
+  output logic         busy
 );
 
   localparam logic [1:0] KIND_START = 2'd0;
@@ -201,6 +202,7 @@ module dstx_framer_build (
   end
 
   assign ctx_take = go && (state == STATE_IDLE);
+  assign busy = (state != STATE_IDLE);
   assign ks_pop = go && (state == STATE_LOAD);
   assign line_pop = go && ((state == STATE_HEAD3) || (state == STATE_LOAD && need_line));
   assign tag_pop = go && (state == STATE_ICV1);

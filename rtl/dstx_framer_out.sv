@@ -20,7 +20,8 @@ module dstx_framer_out #(
   input  logic        xg_next,
 
   output logic        ev_sent,
-  output logic        ev_drop_line
+  output logic        ev_drop_line,
+  output logic        busy               // frame words queued or not yet taken
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -101,6 +102,7 @@ module dstx_framer_out #(
   end
 
   assign pop = discard || send;
+  assign busy = (count != '0) || in_frame || out_frame;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -80,7 +80,7 @@ module dstx_framer_read #(
   end
 
   // LINE QUEUE
-  logic [127:0]            queue [DEPTH];
+  logic [127:0]            queue [2**POINTER_BITS];    // whole power of two, so every pointer value names an entry
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 

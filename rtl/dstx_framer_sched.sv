@@ -21,6 +21,7 @@ module dstx_framer_sched (
 
   output logic         accept,
   output logic         drop,
+  output logic         busy,            // a table read is asked for or awaited
 
   // Context of the accepted frame, held until the next one is accepted
   output logic         ctx_valid,
@@ -48,6 +49,7 @@ module dstx_framer_sched (
   assign response = (state == STATE_WAIT) && tbl_rsp_valid;
   assign accept = response && tbl_rsp_usable && !tbl_rsp_parity_error;
   assign drop = response && !(tbl_rsp_usable && !tbl_rsp_parity_error);
+  assign busy = (state != STATE_IDLE);
 
   // TABLE READ
   always_ff @(posedge clk) begin
