@@ -7,27 +7,80 @@ set out $::env(STAGE_DIR)
 set modes {func shift capture}
 
 # CLOCK WIRES
-# Tree nets are routed on M5 and above, so they are estimated with M5's resistance rather than the platform's
-# average.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# ROOT MULTIPLEXERS
+# The placer leaves the core root multiplexers wherever their few pins pull them. They go under the clk_core pin,
+# so that the four core trees start from one point and balance against each other.
+set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set mux_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set mux_y [expr {[$clock_pin yMin] - [ord::microns_to_dbu $root_mux_drop]}]
+foreach inst [$block getInsts] {
+    if {![string match u_clk_ctrl.u_mux_core* [$inst getName]]} continue
+    $inst setLocation $mux_x $mux_y
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
+
 # MACRO CLOCK PINS
-# The tree builder would put the SRAMs on a tree of their own, far ahead of the flops that drive them. Their clock
-# pins come off the net here and go back on the register tree below, at the depth that gives them their lead.
+# The tree builder would balance the SRAMs with the flops. Their clock pins come off the net here and go back on
+# branches of their own once the tree is built.
 set macro_roots [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    if {![[$inst getMaster] isBlock]} continue
     set term [$inst findITerm $macro_clock_pin]
-    dict set macro_roots [$inst getName] [$term getNet]
+    dict lappend macro_roots [[$term getNet] getName] $inst
     $term disconnect
 }
 
 # CLOCK TREES
-# The four core roots sit behind one port, so their trees are balanced against each other.
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
 clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -no_inverters
 detailed_placement
+
+# MACRO CLOCK BRANCHES
+# A strong driver beside the root multiplexer feeds one buffer at each macro over M6 and M7. Table macros of the
+# second and third columns face channels without rows, so their buffers stand in the rows west of the field and
+# drive across the first column.
+proc new_cell {master name x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+lassign [macro_span $table_master] field_west
+set field_west [ord::microns_to_dbu $field_west]
+set branch_cells {}
+dict for {root_name macros} $macro_roots {
+    set root [$block findNet $root_name]
+    set multiplexer [[$root getFirstOutput] getInst]
+    set driver [new_cell $macro_branch_driver macro_clock_${root_name}_driver {*}[$multiplexer getLocation]]
+    set trunk [odb::dbNet_create $block macro_clock_${root_name}_trunk]
+    [$driver findITerm A] connect $root
+    [$driver findITerm Y] connect $trunk
+    set_net_routing -layers $macro_branch_layers [get_nets [$trunk getName]]
+    lappend branch_cells $driver
+
+    foreach macro $macros {
+        set pin_box [[$macro findITerm $macro_clock_pin] getBBox]
+        set x [expr {[$pin_box xMin] - [ord::microns_to_dbu 2.0]}]
+        if {[[$macro getMaster] getName] eq $table_master} {
+            set x [expr {$field_west - [ord::microns_to_dbu 3.0]}]
+        }
+        set name [string map {. _ \[ _ \] _ \\ {}} [$macro getName]]
+        set buffer [new_cell $macro_branch_buffer macro_clock_${name}_buffer $x [$pin_box yMin]]
+        set local [odb::dbNet_create $block macro_clock_${name}]
+        [$buffer findITerm A] connect $trunk
+        [$buffer findITerm Y] connect $local
+        [$macro findITerm $macro_clock_pin] connect $local
+        set_net_routing -layers $macro_pin_layers [get_nets [$local getName]]
+        lappend branch_cells $buffer
+    }
+}
+detailed_placement
+set_dont_touch [get_cells [lmap cell $branch_cells { $cell getName }]]
 
 # MODES AND CORNERS
 set ::clock_tree_built 1
@@ -36,6 +89,7 @@ read_scenes $modes
 estimate_parasitics -placement
 
 # MACRO CLOCK LEAD
+# Each macro's clock is held against the mean clock of the flops that drive its inputs.
 proc clock_latency {pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -52,108 +106,37 @@ proc mean_latency {pins scene} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Nets of the tree below a root, each with the buffer that drives it.
-proc tree_nets {root} {
-    set found [list $root]
-    set todo [list $root]
-    while {[llength $todo]} {
-        set net [lindex $todo 0]
-        set todo [lrange $todo 1 end]
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            set inst [$term getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend found [$output getNet]
-                    lappend todo [$output getNet]
-                }
-            }
+proc report_macro_leads {file} {
+    set registers [all_registers -cells]
+    set report [open $file w]
+    set short 0
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+        set drivers [lmap cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+            if {$cell ni $registers || [get_property $cell ref_name] in $::env(MACROS)} continue
+            get_pins [get_full_name $cell]/CLK
+        }]
+        set clock [get_pins $name/$::macro_clock_pin]
+        set slow [expr {[mean_latency $drivers func_ss] - [clock_latency $clock func_ss]}]
+        set fast [expr {[mean_latency $drivers func_ff] - [clock_latency $clock func_ff]}]
+        if {$slow < $::macro_lead_slow || $fast < $::macro_lead_fast} {
+            incr short
         }
+        puts $report [format "%-44s lead_ss %6.1f lead_ff %6.1f drivers %d" $name $slow $fast [llength $drivers]]
     }
-    return $found
+    puts $report "macros short of the lead ($::macro_lead_slow ps SS, $::macro_lead_fast ps FF): $short"
+    close $report
 }
-
-# Each macro gets two buffers of its own: a strong one beside the tree buffer that feeds it drives the long wire,
-# and one beside the macro drives its pin. Tree nets are tried from the latest that could give the slow lead, and
-# the first that gives both leads is kept, else the one with the largest lead.
-set lead_report [open $out/macro_clock.rpt w]
-set registers [all_registers -cells]
-set short_leads 0
-foreach name [dict keys $macro_roots] {
-    set inst [$block findInst $name]
-    set clock_term [$inst findITerm $macro_clock_pin]
-    set drivers [lmap cell [get_fanin -to [get_pins -of_objects [get_cells $name] -filter "direction == input"] \
-        -startpoints_only -only_cells] {
-        if {$cell ni $registers || [get_property $cell ref_name] in $::env(MACROS)} continue
-        get_pins [get_full_name $cell]/CLK
-    }]
-    set slow_mean [mean_latency $drivers func_ss]
-    set fast_mean [mean_latency $drivers func_ff]
-
-    set index [llength [$block getInsts]]
-    set far [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_driver] macro_clock_${index}_far]
-    set near [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_${index}_near]
-    set wire [odb::dbNet_create $block macro_clock_${index}_wire]
-    set local [odb::dbNet_create $block macro_clock_${index}_pin]
-    [$far findITerm Y] connect $wire
-    [$near findITerm A] connect $wire
-    [$near findITerm Y] connect $local
-    $clock_term connect $local
-    set pin_box [$clock_term getBBox]
-    $near setLocation [$pin_box xMin] [$pin_box yMin]
-    $near setPlacementStatus PLACED
-    set input [$far findITerm A]
-
-    set candidates {}
-    foreach net [tree_nets [dict get $macro_roots $name]] {
-        set driver [$net getFirstOutput]
-        set latency [clock_latency [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] func_ss]
-        if {$latency eq "" || $latency > $slow_mean - $macro_lead_slow} continue
-        lappend candidates [list $latency $net]
-    }
-    set best ""
-    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-        set net [lindex $candidate 1]
-        $far setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-        $far setPlacementStatus PLACED
-        detailed_placement
-        $input connect $net
-        estimate_parasitics -placement
-        set slow_lead [expr {$slow_mean - [clock_latency [get_pins $name/$macro_clock_pin] func_ss]}]
-        set fast_lead [expr {$fast_mean - [clock_latency [get_pins $name/$macro_clock_pin] func_ff]}]
-        if {$best eq "" || $fast_lead > [lindex $best 2]} {
-            set best [list $net $slow_lead $fast_lead]
-        }
-        if {$fast_lead >= $macro_lead_fast && $slow_lead >= $macro_lead_slow} break
-        $input disconnect
-    }
-    lassign $best net slow_lead fast_lead
-    if {[$input getNet] eq "NULL"} {
-        $far setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-        detailed_placement
-        $input connect $net
-        estimate_parasitics -placement
-    }
-    if {$fast_lead < $macro_lead_fast || $slow_lead < $macro_lead_slow} {
-        incr short_leads
-    }
-    set line [format "%-48s net %-28s lead_ss %6.1f lead_ff %6.1f drivers %d" $name [$net getName] $slow_lead \
-        $fast_lead [llength $drivers]]
-    puts $line
-    puts $lead_report $line
-}
-puts $lead_report "macros short of the lead: $short_leads"
-close $lead_report
-detailed_placement
+report_macro_leads $out/macro_clock.rpt
 
 # TIMING REPAIR
-estimate_parasitics -placement
 set summary $out/summary.rpt
 file delete $summary
 report_scenes tree $summary
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 
@@ -161,6 +144,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_scenes repaired $summary
 report_clock_skew > $out/skew.rpt
+report_clock_latency > $out/latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $out/hold.rpt

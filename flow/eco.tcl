@@ -4,54 +4,88 @@ read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
 read_scenes {func shift capture}
-set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
+foreach net [get_nets macro_clock_*] {
+    set_net_routing -layers [expr {[string match *_trunk [get_name $net]] ? $macro_branch_layers : $macro_pin_layers}] $net
+}
 set out $::env(STAGE_DIR)
 set summary $out/summary.rpt
 file delete $summary
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 
-# TIMING ON THE ROUTED DESIGN
-estimate_parasitics -global_routing
-report_scenes before $summary
+# FIGURES OF A ROUND
+# Router markers, then the negative slack summed over every scene, setup and hold, on extracted wires.
+proc router_markers {file} {
+    detailed_route -check_only -output_drc $file
+    set report [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+proc negative_slack {} {
+    set total 0.0
+    foreach scene [get_scenes] {
+        set total [expr {$total + [total_negative_slack -max -scene $scene] + [total_negative_slack -min -scene $scene]}]
+    }
+    return $total
+}
+
+proc limit_violations {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    regexp -all -line {VIOLATED} $text
+}
+
+# The routed database stands as the result until a round improves on it. Databases are written before each
+# extraction, which drops the router's patches.
+file copy -force $::env(ROUTED_DB) $out/$design.odb
+write_def $out/$design.def
+
+extract_parasitics {*}$extraction
+report_scenes routed $summary
+set markers_before [router_markers $out/drc_before.rpt]
+set slack_before [negative_slack]
+set limits_before [limit_violations]
 
 # REPAIR
-# New and resized cells are placed between the routed ones, and only the nets that they touch are routed again.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
+# Timing and limits are repaired on extracted wires, routed again and extracted again; the router then mends its
+# last markers. The whole round is a trial that is taken back unless it leaves the design better.
+begin_trial
+unset_dont_use $hold_cells
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction
+set_dont_use $hold_cells
+finish_route
+set markers_after [router_markers $out/drc.rpt]
+write_db $out/candidate.odb
+write_def $out/candidate.def
+extract_parasitics {*}$extraction
+set slack_after [negative_slack]
+set limits_after [limit_violations]
 
-# ROUTER VIOLATIONS
-# Signal nets named in the router's last report lose their wires and are routed afresh with the changed nets.
-detailed_route -check_only -output_drc $out/drc_before.rpt
-set report [open $out/drc_before.rpt]
-set marked {}
-foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
-    if {$name in {VDD VSS} || $name in $marked} continue
-    lappend marked $name
+set better [expr {$markers_after <= $markers_before && $limits_after <= $limits_before && $slack_after >= $slack_before
+    && ($markers_after < $markers_before || $limits_after < $limits_before || $slack_after > $slack_before)}]
+set verdict [format "eco: markers %d -> %d, limit violations %d -> %d, negative slack %.1f -> %.1f ps" \
+    $markers_before $markers_after $limits_before $limits_after $slack_before $slack_after]
+if {$better} {
+    end_trial -keep
+    file rename -force $out/candidate.odb $out/$design.odb
+    file rename -force $out/candidate.def $out/$design.def
+    puts "$verdict, kept"
+} else {
+    end_trial -undo
+    extract_parasitics {*}$extraction
+    file copy -force $out/drc_before.rpt $out/drc.rpt
+    file delete $out/candidate.odb $out/candidate.def
+    puts "$verdict, taken back"
 }
-close $report
-foreach name $marked {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [llength $marked] nets with violations routed again"
-detailed_route -output_drc $out/drc.rpt -verbose 1
-estimate_parasitics -global_routing
-report_scenes after $summary
+set record [open $summary a]
+puts $record "$verdict, [expr {$better ? {kept} : {taken back}}]"
+close $record
+report_scenes final $summary
 
 # REPORTS
 report_clock_skew > $out/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack > $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack > $out/hold.rpt
 report_design_area
-
-# RESULTS
-write_db $out/$design.odb
-write_def $out/$design.def

@@ -42,7 +42,7 @@ set index 0
 foreach name $tables {
     set column [expr {$index / 3}]
     set x [on_grid [expr {$table_field_x + $column * ($table_width + $table_channel)}] $site_width]
-    set y [expr {($index % 3) * $table_height}]
+    set y [expr {($index % 3) * ($table_height + $table_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0
     incr index
 }
@@ -56,11 +56,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $macro_halo -halo_width_y $macro_halo \
     -row_min_width $row_limit -row_min_height $row_limit
 
-# PINS
-source [file join [file dirname [info script]] pins.tcl]
-
 # POWER GRID
 source [file join [file dirname [info script]] power_grid.tcl]
+
+# PINS
+# Pins are placed after the grid, so that they can keep clear of the straps that run out to the die edge.
+source [file join [file dirname [info script]] pins.tcl]
 
 # RESULTS
 set out $::env(STAGE_DIR)

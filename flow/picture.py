@@ -16,16 +16,22 @@ def main():
     view.max_hier()
 
     # VIEW
-    # The grid's straps on M5 to M9 and their vias cover the whole die, and the wells and implants fill every row,
-    # so only the cells' outlines, M1 to M4 and their vias stay in view.
-    shown = {(layer, 0) for layer in (19, 20, 21, 25, 30, 35, 40, 100, 235)}
+    # The grid's straps on M5 to M9 cover the whole die, and the wells, implants and fillers fill every row. Only
+    # the active areas, which fillers lack, and M4, which shows the macros and the wires beside them, stay in view,
+    # in colours of their own.
+    colours = {(11, 0): 0xe0a030, (40, 0): 0x2850b0}
     layers = view.begin_layers()
     while not layers.at_end():
         node = layers.current()
         info = view.cellview(node.cellview()).layout().get_info(node.layer_index()) if node.layer_index() >= 0 else None
-        if info is None or (info.layer, info.datatype) not in shown:
+        key = (info.layer, info.datatype) if info is not None else None
+        if key in colours:
+            node.fill_color = colours[key]
+            node.frame_color = colours[key]
+            node.dither_pattern = 0
+        else:
             node.visible = False
-            view.set_layer_properties(layers, node)
+        view.set_layer_properties(layers, node)
         layers.next()
 
     view.zoom_fit()

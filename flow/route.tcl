@@ -10,8 +10,12 @@ set summary $out/summary.rpt
 file delete $summary
 
 # GLOBAL ROUTE
-# Overflow is judged here, from the congestion report, before any detailed routing is spent on it.
+# Overflow is judged here, from the congestion report, before any detailed routing is spent on it. The macro clock
+# branches keep to the upper layers that their lead was planned on.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach net [get_nets macro_clock_*] {
+    set_net_routing -layers [expr {[string match *_trunk [get_name $net]] ? $macro_branch_layers : $macro_pin_layers}] $net
+}
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -23,7 +27,7 @@ report_scenes global_route $summary
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

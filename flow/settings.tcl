@@ -7,18 +7,19 @@ set row_height 0.270
 set site_width 0.054
 
 # OUTLINE
-# Synthesis with GHASH_DIGIT 32 gives 12,509.4 um2, of which the macros' Liberty views take 6,041.2, so the cells
-# take 6,468.2 um2. Each of the 9,108 flops that the scan step swaps grows by 0.0729 um2 (SDFHx1 against
-# DFFHQNx1), which adds 664.0 um2. With the 6,184.5 um2 that the macros' outlines cover, 53% utilization needs a
-# core of (7,132.2 + 6,184.5) / 0.53 = 25,125.8 um2.
+# Synthesis with GHASH_DIGIT 16 gives 12,153.4 um2, of which the macros' Liberty views take 6,041.2, so the cells
+# take 6,112.2 um2. Each of the 9,238 flops that the scan step swaps grows by 0.0729 um2 (SDFHx1 against
+# DFFHQNx1), which adds 673.5 um2. With the 6,184.5 um2 that the macros' outlines cover, 53% utilization needs a
+# core of (6,785.7 + 6,184.5) / 0.53 = 24,472.1 um2.
 #
 # The height is 150.12 um (556 rows). The bumps lie on a 50 um checkerboard from the die origin, so rows of bumps
 # at y = 0, 50, 100 and 150 all fall on the die and no corner is far from a feed. Slices stack with a 49.88 um
 # routing channel, which makes the slice pitch 200 um, four bump pitches, so every slice sees the bumps as this one
-# does. The width is 25,125.8 / 150.12 = 167.37 um, rounded up to 3,100 sites, and the aspect ratio is 1.12.
-# GHASH_DIGIT 16 would give 162.00 um by the same sum. Core and die are the same box.
+# does. The width is fixed at 162.00 um (3,000 sites), which the same sum gave at the first synthesis with
+# GHASH_DIGIT 16. The netlist has grown since, so the starting utilization is 12,970.2 / (162.00 x 150.12) = 53.3%.
+# The aspect ratio is 1.08. Core and die are the same box.
 set die_height 150.12
-set die_width 167.40
+set die_width 162.00
 
 # Slices stack with this channel between them, so that die height and channel make a pitch of 200 um.
 set channel_height 49.88
@@ -32,9 +33,11 @@ set frame_buffer_channel 10.0
 
 # Association table, band 2: three columns of three macros flush with the south edge, pins facing west. Each
 # column's pins face an 8 um channel, or the rows of band 1 for the first column. The field ends the width of
-# band 3 short of the east edge.
+# band 3 short of the east edge. Macros of a column stand three rows apart, because the clock pin sits in the top
+# corner of each macro and abutting macros left wires at one pin too close to the next macro.
 set table_master fakeram7_256x34
 set table_channel 8.0
+set table_gap 0.81
 set line_band_width 25.0
 
 # Macros keep rows this far away. Row pieces narrower or lower than the row limit get no tap, so they are dropped
@@ -58,6 +61,11 @@ set bus_track_offset 0.012
 set bus_track_pitch 0.048
 set top_track_offset 0.016
 set top_track_pitch 0.064
+
+# Pins keep this far, centre to strap edge, from the straps of their layer, which run out to the die edge, and
+# this many tracks from each other, so that the router can reach neighbours from the layer below.
+set pin_clearance 0.2
+set pin_spacing 3
 
 # POWER GRID
 # M5 and M6 straps as in the platform. M7 straps only carry the supply from M6 up to the M8 and M9 mesh, which
@@ -93,26 +101,36 @@ set place_density 0.62
 set bus_rows 8
 
 # CLOCK TREE
-# Slew and skew are aimed at the slow corner, below the 60 ps clock-pin slew that sign-off reads at TT and the
-# 30 ps that it allows port registers from the mean.
+# Clock wires are estimated with M5's resistance, where the tree is routed, rather than the platform's average.
+# One buffer size keeps the levels alike, and large clusters keep the tree shallow. Slew and skew are aimed at the
+# slow corner, below the 60 ps clock-pin slew and the 30 ps from the mean that sign-off allows port registers.
 set clock_wire_layer M5
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_buffers {BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_slew 50
-set cts_max_skew 25
-set cts_cluster_size 24
-set cts_cluster_diameter 40
+set cts_max_skew 20
+set cts_cluster_size 32
+set cts_cluster_diameter 50
 
-# The SRAM clock pins lead the flops that drive them, so that their 50 ps hold holds at FF.
+# The root multiplexers are placed this far below the clk_core pin, so that the four core trees start together
+# and the macro branches leave the clock as early as they can.
+set root_mux_drop 3.0
+
+# MACRO CLOCK BRANCHES
+# Each SRAM clock pin hangs on its root multiplexer through a branch of two strong buffers on the upper layers,
+# which clocks it ahead of the flops that drive it. The lead is reported against these aims.
 set macro_clock_pin clk
-set macro_clock_driver BUFx12f_ASAP7_75t_L
-set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_branch_driver BUFx24_ASAP7_75t_L
+set macro_branch_buffer BUFx12f_ASAP7_75t_L
+set macro_branch_layers M6-M7
+set macro_pin_layers M5-M7
 set macro_lead_slow 80
 set macro_lead_fast 45
 
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
 # Share of each layer's tracks that global routing keeps back for the detailed router.
