@@ -1,21 +1,31 @@
 # EQUIVALENCE
-# The netlist of the last placed database against the RTL, in functional mode. The reference is the RTL without
-# the scan outputs, which only the netlist drives. The run folder is the real one behind build/, because the
-# checker refuses paths through a link, and its inputs lie one folder below it.
+# The proof is split in two, both in functional mode: the synthesized netlist against the RTL, guided by the inner
+# stages of synthesis, then the placed netlist against the synthesized one, register by register. One proof of the
+# placed netlist against the RTL found no pairing of registers, because the scan step adds lockup latches and clock
+# gate clones that the RTL lacks. The checker refuses paths through a link, so the run folder is the real one.
 EQUIVALENCE := eqcheck
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null)
 EQ_RUN = $(realpath $(BUILD))/equivalence
 EQ_LIBERTY = $(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) \
              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+EQ_CLOCKS := clk_core clk_line clk_ahb
+EQ_JOB = $(PYTHON) tools/eqcheck_job.py $(1) --top $(TOP) --liberty $(EQ_LIBERTY) --clocks $(EQ_CLOCKS) \
+  --boxes $(EQ_RUN)/reference.v.boxes --threads $(THREADS) --run $(EQ_RUN)/$(1)
 
 .PHONY: equivalence
 
 equivalence: place
 	@rm -rf $(EQ_RUN) && mkdir -p $(EQ_RUN)
 	@STAGE_DB=$(BUILD)/place/$(TOP).odb NETLIST_OUT=$(EQ_RUN)/placed.v $(call layout,flow/netlist.tcl) > $(EQ_RUN)/netlist.log 2>&1
-	@$(SYNTHESIS) ref --top $(TOP) --remove-port scan_out --all-boxes $(foreach lib,$(EQ_LIBERTY),--lib $(lib)) -o $(EQ_RUN)/reference.v $(RTL) > $(EQ_RUN)/reference.log 2>&1
-	@$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_RUN)/placed.v --reference $(EQ_RUN)/reference.v \
-	  --stages $(realpath $(BUILD))/synth/stages --top $(TOP) --liberty $(EQ_LIBERTY) \
-	  --clocks clk_core clk_line clk_ahb --run $(EQ_RUN)/run --threads $(THREADS)
-	@cd $(EQ_RUN)/run && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, see $(EQ_RUN)/run/run.log"; exit 1; fi
+	@$(SYNTHESIS) ref --top $(TOP) --all-boxes $(foreach lib,$(EQ_LIBERTY),--lib $(lib)) -o $(EQ_RUN)/reference.v \
+	  --findings $(EQ_RUN)/findings.txt $(RTL) > $(EQ_RUN)/reference.log 2>&1
+	@$(call EQ_JOB,rtl) --golden $(EQ_RUN)/reference.v --candidate $(NETLIST) --hints $(realpath $(BUILD))/synth/stages \
+	  --wall 600
+	@$(call EQ_JOB,layout) --golden $(NETLIST) --candidate $(EQ_RUN)/placed.v --wall 300
+	@failed=0; \
+	for step in rtl layout; do \
+	  (cd $(EQ_RUN)/$$step && $(EQUIVALENCE) --config job.yaml > run.log 2>&1); status=$$?; \
+	  echo "equivalence $$step: exit $$status"; grep 'Verdict' $(EQ_RUN)/$$step/run.log | sed 's/^.*Verdict/  Verdict/'; \
+	  if [ $$status -ne 0 ]; then echo "  see $(EQ_RUN)/$$step/run.log"; failed=1; fi; \
+	done; \
+	exit $$failed
