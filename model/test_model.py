@@ -1,0 +1,199 @@
+import random
+import zlib
+
+import pytest
+from cryptography.hazmat.primitives.ciphers import Cipher, algorithms, modes
+from cryptography.hazmat.primitives.ciphers.aead import AESGCM
+
+import gen_vectors
+import ref
+from ref import pcs, rs
+
+
+def _random_bytes(generator, count):
+    return bytes(generator.getrandbits(8) for _ in range(count))
+
+
+# AES AND GCM
+def test_aes_fips197_example():
+    key = bytes.fromhex("000102030405060708090a0b0c0d0e0f")
+    block = bytes.fromhex("00112233445566778899aabbccddeeff")
+    assert ref.aes128_encrypt(key, block).hex() == "69c4e0d86a7b0430d8cdb78070b4c55a"
+
+
+def test_aes_against_library():
+    generator = random.Random(1)
+    for _ in range(20):
+        key, block = _random_bytes(generator, 16), _random_bytes(generator, 16)
+        encryptor = Cipher(algorithms.AES(key), modes.ECB()).encryptor()
+        assert ref.aes128_encrypt(key, block) == encryptor.update(block) + encryptor.finalize()
+
+
+@pytest.mark.parametrize("length", [0, 1, 15, 16, 17, 48, 100, 1984])
+def test_gcm_against_library(length):
+    generator = random.Random(length)
+    key, iv = _random_bytes(generator, 16), _random_bytes(generator, 12)
+    aad, plaintext = _random_bytes(generator, 28), _random_bytes(generator, length)
+    ciphertext, tag = ref.gcm_encrypt(key, iv, aad, plaintext)
+    assert ciphertext + tag == AESGCM(key).encrypt(iv, plaintext, aad)
+    assert ref.gcm_decrypt(key, iv, aad, ciphertext, tag) == plaintext
+    bad = bytes([tag[0] ^ 1]) + tag[1:]
+    assert ref.gcm_decrypt(key, iv, aad, ciphertext, bad) is None
+
+
+# FRAME FIELDS
+def test_fcs_against_zlib():
+    generator = random.Random(2)
+    for length in (60, 61, 1000, 2042):
+        data = _random_bytes(generator, length)
+        field = ref.fcs(data)
+        assert int.from_bytes(field, "little") == zlib.crc32(data)
+        # the Ethernet residue of a frame with its FCS
+        assert zlib.crc32(data + field) == 0x2144DF1C
+
+
+def _crc8_by_division(llid):
+    bits = []
+    for byte in (0xD5, 0x55, 0x55, llid >> 8, llid & 0xFF):
+        bits.extend((byte >> i) & 1 for i in range(8))
+    dividend = 0
+    for bit in bits + [0] * 8:
+        dividend = (dividend << 1) | bit
+    for shift in range(len(bits) + 7, 7, -1):
+        if (dividend >> shift) & 1:
+            dividend ^= 0x107 << (shift - 8)
+    return dividend & 0xFF
+
+
+def test_crc8_against_division():
+    for llid in (0, 1, 0x7FFF, 0x8000, 0x1234, 0xFFFF, 0x0ABC):
+        assert ref.crc8_preamble(llid) == _crc8_by_division(llid)
+
+
+def test_secure_frame_layout():
+    generator = random.Random(3)
+    key = _random_bytes(generator, 16)
+    frame = _random_bytes(generator, 60)
+    line = ref.secure_frame(frame, 0x1234, 5, key, 0x01020304, 0xA1A2A3A4A5A6)
+    assert len(line) == 96
+    assert line[:12] == frame[:12]
+    assert line[12:28].hex() == "88e52d0001020304a1a2a3a4a5a61234"
+    sealed = AESGCM(key).encrypt(line[20:28] + line[16:20], frame[12:], line[:28])
+    assert line[28:-4] == sealed
+    opened = ref.open_frame(line, key, 0xA1A2A3A4A5A6)
+    assert opened["frame"] == frame and opened["pn"] == 0x01020304 and opened["an"] == 1
+    assert ref.secure_frame(frame, 0x1234, 4, key, 1, 0)[14] == 0x2C
+
+
+# RS(255,223)
+def test_rs_generator_roots():
+    for i in range(32):
+        value = 0
+        for coefficient in rs.GENERATOR:
+            value = rs.gf_mul(value, rs.EXP[i]) ^ coefficient
+        assert value == 0
+    assert len(rs.GENERATOR) == 33 and rs.GENERATOR[0] == 1
+
+
+def test_rs_syndromes():
+    generator = random.Random(4)
+    for _ in range(10):
+        message = [generator.getrandbits(8) for _ in range(223)]
+        codeword = message + ref.rs_parity(message)
+        assert ref.rs_syndromes(codeword) == [0] * 32
+        position = generator.randrange(255)
+        codeword[position] ^= 1 + generator.randrange(255)
+        assert any(ref.rs_syndromes(codeword))
+
+
+# 64B/66B, SCRAMBLER, GEARBOX
+def test_block_encodings():
+    assert pcs.idle_block() == (0x1E << 2) | 1
+    assert pcs.data_block(bytes(range(8))) & 3 == 0b10
+    assert (pcs.terminate_block(b"") >> 2) & 0xFF == 0x87
+    assert (pcs.terminate_block(bytes(7)) >> 2) & 0xFF == 0xFF
+    start = pcs.start_block(0x1234)
+    assert (start >> 2).to_bytes(8, "little")[:7] == bytes([0x78, 0x55, 0xD5, 0x55, 0x55, 0x12, 0x34])
+
+
+def test_scrambler_round_trip_and_resync():
+    generator = random.Random(5)
+    payloads = [generator.getrandbits(64) for _ in range(20)]
+    scrambler, descrambler = pcs.Scrambler(), pcs.Descrambler()
+    assert [descrambler.payload(scrambler.payload(p)) for p in payloads] == payloads
+    late = pcs.Descrambler()
+    late.state = 0
+    scrambler = pcs.Scrambler()
+    outputs = [late.payload(scrambler.payload(p)) for p in payloads]
+    assert outputs[1:] == payloads[1:]
+
+
+def test_scrambler_starts_all_ones():
+    # zero input against an all-ones history gives s38 ^ s57 = 0 for the first 39 bits
+    assert pcs.Scrambler().payload(0) & ((1 << 39) - 1) == 0
+    assert (pcs.Scrambler().payload(0) >> 39) & 1 == 1
+
+
+def test_gearbox_round_trip():
+    generator = random.Random(6)
+    blocks = [generator.getrandbits(66) for _ in range(64)]
+    assert pcs.ungearbox(pcs.gearbox(blocks)) == blocks
+
+
+def test_codeword_parity_is_rs():
+    generator = random.Random(7)
+    blocks = [generator.getrandbits(66) for _ in range(27)]
+    parity = pcs.codeword_parity(blocks)
+    assert [p & 3 for p in parity] == [0, 3, 3, 0]
+    bits = pcs.codeword_bits(blocks)
+    for p in parity:
+        bits.extend((p >> n) & 1 for n in range(2, 66))
+    symbols = [sum(bits[8 * k + i] << i for i in range(8)) for k in range(255)]
+    assert ref.rs_syndromes(symbols) == [0] * 32
+
+
+# TRANSMITTER TO RECEIVER
+@pytest.mark.parametrize("fec", [True, False])
+def test_line_loop(fec):
+    generator = random.Random(8 if fec else 9)
+    key = _random_bytes(generator, 16)
+    transmitter = pcs.Transmitter(fec=fec)
+    sent = []
+    transmitter.idles(3)
+    for index in range(12):
+        length = generator.choice([60, 61, 62, 63, 64, 65, 66, 67, 200, 1996])
+        frame = _random_bytes(generator, length)
+        llid = generator.getrandbits(16)
+        line = ref.secure_frame(frame, llid, index & 1, key, 100 + index, 0x0200000000AB)
+        transmitter.frame(line, llid)
+        sent.append((llid, line))
+    transmitter.idles(31 * 4)
+    words = pcs.gearbox(transmitter.line)
+    receiver = pcs.Receiver(fec=fec)
+    receiver.blocks(pcs.ungearbox(words))
+    assert receiver.errors == []
+    assert receiver.frames == sent
+    assert receiver.idle_runs == [0] * 11
+    for llid, line in receiver.frames:
+        assert ref.open_frame(line, key, 0x0200000000AB)
+
+
+def test_receiver_finds_errors():
+    key = bytes(16)
+    transmitter = pcs.Transmitter(fec=True)
+    line = ref.secure_frame(bytes(60), 7, 0, key, 1, 0)
+    transmitter.frame(line, 7)
+    transmitter.idles(60)
+    blocks = list(transmitter.line)
+    blocks[3] ^= 1 << 20
+    receiver = pcs.Receiver(fec=True)
+    receiver.blocks(blocks)
+    assert "parity" in receiver.errors
+    with pytest.raises(ValueError):
+        ref.open_frame(line[:30] + bytes([line[30] ^ 1]) + line[31:], key)
+
+
+# COMMITTED VECTORS
+def test_vectors_are_current():
+    for name, text in gen_vectors.contents().items():
+        assert (gen_vectors.CASES / name).read_text() == text, name
