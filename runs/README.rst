@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the worst at SS for setup
+and at FF for hold, in ps, from the flow's own reports unless the row names
+sign-off. Area is the placed instance count without fill and taps, or the
+die where stated. Paths through the SRAM macros rest on typical-only views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - GHASH digit
+     - Stage reached
+     - Func WNS
+     - Func TNS
+     - Worst hold
+     - Overflow
+     - Router DRC
+     - Area
+   * - place-d32
+     - 32
+     - placement
+     - +17.8
+     - 0
+     - -11.7 (shift)
+     - not routed
+     - not routed
+     - 53,943 instances, 167.40 x 150.12 um
+   * - route-d32
+     - 32
+     - GDS
+     - +25.9
+     - 0
+     - -62.1 (func)
+     - 6 gcell edges
+     - 38
+     - 167.40 x 150.12 um
+   * - route-d16
+     - 16
+     - GDS
+     - +48.7
+     - 0
+     - +10.1 (every mode)
+     - 1 track on 1 gcell edge
+     - 0
+     - 162.00 x 150.12 um
+   * - signoff-full1
+     - 16
+     - sign-off of route-d16
+     - +53.6
+     - 0
+     - +9.7 (every mode)
+     - 
+     - 0
+     - 54,047 placed cells, 24,319 um2
+
+Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst. The
+layout picture of route-d16 is alcor_dstx.png.
