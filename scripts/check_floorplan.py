@@ -170,8 +170,9 @@ def check_macros(verdicts, design, masters, settings):
         for x in xs:
             names = sorted(columns[x], key=lambda name: boxes[name][1])
             stack = [boxes[name] for name in names]
-            if any(not near(upper[1], lower[3]) for lower, upper in zip(stack, stack[1:])):
-                faults.append(f"column at x {x:.3f} is not one stack")
+            gap = settings.get("table_gap", 0.0)
+            if any(abs(upper[1] - lower[3] - gap) > 0.01 for lower, upper in zip(stack, stack[1:])):
+                faults.append(f"column at x {x:.3f} is not one stack with {gap:g} um between its macros")
             bottom, top = stack[0][1], stack[-1][3]
             if near(bottom, die[1]):
                 other = die[3] - top
