@@ -358,7 +358,8 @@ Registers
 The AHB-Lite slave answers every transfer with zero wait states and an OKAY
 response. Registers are 32 bits, at word addresses. A read of an unmapped
 address returns 0 and a write to one is ignored. Transfers other than 32 bits
-are ignored on write and read the whole word. A read returns the register as
+are ignored on write and read the whole word. Register bits that the table
+below does not name read 0. A read returns the register as
 it was before any write in the same cycle.
 
 .. list-table::
@@ -453,7 +454,8 @@ leave the bit set.
 Counters
 ~~~~~~~~
 
-The core counts frames in 32-bit counters that stop at 0xFFFFFFFF. The
+The core counts frames in 32-bit counters that stop at 0xFFFFFFFF. Each frame
+counts once: a frame cut by a line reset counts only in CNT_LINE. The
 CNT registers hold a snapshot, taken by the command SNAPSHOT. A core reset
 clears the core's counters, and an AHB reset clears the snapshot.
 
@@ -542,7 +544,9 @@ Resets
      - every AHB register
 
 ``rst_core_n`` and ``rst_line_n`` are asserted asynchronously and released
-synchronously inside the block. ``rst_ahb_n`` is an AHB input, sampled on
+synchronously inside the block. Each acts through a two-flop synchronizer, so
+``frm_ready`` and ``tx_data`` reach 0 within four cycles of their clock after
+the pin falls, and a port is counted as in reset from then on. ``rst_ahb_n`` is an AHB input, sampled on
 ``clk_ahb``. The core reset's minimum covers three ``clk_line`` cycles, so
 that the line side sees it.
 
