@@ -41,8 +41,10 @@ module dstx_rs_enc (
   logic [QUEUE_BITS-1:0] queue;     // message bits, bit 0 the oldest
   logic [6:0]            fill;
   logic [6:0]            step_count;
-  logic [7:0]            remainder [32];
-  logic [7:0]            remainder_next [32];
+  // Packed rather than an array of bytes: in the flattened netlist Verilator
+  // sign-extended a parity byte with bit 7 set into the bits above it.
+  logic [31:0][7:0]      remainder;
+  logic [31:0][7:0]      remainder_next;
   logic                  step;
   logic                  last_step;
   logic [69:0]           message_bits;
