@@ -171,3 +171,6 @@ scan-sim: place
 	$(PYTHON) scripts/scan_sim.py --netlist $(BUILD)/scan_sim/$(TOP).v --chains $(BUILD)/place/scan_chains.tsv \
 	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(BUILD)/scan_sim
 	cd $(BUILD)/scan_sim && $(call simulate,files.f,scan_sim_tb)
+
+# OWN IR CHECK
+include scripts/ir.mk

@@ -68,12 +68,14 @@ set pin_clearance 0.2
 set pin_spacing 3
 
 # POWER GRID
-# M5 and M6 straps as in the platform. M7 straps only carry the supply from M6 up to the M8 and M9 mesh, which
-# holds nothing else. Straps just under 0.5 um keep the 0.04 um spacing of narrow wires.
+# M5 straps stand at half the platform's pitch. At 5.4 um the rails, their via stacks and M5 itself gave 7 of the
+# 18.6 mV that VSS dropped at the north-east corner, and the last strap stood 4.9 um short of the east edge. M6
+# straps are as in the platform. M7 straps only carry the supply from M6 up to the M8 and M9 mesh, which holds
+# nothing else. Straps just under 0.5 um keep the 0.04 um spacing of narrow wires.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
