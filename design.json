@@ -76,7 +76,8 @@
       "+test=reset_ahb",
       "+test=reset_min",
       "+test=underrun_trace",
-      "+test=fec_off"
+      "+test=fec_off",
+      "+test=kat +ahb_period_ns=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -93,7 +93,7 @@ step it carries the last flop of each chain in every mode.
      - in
      - 1
      -
-     - AHB clock (HCLK), 750 MHz
+     - AHB clock (HCLK), 750 MHz at most, any lower frequency allowed
    * - ``rst_ahb_n``
      - in
      - 1
