@@ -33,7 +33,7 @@ own-checks: check-floorplan check-slvt check-pass-bus check-bumps
 
 # SIGN-OFF COMMAND
 signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-design
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-design
 
 signoff-early: macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early

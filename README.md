@@ -67,7 +67,7 @@ outside the checkout if you want results kept apart.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: flow through placement with its checks, equivalence, scan chains, the model's tests, the own layout checks, `signoff run --early` on the placed DEF, and `signoff run --only lock,design,bench`; ends with `N passed, N failed` |
+| `make ci` | the test command: flow through placement with its checks, equivalence, scan chains, the model's tests, the own layout checks, `signoff run --early` on the placed DEF, and `signoff run --only lock,design,bench,coverage,mutants`; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan, placement |
 | `make picture` | everything through routing, the GDS and the picture |
 | `make scan-sim` | scan shift simulation through every chain |
