@@ -140,6 +140,7 @@ clean:
 
 # HAND-OFF
 include scripts/pin_order.mk
+include flow/handoff.mk
 
 # PROTOCOL MODELS (outside CI)
 include model/model.mk

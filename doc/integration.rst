@@ -374,39 +374,52 @@ Hand-off views
    :header-rows: 1
 
    * - View
+     - Files in ``build/handoff``
      - Contents
      - make target
-     - State
+     - Checked by ``handoff-check``
    * - GDS
+     - ``alcor_dstx.gds``
      - merged layout, top cell ``alcor_dstx``
-     - none yet
-     - not built
+     - ``handoff``, a copy of what ``gds`` writes
+     - present
    * - LEF
-     - outline, pins, obstructions on M1 to M7, M9 supply straps
-     - none yet
-     - not built
+     - ``alcor_dstx.lef``
+     - outline, signal pins, obstructions over the whole die on M1 to M9,
+       ``VDD`` and ``VSS`` on the M9 straps, the M8 mesh and the rails below
+     - ``handoff``
+     - size and every pin (name, direction, layer, shape) against the final
+       DEF
    * - Liberty
-     - one view per mode at SS and at FF, with the arcs of all three clocks,
-       each written with one corner loaded and without the input driving
-       cells
-     - none yet
-     - not built
+     - ``alcor_dstx_<mode>_<corner>.lib``
+     - one cell for each of func, shift and capture at SS, TT and FF, each
+       written in a session of its own with only that corner's libraries,
+       from the constraints without the input driving cells
+     - ``handoff``
+     - read alone in OpenSTA at its corner, with every port of the netlist
+       in its direction and at least one clock pin
    * - Netlist
-     - final netlist with scan
-     - ``synth`` writes the netlist before scan
-     - final netlist not built
+     - ``alcor_dstx.v``
+     - final netlist with scan, without fill and taps
+     - ``handoff``, a copy of what ``finish`` writes
+     - linked at every corner by the other checks
    * - SPEF
-     - parasitics at each corner
-     - none yet
-     - not built
+     - ``alcor_dstx_<corner>.spef``
+     - extracted parasitics of the final layout, one file a corner
+     - ``handoff``
+     - present
    * - SDC
-     - ``constraints/func.sdc``, ``shift.sdc`` and ``capture.sdc``
-     - none, the sources are in the repository
-     - no self-contained copy yet
+     - ``alcor_dstx_<mode>.sdc``
+     - the committed constraints of a mode in one file, with every port
+       budget against the register clock pin that the mean arrival picks on
+       the final tree, and the input drivers without a library name
+     - ``handoff``
+     - read on the handed-off netlist at SS, TT and FF without a warning
    * - Pin order
-     - the four ``pin_order_*.txt`` files
-     - ``pin-order``
-     - built from the placed layout
+     - ``pin_order_*.txt``
+     - the pin order of each edge
+     - ``handoff``, which runs ``pin-order`` on the final DEF
+     - the checks of ``pin-order``
 
 The timing views must be written without the input driving cells, because
 these add the clock port's driver to every arc and would show the chip better
@@ -417,11 +430,18 @@ clock arrivals are resolved.
 Not done yet
 ------------
 
-- The layout stops at placement. GDS, LEF, Liberty, SPEF and the final
-  netlist are not built, and no make target writes them.
-- The pin order is written from the placed layout. Pins are fixed at the
-  floorplan, but the files must be written again from the final layout
-  (``PIN_ORDER_DEF`` and ``PIN_ORDER_STAGE`` select it).
+- The platform's extraction rules hold one process corner, so the three
+  SPEF files carry the same parasitics, and every Liberty view is built on
+  them.
+- The Liberty views leave out the path exceptions that name ``-to`` or
+  ``-through``. In func and capture these are the bounds on the clock domain
+  crossings, which no port path passes. In shift the functional outputs keep
+  arcs from ``clk_core`` that ``alcor_dstx_shift.sdc`` declares false, so the
+  chip must apply that file's false paths when it times shift.
+- The LEF keeps the layout's shapes where they reach past the outline, by up
+  to 0.023 um.
+- ``make pin-order`` alone still reads the placed layout. ``make handoff``
+  writes the files from the final DEF.
 - The insertion delay of ``clk_core`` and the shortest delay from the clock to
   ``pass_out`` are unknown until the clock trees are built, so the skew and
   hold budget of the channel can't be checked yet.

@@ -1,0 +1,65 @@
+include tools/handoff.mk
+
+# HAND-OFF VIEWS
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SDC = $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDC) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef \
+    $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib)) \
+  $(foreach side,north south east west,$(HANDOFF_DIR)/pin_order_$(side).txt)
+
+.PHONY: handoff handoff-check
+
+# The pin order is written from the final DEF, which gds has already brought up to date.
+handoff: gds
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(HANDOFF_DIR)/
+	@echo "handoff: abstract"
+	@FINAL_DB=$(FINAL)/$(TOP).odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	  $(call layout,flow/handoff_lef.tcl) > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	  for mode in $(MODES); do \
+	    log=$(HANDOFF_WORK)/model_$${mode}_$$corner.log; \
+	    CORNER=$$corner MODE=$$mode SPEF_OUT=$$spef FINAL_DB=$(FINAL)/$(TOP).odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	      WORK_DIR=$(HANDOFF_WORK)/$${mode}_$$corner $(call layout,flow/handoff_model.tcl) > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	    grep -E '^[a-z]+_[a-z]+ +setup_wns' $$log | sed 's/^/handoff: timing model /'; \
+	    spef=; \
+	  done; \
+	done
+	@for mode in $(MODES); do \
+	  echo "handoff: constraints of $$mode"; \
+	  MODE=$$mode FINAL_DB=$(FINAL)/$(TOP).odb FINAL_SPEF=$(FINAL)/$(TOP).spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call layout,flow/handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory pin-order PIN_ORDER_STAGE= PIN_ORDER_DEF=$(FINAL)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR)
+	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
+
+# CHECKS
+# The abstract is compared with the final DEF. At each corner the constraints of every mode are read against the
+# handed-off netlist, and each timing model is read in a session of its own. Every check runs even after one fails.
+handoff-check:
+	@mkdir -p $(HANDOFF_WORK)
+	@failed=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  if [ ! -s $$view ]; then echo "CHECK $$(basename $$view): missing or empty"; failed=1; fi; \
+	done; \
+	$(PYTHON) flow/handoff_check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FINAL)/$(TOP).def || failed=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_WORK)/check_sdc_$$corner.log; \
+	  CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(TOP).v LIBERTY= SDC_FILES="$(HANDOFF_SDC)" \
+	    $(call view_timer,flow/handoff_check.tcl) > $$log 2>&1 || failed=1; \
+	  grep -E '^(CHECK sdc|FAULT)' $$log || { echo "CHECK $$log: no result"; failed=1; }; \
+	  for mode in $(MODES); do \
+	    log=$(HANDOFF_WORK)/check_$${mode}_$$corner.log; \
+	    CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(TOP).v LIBERTY=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.lib SDC_FILES= \
+	      $(call view_timer,flow/handoff_check.tcl) > $$log 2>&1 || failed=1; \
+	    grep -E '^(CHECK liberty|FAULT)' $$log || { echo "CHECK $$log: no result"; failed=1; }; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "handoff-check: failed, logs in $(HANDOFF_WORK)"; exit 1; fi; \
+	echo "handoff-check: every view passed"

@@ -1,0 +1,79 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $threads
+set corner [string toupper $::env(CORNER)]
+set mode $::env(MODE)
+set scene ${mode}_[string tolower $corner]
+set out $::env(HANDOFF_DIR)
+set work $::env(WORK_DIR)
+file mkdir $work
+
+# LIBRARIES OF THE CORNER
+# Only this corner's cells are loaded. With a second corner in the session, the fast view gets the slow
+# clock-to-output. The macros have one view, which serves every corner.
+set libraries {}
+foreach vt $::env(VTS) {
+    lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]]
+}
+foreach macro $::env(MACROS) {
+    lappend libraries $platform/lib/NLDM/$macro.lib
+}
+foreach lib $libraries {
+    read_liberty $lib
+}
+
+read_db $::env(FINAL_DB)
+
+# PARASITICS
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+set spef [expr {$::env(SPEF_OUT) ne "" ? $::env(SPEF_OUT) : "$work/$design.spef"}]
+write_spef $spef
+read_spef $spef
+
+# CONSTRAINTS WITHOUT INPUT DRIVERS
+# The views are written from copies of the constraints that drop set_driving_cell. A driver on the clock ports
+# adds its delay to every arc, and would show the chip more hold margin than the flat layout has.
+foreach source [glob [file join $::env(CONSTRAINTS_DIR) *.sdc]] {
+    set stream [open $source]
+    set lines [split [read $stream] \n]
+    close $stream
+    set stream [open [file join $work [file tail $source]] w]
+    puts -nonewline $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+    close $stream
+}
+
+# TIMING MODEL
+# Each mode is written in a session of its own, because a mode read after others kept some of their settings.
+# Behind func and shift, capture showed 40 ps less hold slack than alone. The scene is made before the constraints
+# are read, because at_mean_arrival looks for register clock pins in the scenes that exist.
+set ::clock_tree_built 1
+set_mode $mode
+define_scene $scene -mode $mode -liberty $libraries
+read_sdc [file join $work $mode.sdc]
+set_propagated_clock [all_clocks]
+puts [format "%-10s setup_wns %8.1f hold_wns %8.1f" $scene [worst_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene]]
+write_timing_model -scene $scene -library_name ${design}_$scene -cell_name $design $out/${design}_$scene.lib
+
+# OPERATING POINT
+# The writer gives every view 0.70 V and 25 C. The corner's own supply and temperature are copied from its cell
+# library, so that the chip can tell the views apart.
+set stream [open [lindex [lsearch -all -inline -glob $libraries *_SEQ_*] 0]]
+set cells [read $stream 20000]
+close $stream
+regexp {nom_voltage\s*:\s*([-\d.]+)} $cells -> voltage
+regexp {nom_temperature\s*:\s*([-\d.]+)} $cells -> temperature
+set model $out/${design}_$scene.lib
+set stream [open $model]
+set text [read $stream]
+close $stream
+set text [regsub -line {^(\s*nom_voltage\s*:\s*)[-\d.]+} $text "\\1$voltage"]
+set text [regsub -line {^(\s*nom_temperature\s*:\s*)[-\d.]+} $text "\\1$temperature"]
+set text [regsub -line {^(\s*voltage_map\("VDD",\s*)[-\d.]+} $text "\\1$voltage"]
+set stream [open $model w]
+puts -nonewline $stream $text
+close $stream
+puts "$scene written at $voltage V and $temperature C"

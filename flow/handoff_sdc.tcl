@@ -1,0 +1,29 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $::env(FINAL_DB)
+read_spef $::env(FINAL_SPEF)
+set out $::env(HANDOFF_DIR)
+
+# RESOLVED CONSTRAINTS
+# The constraints of one mode are read behind the final tree with both corners loaded, as at sign-off, so that
+# each port budget is written against the register clock pin that at_mean_arrival picks there. Its scenes are made
+# first, because at_mean_arrival looks for register clock pins in the scenes that exist.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] scenes.tcl]
+set mode $::env(MODE)
+set_mode $mode
+define_scene ${mode}_ss -mode $mode -liberty $corner_libraries(SS)
+define_scene ${mode}_ff -mode $mode -liberty $corner_libraries(FF)
+read_constraints $mode
+set_propagated_clock [all_clocks]
+set file $out/${design}_$mode.sdc
+write_sdc -mode $mode $file
+
+# The writer names the slow library in every set_driving_cell. That option is taken out, so that the file reads
+# at any corner and the driver comes from the libraries loaded there.
+set stream [open $file]
+set text [read $stream]
+close $stream
+set stream [open $file w]
+puts -nonewline $stream [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+close $stream
