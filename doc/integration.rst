@@ -15,12 +15,10 @@ in doc/plan.rst.
 Outline
 -------
 
-The die is a rectangle of 167.40 x 150.12 um, and core and die are the same
+The die is a rectangle of 162.00 x 150.12 um, and core and die are the same
 box. The height is 556 rows of 0.27 um. The width follows from the cell and
-macro area at 53% utilization, rounded up to 3,100 sites of 0.054 um, and the
-derivation is in flow/settings.tcl. A GHASH digit of 16 would narrow the die
-to about 162 um. The height would stay, so the pitch below does not depend on
-the digit.
+macro area at 53% utilization with the 16-bit GHASH digit, rounded to 3,000
+sites of 0.054 um, and the derivation is in flow/settings.tcl.
 
 Slice pitch and channel
 -----------------------
@@ -69,7 +67,7 @@ Pins
 
 Pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7 and
 0.070 x 0.032 um on M6, each touching its edge. Positions are pin centres in
-um from the die origin, as placed today.
+um from the die origin, as placed in the final layout of run signoff-full2.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +79,7 @@ um from the die origin, as placed today.
    * - ``pass_in[575:0]``
      - north
      - M5
-     - x from 0.924 (bit 0) to 166.524 (bit 575), every 0.288
+     - x from 0.780 (bit 0) to 161.772 (bit 575), about 0.28 apart
    * - ``pass_out[575:0]``
      - south
      - M5
@@ -89,15 +87,15 @@ um from the die origin, as placed today.
    * - ``clk_core``, ``rst_core_n``
      - north
      - M7
-     - x 83.728 and 84.368, the middle of the edge
+     - x 80.976 and 81.616, the middle of the edge
    * - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``
      - north
      - M7
-     - x 99.728 to 141.968, above the table macros, in no bit order
+     - x 94.288 to 136.912, above the table macros, in no bit order
    * - ``test_mode``, ``scan_en``
      - north
      - M7
-     - x 140.944 and 118.032
+     - x 139.024 and 115.216
    * - ``scan_in``, ``scan_out``
      - north
      - M7
@@ -106,21 +104,21 @@ um from the die origin, as placed today.
    * - ``frm_*``
      - west
      - M6
-     - y 35.600 to 113.808 in name order, every 0.832
+     - y 33.680 to 116.624 in name order, about 0.88 apart
    * - ``tx_data[63:0]``
      - east
      - M6
-     - y 76.816 to 96.528, in no bit order
+     - y 46.864 to 69.520, in no bit order
    * - ``rst_line_n``, ``clk_line``
      - east
      - M6
-     - y 105.488 and 137.744
+     - y 42.640 and 129.424
    * - ``VDD``, ``VSS``
      - whole die
      - M9
      - straps, see Power
 
-The quarters for the scan pins start at x 15.824, 57.680, 99.536 and 141.392.
+The scan pins of the four groups start at x 15.120, 55.952, 96.144 and 136.656.
 The AHB and ``tx_data`` pins keep the order in which the pin placer left them,
 so the chip must route them by the pin order files and not by bit number.
 
