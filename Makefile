@@ -147,6 +147,8 @@ include model/model.mk
 
 # SIGN-OFF AND OWN CHECKS
 include scripts/checks.mk
+include scripts/reset_sim.mk
+include scripts/signoff.mk
 
 model-test:
 	@cd model && $(PYTHON) -m pytest -q

@@ -1,0 +1,41 @@
+# FULL SIGN-OFF
+# The layout is built to GDS, the sign-off command judges it, and the project's own scripts follow. Every step runs
+# after a failure, each against what the flow left, and the summary lists the failed ones. The sign-off command
+# exits 0 for OPEN (every failure pending), so its verdict line is printed beside the summary.
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+SIGNOFF_JOBS := 8
+SIGNOFF_LOGS := $(BUILD)/signoff_steps
+SIGNOFF_STEPS := picture macro-liberty signoff-run own-checks-final scan-chains scan-sim reset-sim ir-check handoff \
+  handoff-check
+
+# Steps after the build must not start the flow again where it failed, so its targets count as made.
+SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture
+
+.PHONY: signoff signoff-run own-checks-final
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+own-checks-final:
+	@$(MAKE) --no-print-directory own-checks LAYOUT_DEF=$(FINAL)/$(TOP).def
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
+	failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if [ $$step = picture ]; then keep=""; else keep="$(addprefix -o ,$(SIGNOFF_FLOW))"; fi; \
+	  start=$$(date +%s); \
+	  { $(MAKE) --no-print-directory $$keep $$step 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } \
+	    | tee $(SIGNOFF_LOGS)/$$step.log; \
+	  status=$$(cat $(SIGNOFF_LOGS)/$$step.status); \
+	  minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+	  if [ "$$status" = 0 ]; then result=passed; else result="failed (exit $$status)"; failures="$$failures $$step"; fi; \
+	  printf '%-18s %-18s %4d min\n' $$step "$$result" $$minutes >> $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	echo "=== summary"; \
+	cat $(SIGNOFF_LOGS)/summary.txt; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-run.log 2>/dev/null | tail -1 | grep . || echo "no sign-off verdict"; \
+	if [ -n "$$failures" ]; then echo "signoff: failed steps:$$failures"; exit 1; fi; \
+	if ! grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-run.log; then echo "signoff: every step ran, but the verdict is not SIGNOFF PASS"; exit 1; fi; \
+	echo "signoff: every step passed"
