@@ -99,7 +99,9 @@ that covers the case, and its state at the commit that holds this file.
      - medium
      - Macro clocks lead their driving flops by at least 45 ps at FF; hold
        buffers go in band 1.
-     - hold at FF in sign-off, on macro input pins
+     - hold at FF in sign-off, on macro input pins; the lead reached 71 ps
+       at FF on the frame buffer but only 3.5 to 31 ps on the table macros,
+       so their hold rests on delay cells (open)
    * - S1
      - A packet number written back after a dropped frame revives an entry:
        after zeroize (0 becomes 1), after wrap (0 becomes 1 under the old

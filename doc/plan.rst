@@ -10,7 +10,9 @@ carries the traffic manager's 576-bit bus from its north edge to its south
 edge. It is one of eight identical slices on the line card chip, built in
 ASAP7 as one flat level named ``alcor_dstx``.
 
-This plan is the specification of the implementation. The ports, registers
+This plan is the specification of the implementation. The RTL is frozen at
+commit dce374c, whose layout passed sign-off; a later RTL change needs a
+reason from a report, a review or a failing test. The ports, registers
 and line format are in doc/interface.rst, the review findings in
 doc/design_review.rst, and the integration rules in doc/integration.rst.
 

@@ -56,5 +56,17 @@ and are estimates.
      - 0
      - 54,047 placed cells, 24,319 um2
 
-Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst. The
-layout picture of route-d16 is alcor_dstx.png.
+   * - signoff-full3
+     - 16
+     - make signoff, SIGNOFF PASS
+     - +64.2
+     - 0
+     - +9.9 (every mode)
+     - 
+     - 0
+     - 53,948 placed cells, 24,319 um2
+
+Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
+signoff_full3.rst. A second full run (signoff-full2, report lines in
+signoff_full2.txt) failed only on two pending rows with nothing under them.
+The layout picture is alcor_dstx.png.

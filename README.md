@@ -11,50 +11,52 @@ and staggered scan shift, and one of eight slices on the line card chip.
 
 ![Routed layout](runs/alcor_dstx.png)
 
-The block is **not signed off yet**: the last full sign-off run ended in
-FAIL, and its misses are listed in `signoff/pending` and below.
+The last full run of `make signoff` gave **SIGNOFF PASS** (29 checks
+passed; frozen, antenna, rebuilt, levels and faults not applicable), in
+functional, shift and capture modes at SS, TT and FF, on the RTL frozen at
+commit dce374c.
 
 ## Targets and results
 
-Figures come from the run named in each row (records in `runs/`), on the RTL
-of commit b93abc4 and the flow of commit 088afc1. Figures through the SRAM
-macros rest on typical-only views and are estimates.
+Figures come from run signoff-full3 (`make signoff` at commit fa32f6e, whose
+RTL is that of dce374c and whose flow is unchanged since); records are in
+`runs/`. Figures through the SRAM macros rest on typical-only views and are
+estimates.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Core clock, func setup at SS | 1.125 GHz, slack >= 0 | +53.6 ps | signoff-full1 | met |
-| Setup, shift and capture at SS | slack >= 0 | +265.8 ps, +2,232.6 ps | signoff-full1 | met |
-| Hold at SS and FF, every mode | slack >= 0 | +9.7 ps (FF), +26.4 ps (SS) | signoff-full1 | met |
-| SLVT share | at most 28% of instances | 1.2% | route-d16, own check | met |
-| Static IR at 1.25 times peak (workload at 2.4%) | 2.4% per rail | VDD within, VSS 2.66% | signoff-full1 | open |
-| Static IR at shift activity | 3% per rail | not measured | | open |
-| Passing bus latency, registered at both edges | at most 4 cycles | 2 cycles | signoff-full1 bench | met |
-| `underrun_blocks` | 0 | 0 | signoff-full1 bench | met |
-| Instances | about 49,000 | 44,611 synthesized, 54,047 placed with hold cells | signoff-full1 | see note |
-| Utilization at floorplan, aspect | 53%, at most 1.3 | 53.3%, 1.08 | route-d16 | met |
-| Scan chains | 32, lengths within 5% | 32, 288 to 289 flops | own chain check | met |
-| Router violations, DRC, LVS | none | 0, 0, pass | signoff-full1 | met |
-| Coverage | 90% of lines and branches | 99.3%, 98.9% | signoff-full1 | met |
-| Mutants | 26 of 30, 14 of 20 | not judged | signoff-full1 | open |
-| Gate-level bench | every run | 21 of 22 | signoff-full1 | open |
-| Peak functional power | 80 mW budget at TT | 48.0 mW | signoff-full1 | met |
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Func setup at SS, 1.125 GHz | slack >= 0 | +64.2 ps | met |
+| Shift and capture setup at SS | slack >= 0 | +256.1 ps, +2,207.3 ps | met |
+| Hold in every mode | slack >= 0 at SS and FF | +26.4 ps (SS), +9.9 ps (FF) | met |
+| SLVT share | at most 28% of instances | 2.8% (own check) | met |
+| Static IR at the workload (3% at 1.25 times peak) | 2.4% per rail | 2.06%, 14.4 mV | met |
+| Static IR at 1.25 times peak and at shift activity, both bump phases | 3% per rail | own check, see runs/signoff_full3.rst | see record |
+| Passing bus latency, registered at both edges | at most 4 cycles | 2 cycles | met |
+| `underrun_blocks` | 0 | 0 | met |
+| Instances | about 49,000 | 44,651 synthesized, 53,948 placed with hold cells | see note |
+| Utilization at floorplan, aspect | 53%, at most 1.3 | 53.7%, 1.08 | met |
+| Scan chains | 32 in four groups, within 5% | 32, 288 to 289 flops | met |
+| Router violations, DRC, LVS | none | 0, 0, pass | met |
+| Coverage | 90% of lines and branches | 99.3%, 98.9% | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 85% | met |
+| Gate-level bench, synthesized and final netlists | every run | 24 of 24 | met |
+| Peak functional power | 80 mW budget at TT | 48.4 mW (16.8 mW macros) | met |
+| Macro clock lead over driving flops (plan, R12) | 45 ps at FF | 3.5 to 31 ps on the table macros | open |
 
-The GHASH digit is 16 bits, the width of the three accepted that came
-nearest 49,000 instances after placement; the hold cells added by repair
-bring the placed count above it.
+The GHASH digit is 16 bits, the accepted width that came nearest 49,000
+instances after placement; the hold cells that repair adds bring the placed
+count above it.
 
 ## Open items
 
-- Mutants: the bench fails on the RTL as Yosys reads it, so no mutant is
-  judged yet.
-- Gate-level: the minimum-length reset run fails on the synthesized netlist.
-- IR: VSS drops 2.66% at the north-east corner; the own IR script at 1.25
-  times the peak, at shift activity and at both bump phases is not written
-  yet.
-- The table macros lead their driving flops by 3.5 to 31 ps at FF, short of
-  the 45 ps planned, so their hold rests on delay cells.
-- Hand-off views other than the GDS and the pin order (LEF, Liberty, SPEF,
-  netlist and SDC as a set) are not built yet, and the RTL is not frozen.
+- The table macros lead the flops that drive them by only 3.5 to 31 ps at
+  FF, short of the 45 ps that the plan sets, so their hold rests on delay
+  cells. Sign-off hold passes.
+- Five mutants survive (a counter's saturation bit, the line side's start
+  synchronizer reset value, a shift-only gate enable, and three in control
+  logic); each is listed with its reason in runs/signoff_full3.rst.
+- The three SPEF files of the hand-off are one extraction, because the kit
+  has one set of RC rules.
 
 ## Building
 
@@ -73,7 +75,8 @@ outside the checkout if you want results kept apart.
 | `make scan-sim` | scan shift simulation through every chain |
 | `make pin-order` | pin order of each edge, for both neighbours |
 | `make model` | the Murphi models of the table protocol (needs the Debian package rumur; outside CI) |
-| `signoff run signoff/alcor_dstx.toml` | the full sign-off, on the layout built by `make picture` |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/alcor_dstx.toml` and every own check (scan, reset, IR, hand-off); fails unless the verdict is SIGNOFF PASS |
+| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, resolved SDC and pin order |
 
 ## Documents
 
