@@ -148,6 +148,7 @@ include model/model.mk
 # SIGN-OFF AND OWN CHECKS
 include scripts/checks.mk
 include scripts/reset_sim.mk
+include scripts/key_residue.mk
 include scripts/signoff.mk
 
 model-test:
