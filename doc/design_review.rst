@@ -150,3 +150,16 @@ that covers the case, and its state at the commit that holds this file.
      - medium
      - ZEROIZE_DONE waits until the framer holds no such frame.
      - Murphi protocol model; bench zeroize during a 1996-byte frame
+   * - Z1
+     - After a load, a frame and a zeroize, or after a core reset, the table
+       read register, GCM control's key and subkey, the AES round key, state
+       and output, and the command crossing's key still hold the last key.
+       They have no reset, so a scan unload reads the key after
+       ZEROIZE_DONE.
+     - high
+     - The key-load engine clears those registers once the zeroize has
+       drained every frame that read the old key, in the cycle that sets
+       ZEROIZE_DONE, and throughout the sweep after a core reset. The
+       command crossing clears its key once the core is seen idle.
+     - key-residue scan unload of the final netlist, after a zeroize and
+       after a core reset

@@ -351,6 +351,12 @@ manager's.
 - Zeroize writes 0 into every word of every entry. The end of each core reset
   runs the same sweep, with ``frm_ready`` at 0 and commands held until it
   ends.
+- No key survives a zeroize or a core reset anywhere in the block. Every
+  register that holds a key, a hash subkey or a round key (the table's read
+  register, the frame's key and subkey in GCM control, the AES round key,
+  state and output, and the command crossing's key) reads 0 once
+  ZEROIZE_DONE is set, and once the sweep after a core reset has ended. A
+  scan unload then shows 0 in every bit of them.
 
 Registers
 ---------

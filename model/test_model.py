@@ -197,3 +197,36 @@ def test_receiver_finds_errors():
 def test_vectors_are_current():
     for name, text in gen_vectors.contents().items():
         assert (gen_vectors.CASES / name).read_text() == text, name
+
+
+# ASSOCIATION TABLE
+def test_table_packet_numbers():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    table.load(3, key, 0xFFFFFFFE)
+    assert table.frame(3) == (key, 0xFFFFFFFE)
+    assert table.frame(3) == (key, 0xFFFFFFFF)
+    assert table.frame(3) is None
+    assert table.frame(4) is None
+
+
+def test_zeroize_leaves_no_key():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    table.load(7, key, 1)
+    table.frame(7)
+    assert not table.zeroize()
+    assert table.keys_held() == {key}
+    table.frame_sent()
+    assert table.keys_held() == set()
+
+
+def test_core_reset_leaves_no_key():
+    table = ref.AssociationTable()
+    key = bytes(range(1, 17))
+    table.load(9, key, 5)
+    table.frame(9)
+    table.frame_sent()
+    assert table.keys_held() == {key}
+    table.core_reset()
+    assert table.keys_held() == set()

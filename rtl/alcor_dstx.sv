@@ -98,6 +98,7 @@ module alcor_dstx #(
   logic         hk_done;
   logic [127:0] hk_h;
   logic         key_in_use;
+  logic         key_clear;
 
   // CRYPTO CORES
 
@@ -313,7 +314,8 @@ module alcor_dstx #(
     .ev_drop_unusable     (ev_drop_unusable),
     .ev_drop_parity       (ev_drop_parity),
     .ev_drop_line         (ev_drop_line),
-    .key_in_use           (key_in_use)
+    .key_in_use           (key_in_use),
+    .key_clear            (key_clear)
   );
 
   dstx_aes_core u_aes (
@@ -326,7 +328,8 @@ module alcor_dstx #(
     .in_tag    (aes_in_tag),
     .out_valid (aes_out_valid),
     .out_block (aes_out_block),
-    .out_tag   (aes_out_tag)
+    .out_tag   (aes_out_tag),
+    .key_clear (key_clear)
   );
 
   dstx_ghash #(.DIGIT(GHASH_DIGIT)) u_ghash (
@@ -364,7 +367,8 @@ module alcor_dstx #(
     .ld_h                 (ld_h),
     .ld_pn                (ld_pn),
     .ld_parity_invert     (ld_parity_invert),
-    .ld_done              (ld_done)
+    .ld_done              (ld_done),
+    .key_clear            (key_clear)
   );
 
   dstx_key_load u_key_load (
@@ -397,7 +401,8 @@ module alcor_dstx #(
     .ld_done           (ld_done),
     .busy              (load_busy),
     .ev_load_done      (ev_load_done),
-    .ev_zeroize_done   (ev_zeroize_done)
+    .ev_zeroize_done   (ev_zeroize_done),
+    .key_clear         (key_clear)
   );
 
   dstx_cmd_cdc_core u_cmd_core (

@@ -9,7 +9,8 @@ module dstx_aes_core (
   input  logic [1:0]   in_tag,
   output logic         out_valid,
   output logic [127:0] out_block,
-  output logic [1:0]   out_tag
+  output logic [1:0]   out_tag,
+  input  logic         key_clear            // only while no block runs
 );
 
   // A block taken in cycle n (in_valid and in_ready both 1) runs its rounds in
@@ -150,6 +151,9 @@ module dstx_aes_core (
     end else if (!in_ready) begin
       state <= mix_columns ^ next_key;
       round_key <= next_key;
+    end else if (key_clear) begin
+      state <= '0;
+      round_key <= '0;
     end
   end
 
@@ -158,6 +162,8 @@ module dstx_aes_core (
   always_ff @(posedge clk) begin
     if (last_round) begin
       out_block <= shift_rows ^ next_key;
+    end else if (key_clear) begin
+      out_block <= '0;
     end
   end
 

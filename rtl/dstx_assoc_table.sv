@@ -26,7 +26,8 @@ module dstx_assoc_table (
   input  logic [127:0] ld_h,
   input  logic [31:0]  ld_pn,
   input  logic         ld_parity_invert,
-  output logic         ld_done
+  output logic         ld_done,
+  input  logic         key_clear           // the read register holds the last key read
 );
 
   localparam int WORDS = 9;
@@ -199,6 +200,8 @@ module dstx_assoc_table (
   always_ff @(posedge clk) begin
     if (read_in_macro) begin
       read_word <= macro_rdata;
+    end else if (key_clear) begin
+      read_word <= '0;
     end
   end
 

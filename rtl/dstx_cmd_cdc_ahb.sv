@@ -106,11 +106,21 @@ module dstx_cmd_cdc_ahb (
     end
   end
 
+  // The key is cleared once no request is up and the core is seen idle after
+  // the settle count, the same condition under which a new one may be raised,
+  // so no core that still presents a request can read the cleared key.
+  always_ff @(posedge clk) begin
+    if (raise) begin
+      request_key <= stage_key;
+    end else if (~request & (state_seen == IDLE) & (settle == 3'd0)) begin
+      request_key <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (raise) begin
       request_op <= issued_op;
       request_index <= issued_index;
-      request_key <= stage_key;
       request_pn <= stage_pn;
       request_parity_invert <= issued_parity_invert;
       request_fec_en <= issued_fec_en;

@@ -69,7 +69,8 @@ module dstx_framer (
   output logic         ev_drop_line,
 
   // Key-load engine
-  output logic         key_in_use
+  output logic         key_in_use,
+  input  logic         key_clear
 );
 
   logic         accept;
@@ -207,6 +208,7 @@ module dstx_framer (
     .hk_key        (hk_key),
     .hk_done       (hk_done),
     .hk_h          (hk_h),
+    .key_clear     (key_clear),
     .ks_valid      (ks_valid),
     .ks_data       (ks_data),
     .ks_pop        (ks_pop),

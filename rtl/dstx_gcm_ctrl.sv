@@ -39,6 +39,7 @@ module dstx_gcm_ctrl #(
   input  logic [127:0] hk_key,
   output logic         hk_done,
   output logic [127:0] hk_h,
+  input  logic         key_clear,
 
   // Keystream toward the frame builder
   output logic         ks_valid,
@@ -137,6 +138,9 @@ module dstx_gcm_ctrl #(
       key <= start_key;
       gh_h <= start_h;
       secure_length <= start_length - 11'd12;
+    end else if (key_clear) begin
+      key <= '0;
+      gh_h <= '0;
     end
   end
 

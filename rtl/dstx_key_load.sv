@@ -38,7 +38,8 @@ module dstx_key_load (
 
   output logic         busy,
   output logic         ev_load_done,
-  output logic         ev_zeroize_done
+  output logic         ev_zeroize_done,
+  output logic         key_clear           // clear every key register outside the table
 );
 
   localparam logic [2:0] OP_LOAD     = 3'd1;
@@ -173,6 +174,19 @@ module dstx_key_load (
   end
 
   assign busy = (state != STATE_IDLE) || cfg_take || snap_take;
+
+  // KEY CLEAR
+
+  // The framer's, GCM's and AES's key registers hold the last frame's key until a
+  // zeroize has drained every frame that read it, and are cleared then. The
+  // sweep after a core reset clears them too, because they have no reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_clear <= 1'b0;
+    end else begin
+      key_clear <= ((state == STATE_DRAIN) && !key_in_use) || ((state == STATE_IDLE) && sweep_busy);
+    end
+  end
 
   // KEY COPY
 

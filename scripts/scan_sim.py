@@ -18,6 +18,7 @@ AHB_PERIOD_NS = 1.334
 # register is the packet number and is not key material.
 KEY_REGISTERS = [
     "u_assoc_table.read_word[0:271]",
+    "u_assoc_table.macro_wdata[0:271]",
     "u_framer.u_gcm.key",
     "u_framer.u_gcm.gh_h",
     "u_aes.round_key",

@@ -1,0 +1,61 @@
+from .crypto import aes128_encrypt
+
+ENTRIES = 256
+PN_LAST = 0xFFFFFFFF
+
+
+class AssociationTable:
+    """Entries with key, hash subkey and packet number, and the key that the data path last held."""
+
+    def __init__(self):
+        self.entries = [(bytes(16), bytes(16), 0) for _ in range(ENTRIES)]
+        self.held_key = None
+        self.in_flight = 0
+        self.zeroize_open = False
+
+    def load(self, index, key, pn):
+        self.entries[index] = (key, aes128_encrypt(key, bytes(16)), pn)
+
+    def usable(self, index):
+        return self.entries[index][2] != 0
+
+    # A frame on a usable entry takes P and writes back P+1, or 0 after 0xFFFFFFFF.
+    def frame(self, index):
+        key, subkey, pn = self.entries[index]
+        if pn == 0:
+            return None
+        self.entries[index] = (key, subkey, 0 if pn == PN_LAST else pn + 1)
+        self.held_key = key
+        self.in_flight += 1
+        return key, pn
+
+    def frame_sent(self):
+        self.in_flight -= 1
+        self._finish_zeroize()
+
+    # The sweep clears the table at once. ZEROIZE_DONE, and the clear of every key the data path holds, wait for
+    # the frames that read their entry before the sweep ended.
+    def zeroize(self):
+        self.entries = [(bytes(16), bytes(16), 0) for _ in range(ENTRIES)]
+        self.zeroize_open = True
+        return self._finish_zeroize()
+
+    def _finish_zeroize(self):
+        if self.zeroize_open and self.in_flight == 0:
+            self.zeroize_open = False
+            self.held_key = None
+            return True
+        return False
+
+    # A core reset drops the frames in flight, and its sweep clears the table and every held key.
+    def core_reset(self):
+        self.entries = [(bytes(16), bytes(16), 0) for _ in range(ENTRIES)]
+        self.in_flight = 0
+        self.zeroize_open = False
+        self.held_key = None
+
+    def keys_held(self):
+        keys = {key for key, subkey, pn in self.entries if any(key) or any(subkey)}
+        if self.held_key is not None:
+            keys.add(self.held_key)
+        return keys
