@@ -3,17 +3,25 @@ include tools/handoff.mk
 # HAND-OFF VIEWS
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
+IR_DIR ?= $(BUILD)/ir
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_HOLD_CORNERS := ss ff
 HANDOFF_SDC = $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
+HANDOFF_HOLD = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_HOLD_CORNERS), \
+  $(HANDOFF_DIR)/hold_$(mode)_$(corner).rpt))
+HANDOFF_IR = $(foreach activity,functional shift,$(HANDOFF_DIR)/ir_$(activity).rpt \
+  $(foreach net,VDD VSS,$(HANDOFF_DIR)/ir_$(activity)_$(net).png))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDC) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef \
     $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib)) \
-  $(foreach side,north south east west,$(HANDOFF_DIR)/pin_order_$(side).txt)
+  $(foreach side,north south east west slice_above slice_below,$(HANDOFF_DIR)/pin_order_$(side).txt) \
+  $(HANDOFF_HOLD) $(HANDOFF_DIR)/hold_summary.rpt $(HANDOFF_IR)
 
 .PHONY: handoff handoff-check
 
-# The pin order is written from the final DEF, which gds has already brought up to date.
-handoff: gds
+# The pin order is written from the final DEF, which gds has already brought up to date. The IR reports are those of
+# the last ir-check, which runs again only where the final layout or sign-off's power report is newer.
+handoff: gds $(IR_DIR)/ir_check.rpt
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(HANDOFF_DIR)/
 	@echo "handoff: abstract"
@@ -36,12 +44,26 @@ handoff: gds
 	    $(call layout,flow/handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
 	done
+	@for mode in $(MODES); do \
+	  for corner in $(HANDOFF_HOLD_CORNERS); do \
+	    log=$(HANDOFF_WORK)/hold_$${mode}_$$corner.log; \
+	    CORNER=$$corner MODE=$$mode SDC=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
+	      FINAL_DB=$(FINAL)/$(TOP).odb REPORT=$(HANDOFF_DIR)/hold_$${mode}_$$corner.rpt \
+	      $(call layout,flow/handoff_hold.tcl) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep '^summary' $$log | sed 's/^summary/handoff: hold/'; \
+	  done; \
+	done
+	@grep -h '^summary' $(HANDOFF_HOLD) > $(HANDOFF_DIR)/hold_summary.rpt
+	@echo "handoff: IR reports of $(IR_DIR)"
+	@cp $(addprefix $(IR_DIR)/,$(notdir $(HANDOFF_IR))) $(HANDOFF_DIR)/
 	@$(MAKE) --no-print-directory pin-order PIN_ORDER_STAGE= PIN_ORDER_DEF=$(FINAL)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR)
 	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
 
 # CHECKS
-# The abstract is compared with the final DEF. At each corner the constraints of every mode are read against the
-# handed-off netlist, and each timing model is read in a session of its own. Every check runs even after one fails.
+# The abstract and the pin order files are compared with the final DEF. At each corner the constraints of every mode
+# are read against the handed-off netlist, and each timing model is read in a session of its own. The models of a
+# mode must carry the same arcs at every corner, and the hold and IR reports must hold every section. Every check
+# runs even after one fails.
 handoff-check:
 	@mkdir -p $(HANDOFF_WORK)
 	@failed=0; \
@@ -49,6 +71,10 @@ handoff-check:
 	  if [ ! -s $$view ]; then echo "CHECK $$(basename $$view): missing or empty"; failed=1; fi; \
 	done; \
 	$(PYTHON) flow/handoff_check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FINAL)/$(TOP).def || failed=1; \
+	$(PYTHON) scripts/pin_order.py $(FINAL)/$(TOP).def --ports rtl/$(TOP).sv --settings flow/settings.tcl \
+	  --out $(HANDOFF_DIR) --check || failed=1; \
+	$(PYTHON) flow/handoff_check_views.py $(HANDOFF_DIR) --top $(TOP) --modes $(MODES) \
+	  --model-corners $(HANDOFF_CORNERS) --hold-corners $(HANDOFF_HOLD_CORNERS) || failed=1; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_WORK)/check_sdc_$$corner.log; \
 	  CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(TOP).v LIBERTY= SDC_FILES="$(HANDOFF_SDC)" \

@@ -8,6 +8,15 @@ IR_SHIFT_VCD := $(IR_SHIFT_DIR)/shift.vcd
 IR_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_*))) \
               $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
 
+IR_INPUTS := $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef \
+  $(IR_SIGNOFF_RUN)/power/instances.tsv scripts/ir_check.py scripts/ir_check.tcl
+
+ir_check = $(PYTHON) scripts/ir_check.py --settings flow/settings.tcl --def $(BUILD)/floorplan/$(TOP).def \
+  --db $(BUILD)/final/$(TOP).odb --netlist $(BUILD)/final/$(TOP).v --spef $(BUILD)/final/$(TOP).spef \
+  --power $(IR_SIGNOFF_RUN)/power/instances.tsv --config signoff/$(TOP).toml \
+  --vcd $(IR_SHIFT_VCD) --scope scan_sim_tb/dut --sdc constraints/shift.sdc --liberty $(IR_LIBERTY) \
+  --tool "$(call layout,scripts/ir_check.tcl)" --out $(IR_DIR)
+
 .PHONY: ir-check ir-shift-vcd
 
 # The scan shift bench with the dump window inside it.
@@ -28,8 +37,8 @@ $(BUILD)/scan_sim/scan_sim_tb.sv:
 ir-shift-vcd: $(IR_SHIFT_VCD)
 
 ir-check: $(IR_SHIFT_VCD) $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
-	$(PYTHON) scripts/ir_check.py --settings flow/settings.tcl --def $(BUILD)/floorplan/$(TOP).def \
-	  --db $(BUILD)/final/$(TOP).odb --netlist $(BUILD)/final/$(TOP).v --spef $(BUILD)/final/$(TOP).spef \
-	  --power $(IR_SIGNOFF_RUN)/power/instances.tsv --config signoff/$(TOP).toml \
-	  --vcd $(IR_SHIFT_VCD) --scope scan_sim_tb/dut --sdc constraints/shift.sdc --liberty $(IR_LIBERTY) \
-	  --tool "$(call layout,scripts/ir_check.tcl)" --out $(IR_DIR)
+	$(ir_check)
+
+# The hand-off takes the reports of the last run while they are newer than the layout and its power report.
+$(IR_DIR)/ir_check.rpt: $(IR_INPUTS) $(IR_SHIFT_VCD) $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
+	$(ir_check)

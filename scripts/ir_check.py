@@ -6,6 +6,7 @@ import shlex
 import subprocess
 import sys
 import tomllib
+import zlib
 from pathlib import Path
 
 from own_check import read_def, read_settings
@@ -20,6 +21,18 @@ FUNCTIONAL_SCALE = 1.25
 SUPPLY = 0.7
 
 PHASES = ("signed_off", "swapped")
+ACTIVITIES = ("functional", "shift")
+WORST = 20                  # instances listed for each rail and bump phase
+
+# DROP MAPS
+# One bin a micron, two pixels a bin. Colours run from 0 to the limit, and a drop beyond it is magenta.
+BIN_UM = 1.0
+PIXELS = 2
+MARGIN = 6
+BAR = 12
+RAMP = ((0.0, (30, 30, 120)), (0.25, (0, 120, 240)), (0.5, (0, 190, 110)), (0.75, (250, 210, 0)), (1.0, (215, 0, 0)))
+OVER = (255, 0, 255)
+EMPTY = (205, 205, 205)
 
 
 def fail(message):
@@ -141,22 +154,154 @@ def run(tool, db, activity, power, sources, out, liberty, vcd="", scope="", sdc=
             fail(f"no pin took its activity from {vcd} under the scope {scope}, see {log}")
         share = annotated["vcd"] / (annotated["vcd"] + annotated.get("unannotated", 0)) * 100
         print(f"{activity}: {share:.1f}% of pins take their activity from the dump")
-    return log
+        return share
+    return None
 
 
-def worst_drop(path, net):
+def read_drops(path, net):
     if not path.is_file():
         fail(f"{path} was not written")
-    worst = None
+    drops = {}
     with open(path) as stream:
         for row in csv.DictReader(stream):
             volts = float(row["Voltage"])
             drop = SUPPLY - volts if net == "VDD" else volts
-            if worst is None or drop > worst[0]:
-                worst = (drop, row["Instance"].replace("\\", ""), float(row["X location"]), float(row["Y location"]))
-    if worst is None:
+            instance = row["Instance"].replace("\\", "")
+            if instance not in drops or drop > drops[instance][0]:
+                drops[instance] = (drop, float(row["X location"]), float(row["Y location"]))
+    if not drops:
         fail(f"{path} holds no instance pin")
-    return worst
+    return drops
+
+
+# Fill, taps and end caps draw no current and are not in the netlist, so they are kept off the lists of instances.
+def netlist_cells(path):
+    keywords = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1"}
+    cells = set()
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) >= 3 and words[0] not in keywords and words[2].startswith("("):
+                cells.add(words[1].lstrip("\\"))
+    if not cells:
+        fail(f"{path} has no cell instance")
+    return cells
+
+
+def read_feeds(path):
+    return [tuple(float(value) for value in line.split(",")[:2]) for line in path.read_text().splitlines() if line]
+
+
+# DROP MAP PICTURE
+def colour(drop):
+    share = drop / (LIMIT_PCT / 100 * SUPPLY)
+    if share > 1.0:
+        return OVER
+    for (low, low_colour), (high, high_colour) in zip(RAMP, RAMP[1:]):
+        if share <= high:
+            weight = (share - low) / (high - low)
+            return tuple(round(a + (b - a) * weight) for a, b in zip(low_colour, high_colour))
+    return RAMP[-1][1]
+
+
+def write_png(path, width, height, pixels):
+    def chunk(kind, data):
+        body = kind + data
+        return len(data).to_bytes(4, "big") + body + zlib.crc32(body).to_bytes(4, "big")
+
+    rows = b"".join(b"\x00" + bytes(value for pixel in pixels[row] for value in pixel) for row in range(height))
+    header = width.to_bytes(4, "big") + height.to_bytes(4, "big") + bytes((8, 2, 0, 0, 0))
+    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9))
+                     + chunk(b"IEND", b""))
+
+
+# Panels stand side by side, one for each bump phase, above a colour bar from 0 to the limit and beyond.
+def draw_map(path, die_width, die_height, panels):
+    columns, rows = int(-(-die_width // BIN_UM)), int(-(-die_height // BIN_UM))
+    panel_width, panel_height = columns * PIXELS, rows * PIXELS
+    width = MARGIN + len(panels) * (panel_width + MARGIN)
+    bar_top = MARGIN + panel_height + MARGIN
+    height = bar_top + BAR + MARGIN
+    pixels = [[(255, 255, 255)] * width for _ in range(height)]
+
+    for number, (drops, feeds) in enumerate(panels):
+        left = MARGIN + number * (panel_width + MARGIN)
+        bins = {}
+        for drop, x, y in drops.values():
+            key = (min(int(x // BIN_UM), columns - 1), min(int(y // BIN_UM), rows - 1))
+            bins[key] = max(drop, bins.get(key, drop))
+        for column in range(columns):
+            for row in range(rows):
+                shade = colour(bins[(column, row)]) if (column, row) in bins else EMPTY
+                top = MARGIN + (rows - 1 - row) * PIXELS
+                for dy in range(PIXELS):
+                    pixels[top + dy][left + column * PIXELS:left + (column + 1) * PIXELS] = [shade] * PIXELS
+        for x, y in feeds:
+            cx = left + min(int(x / BIN_UM * PIXELS), panel_width - 1)
+            cy = MARGIN + panel_height - 1 - min(int(y / BIN_UM * PIXELS), panel_height - 1)
+            for dy in range(-3, 4):
+                for dx in range(-3, 4):
+                    if MARGIN <= cy + dy < MARGIN + panel_height and left <= cx + dx < left + panel_width:
+                        edge = max(abs(dx), abs(dy)) == 3
+                        pixels[cy + dy][cx + dx] = (0, 0, 0) if edge else (255, 255, 255)
+
+    span = width - 2 * MARGIN
+    limit = LIMIT_PCT / 100 * SUPPLY
+    for offset in range(span):
+        drop = offset / (span * 0.9) * limit
+        shade = colour(drop) if offset < span * 0.9 else OVER
+        for row in range(bar_top, bar_top + BAR):
+            pixels[row][MARGIN + offset] = shade
+    write_png(path, width, height, pixels)
+    return width, height
+
+
+# ACTIVITY REPORT
+def activity_report(out, design, activity, heading, sources, cells, die_width, die_height):
+    limit = LIMIT_PCT / 100 * SUPPLY
+    drops, rails, failed = {}, [], 0
+    for phase, net, _ in sources:
+        drops[(net, phase)] = read_drops(out / f"{activity}.{phase}.{net}.csv", net)
+        instance, (drop, x, y) = max(drops[(net, phase)].items(), key=lambda item: item[1][0])
+        verdict = "ok" if drop <= limit else "OVER"
+        failed += verdict != "ok"
+        rails.append((net, phase, drop, instance, x, y, verdict))
+    rails.sort(key=lambda rail: (rail[0], PHASES.index(rail[1])))
+
+    lines = [f"{design} static IR drop, {activity}: {heading}",
+             f"supply {SUPPLY} V at TT, limit {LIMIT_PCT}% per rail ({limit * 1e3:.1f} mV), bumps as signed off "
+             f"and with VDD and VSS swapped",
+             "worst instances are cells of the final netlist, without fill, taps and end caps",
+             "",
+             "RAILS",
+             f"{'rail':<5} {'bumps':<11} {'drop mV':>8} {'drop %':>7}  {'verdict':<7}  worst instance"]
+    for net, phase, drop, instance, x, y, verdict in rails:
+        lines.append(f"{net:<5} {phase:<11} {drop * 1e3:8.2f} {drop / SUPPLY * 100:7.3f}  {verdict:<7}  "
+                     f"{instance} ({x:.2f}, {y:.2f})")
+
+    for net, phase, *_ in rails:
+        ranked = sorted(((instance, found) for instance, found in drops[(net, phase)].items() if instance in cells),
+                        key=lambda item: item[1][0], reverse=True)[:WORST]
+        lines += ["", f"WORST INSTANCES {net} {phase}",
+                  f"{'rank':>4} {'drop mV':>8} {'drop %':>7} {'x':>8} {'y':>8}  instance"]
+        for rank, (instance, (drop, x, y)) in enumerate(ranked, 1):
+            lines.append(f"{rank:>4} {drop * 1e3:8.2f} {drop / SUPPLY * 100:7.3f} {x:8.2f} {y:8.2f}  {instance}")
+
+    lines += ["", "MAPS"]
+    for net in ("VDD", "VSS"):
+        feeds = {phase: read_feeds(path) for phase, source_net, path in sources if source_net == net}
+        picture = out / f"ir_{activity}_{net}.png"
+        width, height = draw_map(picture, die_width, die_height,
+                                 [(drops[(net, phase)], feeds[phase]) for phase in PHASES])
+        lines.append(f"{picture.name:<22} {net} drop, {width} x {height} pixels, bumps as signed off on the left "
+                     f"and swapped on the right")
+    lines += [f"Each map shows the worst drop in every {BIN_UM:g} um square, from dark blue at 0 through green and "
+              f"yellow to red at {limit * 1e3:.1f} mV.",
+              "Magenta is beyond the limit, grey squares hold no cell pin, and white squares mark the bump feeds.",
+              "The bar below the panels runs from 0 to the limit, with magenta beyond it.",
+              ""]
+    (out / f"ir_{activity}.rpt").write_text("\n".join(lines))
+    return rails, failed
 
 
 def main():
@@ -183,37 +328,46 @@ def main():
     out = Path(arguments.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
+    for old in [out / "ir_check.rpt"] + [out / f"ir_{activity}.rpt" for activity in ACTIVITIES] \
+            + [out / f"ir_{activity}_{net}.png" for activity in ACTIVITIES for net in ("VDD", "VSS")]:
+        old.unlink(missing_ok=True)
+
+    settings = read_settings(arguments.settings)
     sources = write_sources(arguments.settings, arguments.def_path, out)
     functional, total = functional_power(arguments.power, arguments.config, out)
     print(f"functional: {total * 1e3:.2f} mW, {FUNCTIONAL_SCALE} times sign-off's workload power")
     shift = shift_power(arguments.vcd, arguments.config, arguments.netlist, out)
 
     run(arguments.tool, arguments.db, "functional", functional, sources, out, arguments.liberty)
-    run(arguments.tool, arguments.db, "shift", shift, sources, out, arguments.liberty, vcd=str(Path(arguments.vcd).resolve()),
-        scope=arguments.scope, sdc=arguments.sdc, spef=arguments.spef)
+    share = run(arguments.tool, arguments.db, "shift", shift, sources, out, arguments.liberty,
+                vcd=str(Path(arguments.vcd).resolve()), scope=arguments.scope, sdc=arguments.sdc, spef=arguments.spef)
 
-    # REPORT
-    rows = []
-    for activity in ("functional", "shift"):
-        for phase, net, _ in sources:
-            drop, instance, x, y = worst_drop(out / f"{activity}.{phase}.{net}.csv", net)
-            rows.append((activity, phase, net, drop * 1e3, drop / SUPPLY * 100, instance, x, y))
+    # REPORTS
+    headings = {
+        "functional": f"{FUNCTIONAL_SCALE} times the power of sign-off's workload run, {total * 1e3:.2f} mW",
+        "shift": f"the activity of the scan shift simulation, {share:.1f}% of pins annotated from its dump",
+    }
     lines = [f"{'activity':<11} {'bumps':<11} {'net':<4} {'drop mV':>8} {'drop %':>7}  worst instance",
              "-" * 100]
-    failed = 0
-    for activity, phase, net, millivolts, percent, instance, x, y in rows:
-        verdict = "ok" if percent <= LIMIT_PCT else "OVER"
-        failed += verdict != "ok"
-        lines.append(f"{activity:<11} {phase:<11} {net:<4} {millivolts:8.2f} {percent:7.3f}  "
-                     f"{instance} ({x:.2f}, {y:.2f}) {verdict}")
+    cells = netlist_cells(arguments.netlist)
+    failed, count = 0, 0
+    for activity in ACTIVITIES:
+        rails, over = activity_report(out, settings["design"], activity, headings[activity], sources, cells,
+                                      settings["die_width"], settings["die_height"])
+        failed += over
+        for net, phase, drop, instance, x, y, verdict in sorted(rails, key=lambda rail: PHASES.index(rail[1])):
+            count += 1
+            lines.append(f"{activity:<11} {phase:<11} {net:<4} {drop * 1e3:8.2f} {drop / SUPPLY * 100:7.3f}  "
+                         f"{instance} ({x:.2f}, {y:.2f}) {verdict}")
     lines.append(f"limit {LIMIT_PCT}% of {SUPPLY} V per rail ({LIMIT_PCT * SUPPLY * 10:.1f} mV)")
     report = "\n".join(lines) + "\n"
     (out / "ir_check.rpt").write_text(report)
     print(report, end="")
+    print(f"ir_check.py: reports ir_functional.rpt and ir_shift.rpt with their drop maps in {out}")
     if failed:
-        print(f"ir_check.py: FAIL, {failed} of {len(rows)} over the limit")
+        print(f"ir_check.py: FAIL, {failed} of {count} over the limit")
         return 1
-    print(f"ir_check.py: PASS, {len(rows)} of {len(rows)} within the limit")
+    print(f"ir_check.py: PASS, {count} of {count} within the limit")
     return 0
 
 

@@ -5,17 +5,26 @@ import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
+from own_check import read_settings
+
 BUS_IN = "pass_in"
 BUS_OUT = "pass_out"
 SIDES = ("north", "south", "east", "west")
 READERS = {
-    "north": "the slice above",
-    "south": "the slice below",
+    "north": "the channel above",
+    "south": "the channel below",
     "east": "the SerDes side",
     "west": "the queue manager side",
 }
 ALONG = {"north": "x", "south": "x", "east": "y", "west": "y"}
 LISTED = 8                  # names printed for each fault
+
+# Slices stack in one column, all in the same orientation. The slice above faces our north edge with its south
+# edge, and the slice below faces our south edge with its north edge.
+NEIGHBOURS = {
+    "north": {"file": "above", "reader": "the slice above", "facing": "south", "partner": BUS_OUT},
+    "south": {"file": "below", "reader": "the slice below", "facing": "north", "partner": BUS_IN},
+}
 
 
 class Fault(Exception):
@@ -328,20 +337,97 @@ def check_overlaps(pins):
 
 # OUTPUT
 
-def order_text(design, side, pins, units, die, source):
+def edge_pins(signals, side):
+    return sorted((pin for pin in signals if pin.side == side),
+                  key=lambda pin: (pin.along(), pin.layer, natural(pin.name)))
+
+
+def outputs(folder):
+    files = {f"pin_order_{side}.txt": ("edge", side) for side in SIDES}
+    files.update({f"pin_order_slice_{view['file']}.txt": ("neighbour", side) for side, view in NEIGHBOURS.items()})
+    return {name: (Path(folder) / name, kind, side) for name, (kind, side) in files.items()}
+
+
+def edge_rows(side, pins, units, die):
+    axis = ALONG[side]
+    origin = die[0 if axis == "x" else 1]
+    return [(str(number), pin.name, pin.direction.lower(), side, pin.layer, f"{(pin.along() - origin) / units:.3f}")
+            for number, pin in enumerate(pins, 1)]
+
+
+# The neighbour's own frame is ours moved by one slice pitch, so x stays and only the edge's y changes.
+def neighbour_rows(side, pins, units, die):
+    view = NEIGHBOURS[side]
+    rows = []
+    for number, pin in enumerate(pins, 1):
+        bus = re.fullmatch(r"(\w+)\[(\d+)\]", pin.name)
+        partner = "-"
+        if bus and bus[1] in (BUS_IN, BUS_OUT) and bus[1] != view["partner"]:
+            partner = f"{view['partner']}[{bus[2]}]"
+        rows.append((str(number), pin.name, pin.direction.lower(), view["facing"], pin.layer,
+                     f"{(pin.along() - die[0]) / units:.3f}", partner))
+    return rows
+
+
+def edge_text(design, side, rows, die, units, source):
     width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
     axis = ALONG[side]
     direction = "west to east" if axis == "x" else "south to north"
     lines = [
-        f"# {design} {side} edge, for {READERS[side]}",
+        f"# {design} {side} edge in the slice's own frame, for {READERS[side]}",
         f"# die {width:.3f} x {height:.3f} um, read from {source}",
         f"# {axis} is the pin centre in um from the die origin, pins listed {direction}",
         f"{'order':>5}  {'pin':<16} {'direction':<9} {'side':<5} {'layer':<5} {axis:>9}",
     ]
-    for number, pin in enumerate(pins, 1):
-        lines.append(f"{number:>5}  {pin.name:<16} {pin.direction.lower():<9} {side:<5} {pin.layer:<5} "
-                     f"{(pin.along() - die[0 if axis == 'x' else 1]) / units:>9.3f}")
+    lines += [f"{row[0]:>5}  {row[1]:<16} {row[2]:<9} {row[3]:<5} {row[4]:<5} {row[5]:>9}" for row in rows]
     return "\n".join(lines) + "\n"
+
+
+def neighbour_text(design, side, rows, die, units, pitch, source):
+    view = NEIGHBOURS[side]
+    height = (die[3] - die[1]) / units
+    edge = height - pitch if side == "north" else pitch
+    gap = pitch - height
+    where = "below its south edge" if side == "north" else "above its north edge"
+    lines = [
+        f"# {design} {side} edge as {view['reader']} reads it, facing its own {view['facing']} edge",
+        f"# slices stack in one orientation at a pitch of {pitch:.3f} um, read from {source}",
+        f"# x is the pin centre in um from the origin of {view['reader']}, pins listed west to east",
+        f"# this edge lies at y {edge:.3f} in that frame, {gap:.3f} um {where}",
+        f"# its pin is the pin of {view['reader']} at the same x on its {view['facing']} edge",
+        f"{'order':>5}  {'pin':<16} {'direction':<9} {'side':<5} {'layer':<5} {'x':>9}  its pin",
+    ]
+    lines += [f"{row[0]:>5}  {row[1]:<16} {row[2]:<9} {row[3]:<5} {row[4]:<5} {row[5]:>9}  {row[6]}" for row in rows]
+    return "\n".join(lines) + "\n"
+
+
+# CHECK OF WRITTEN FILES
+
+def read_rows(path):
+    rows = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] == "order":
+            continue
+        rows.append((number, tuple(words)))
+    return rows
+
+
+def compare_rows(name, expected, path):
+    if not path.is_file():
+        return [f"{name} is missing"]
+    found = read_rows(path)
+    faults = []
+    for index, row in enumerate(expected):
+        if index >= len(found):
+            faults.append(f"{name} ends after {len(found)} pins, the DEF gives {len(expected)}")
+            break
+        line, words = found[index]
+        if words != row:
+            faults.append(f"{name} line {line}: '{' '.join(words)}', the DEF gives '{' '.join(row)}'")
+    if len(found) > len(expected):
+        faults.append(f"{name} lists {len(found)} pins, the DEF gives {len(expected)}")
+    return faults
 
 
 def main():
@@ -349,16 +435,23 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--ports", required=True, help="Verilog file that declares the top module's ports")
     parser.add_argument("--top", help="top module, by default the DEF's design")
-    parser.add_argument("--out", required=True, help="folder for pin_order_<side>.txt")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings that give channel_height")
+    parser.add_argument("--out", required=True, help="folder for the pin order files")
+    parser.add_argument("--check", action="store_true",
+                        help="compare the files in --out with the DEF and write nothing")
     arguments = parser.parse_args()
 
-    outputs = {side: Path(arguments.out) / f"pin_order_{side}.txt" for side in SIDES}
+    files = outputs(arguments.out)
     try:
         design, units, die, pins = read_def(arguments.def_file)
         top = arguments.top or design
         if design and design != top:
             raise Fault(f"the DEF holds {design}, not {top}")
         ports = read_ports(arguments.ports, top)
+        settings = read_settings(arguments.settings)
+        if not isinstance(settings.get("channel_height"), float):
+            raise Fault(f"{arguments.settings} gives no channel_height")
+        pitch = (die[3] - die[1]) / units + settings["channel_height"]
     except (Fault, OSError, IndexError, ValueError, KeyError) as error:
         faults = [str(error) or type(error).__name__]
     else:
@@ -368,25 +461,51 @@ def main():
         faults += check_bus(signals, units)
         faults += check_overlaps(signals)
 
-    # A failed run leaves no pin order behind, so that no stale file is handed on.
+    if faults and arguments.check:
+        for fault in faults[:LISTED]:
+            print(f"FAULT {fault}")
+        print(f"CHECK pin order {arguments.def_file}: fail, {counted(len(faults), 'fault')} in the layout")
+        return 1
     if faults:
-        for path in outputs.values():
+        # A failed run leaves no pin order behind, so that no stale file is handed on.
+        for path, _, _ in files.values():
             path.unlink(missing_ok=True)
         for fault in faults:
             print(f"pin_order.py: {fault}", file=sys.stderr)
         print(f"pin_order.py: {arguments.def_file} failed with {counted(len(faults), 'fault')}", file=sys.stderr)
         return 1
 
+    texts, rows = {}, {}
+    for name, (path, kind, side) in files.items():
+        edge = edge_pins(signals, side)
+        if kind == "edge":
+            rows[name] = edge_rows(side, edge, units, die)
+            texts[name] = edge_text(top, side, rows[name], die, units, arguments.def_file)
+        else:
+            rows[name] = neighbour_rows(side, edge, units, die)
+            texts[name] = neighbour_text(top, side, rows[name], die, units, pitch, arguments.def_file)
+
+    if arguments.check:
+        failed = 0
+        for name, (path, _, _) in files.items():
+            found = compare_rows(name, rows[name], path)
+            for fault in found[:LISTED]:
+                print(f"FAULT {fault}")
+            if found:
+                failed += 1
+                more = f", {len(found) - LISTED} more not shown" if len(found) > LISTED else ""
+                print(f"CHECK pin order {name}: fail, {counted(len(found), 'fault')}{more}")
+            else:
+                print(f"CHECK pin order {name}: pass, {counted(len(rows[name]), 'pin')} as in the DEF")
+        return 1 if failed else 0
+
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
-    counts = []
-    for side in SIDES:
-        edge = sorted((pin for pin in signals if pin.side == side),
-                      key=lambda pin: (pin.along(), pin.layer, natural(pin.name)))
-        outputs[side].write_text(order_text(top, side, edge, units, die, arguments.def_file))
-        counts.append(f"{side} {len(edge)}")
+    for name, (path, _, _) in files.items():
+        path.write_text(texts[name])
+    counts = [f"{side} {len(edge_pins(signals, side))}" for side in SIDES]
     bus = sum(1 for pin in signals if pin.name.startswith(f"{BUS_IN}["))
     print(f"pin_order.py: {top}, {len(signals)} pins ({', '.join(counts)}), "
-          f"{bus} bus bits straight from north to south, written to {arguments.out}")
+          f"{bus} bus bits straight from north to south, written to {arguments.out} for each edge and both neighbours")
     return 0
 
 
