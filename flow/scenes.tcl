@@ -18,15 +18,18 @@ foreach lib $corner_libraries(FF) {
 # MODES AND SCENES
 # Every mode is timed at SS for setup and hold, and at FF for hold. Behind a built tree the clocks are propagated,
 # and the constraints then take their port delays from the mean arrival at the registers.
+# A mode's scenes are made before its constraints are read. The port budgets measure the mean arrival in the
+# scenes that exist when the constraints run, so a mode read first would count from the ideal edge, and one read
+# later from another mode's arrivals.
 proc read_scenes {modes} {
     foreach mode $modes {
         set_mode $mode
+        define_scene ${mode}_ss -mode $mode -liberty $::corner_libraries(SS)
+        define_scene ${mode}_ff -mode $mode -liberty $::corner_libraries(FF)
         read_constraints $mode
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_propagated_clock [all_clocks]
         }
-        define_scene ${mode}_ss -mode $mode -liberty $::corner_libraries(SS)
-        define_scene ${mode}_ff -mode $mode -liberty $::corner_libraries(FF)
     }
     set_mode [lindex $modes 0]
 }
