@@ -39,6 +39,31 @@ clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew -sink_clust
     -sink_clustering_max_diameter $cts_cluster_diameter -no_inverters
 detailed_placement
 
+# PASS_IN REGISTERS
+# The pass_in budget has no minimum delay, so hold at these registers needs their late clock ahead of the early
+# mean that the budget counts from. Leaves that clock mostly pass_in registers hang one level higher in their tree,
+# which clocks them one buffer early and keeps them well inside the port skew that sign-off allows.
+set raised 0
+foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set net [[$leaf findITerm Y] getNet]
+    set sinks [lmap term [$net getITerms] { expr {[$term isInputSignal] ? [[$term getInst] getName] : [continue]} }]
+    set bus [llength [lsearch -all -glob $sinks $pass_in_registers]]
+    if {$bus == 0 || $bus < $pass_in_leaf_share * [llength $sinks]} continue
+    set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} continue
+    set upper [[[$parent getInst] findITerm A] getNet]
+    set lower [[$leaf findITerm A] getNet]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $upper
+    incr raised
+    if {[llength [$lower getITerms]] == 1} {
+        odb::dbInst_destroy [$parent getInst]
+        odb::dbNet_destroy $lower
+    }
+}
+puts "pass_in leaves raised one level: $raised"
+
 # MACRO CLOCK BRANCHES
 # A strong driver beside the root multiplexer feeds one buffer at each macro over M6 and M7. Table macros of the
 # second and third columns face channels without rows, so their buffers stand in the rows west of the field and

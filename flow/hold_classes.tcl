@@ -205,11 +205,18 @@ dict for {prefix count} $other_delay {
 set endpoints [lsort -unique $endpoints]
 
 # A scan data pin is traced back to the register or port that drives it. Any other pin gets the startpoints of its
-# whole fan-in, over every arc, so that the result does not depend on the mode.
+# whole fan-in, over every arc, so that the result does not depend on the mode. Tie cells that repair added are
+# constants, not startpoints.
 proc startpoint_names {pins} {
     lsort -unique [lmap point [get_fanin -to $pins -startpoints_only -trace_arcs all] {
         set name [get_full_name $point]
-        expr {[string first / $name] >= 0 ? [file dirname $name] : $name}
+        if {[string first / $name] < 0} {
+            set name
+        } elseif {[string match TIE* [get_property [get_cells [file dirname $name]] ref_name]]} {
+            continue
+        } else {
+            file dirname $name
+        }
     }]
 }
 

@@ -114,6 +114,10 @@ set cts_max_skew 20
 set cts_cluster_size 32
 set cts_cluster_diameter 50
 
+# Clock leaves whose sinks are at least this share of pass_in registers are raised one level.
+set pass_in_registers {u_pass_bus.u_north.q*}
+set pass_in_leaf_share 0.5
+
 # The root multiplexers are placed this far below the clk_core pin, so that the four core trees start together
 # and the macro branches leave the clock as early as they can.
 set root_mux_drop 3.0
@@ -122,7 +126,7 @@ set root_mux_drop 3.0
 # Each SRAM clock pin hangs on its root multiplexer through a branch of two strong buffers on the upper layers,
 # which clocks it ahead of the flops that drive it. The lead is reported against these aims.
 set macro_clock_pin clk
-set macro_branch_driver BUFx24_ASAP7_75t_L
+set macro_branch_driver BUFx16f_ASAP7_75t_L
 set macro_branch_buffer BUFx12f_ASAP7_75t_L
 set macro_branch_layers M6-M7
 set macro_pin_layers M5-M7
