@@ -18,7 +18,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_CONSTRAINTS := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
 SETUP := flow/setup.tcl flow/settings.tcl
 SCENES := flow/scenes.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
-SCAN := $(sort $(wildcard flow/scan_*.tcl flow/scan_*.py))
+SCAN := $(filter-out flow/scan_reorder.tcl,$(sort $(wildcard flow/scan_*.tcl flow/scan_*.py)))
 
 export TOP PLATFORM_DIR MACROS VTS THREADS SYNTH_PARAMETERS
 export CONSTRAINTS_DIR := constraints
@@ -70,8 +70,8 @@ CTS_DB := $(BUILD)/cts/$(TOP).odb
 cts: place
 	@mkdir -p $(BUILD)/cts
 	@PLACE_DB=$(PLACE_DB) STAGE_DIR=$(BUILD)/cts \
-	$(call STAMP,cts) --inputs $(PLACE_DB) $(SETUP) $(SCENES) flow/cts.tcl \
-	  --outputs $(CTS_DB) $(BUILD)/cts/$(TOP).def \
+	$(call STAMP,cts) --inputs $(PLACE_DB) $(BUILD)/place/scan_chains.tsv $(SETUP) $(SCENES) flow/cts.tcl \
+	  flow/scan_reorder.tcl --outputs $(CTS_DB) $(BUILD)/cts/$(TOP).def $(BUILD)/cts/scan_chains.tsv \
 	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
 	  -- $(call layout,flow/cts.tcl)
 	@cat $(BUILD)/cts/summary.rpt
@@ -142,6 +142,9 @@ clean:
 include scripts/pin_order.mk
 include flow/handoff.mk
 
+# REPORTS ON THE FINAL LAYOUT
+include flow/reports.mk
+
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
 
@@ -165,14 +168,18 @@ CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst LVT,
              $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 SCAN_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*)))
 
-.PHONY: scan-chains scan-sim
+.PHONY: scan-chains scan-chains-final scan-sim
 scan-chains: place
 	$(PYTHON) scripts/check_chains.py $(BUILD)/place/$(TOP).def --lef $(CELL_LEFS) --report $(BUILD)/place/chains.rpt
 
-scan-sim: place
+# The clock tree step reorders the chains, so the final layout is traced as well.
+scan-chains-final: finish
+	$(PYTHON) scripts/check_chains.py $(FINAL)/$(TOP).def --lef $(CELL_LEFS) --order $(BUILD)/cts/scan_chains.tsv \
+	  --report $(FINAL)/chains.rpt
+
+scan-sim: finish
 	@mkdir -p $(BUILD)/scan_sim
-	@STAGE_DB=$(BUILD)/place/$(TOP).odb NETLIST_OUT=$(BUILD)/scan_sim/$(TOP).v $(call layout,flow/netlist.tcl) > $(BUILD)/scan_sim/netlist.log 2>&1
-	$(PYTHON) scripts/scan_sim.py --netlist $(BUILD)/scan_sim/$(TOP).v --chains $(BUILD)/place/scan_chains.tsv \
+	$(PYTHON) scripts/scan_sim.py --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/cts/scan_chains.tsv \
 	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(BUILD)/scan_sim
 	cd $(BUILD)/scan_sim && $(call simulate,files.f,scan_sim_tb)
 

@@ -107,6 +107,8 @@ dict for {root_name macros} $macro_roots {
 detailed_placement
 set_dont_touch [get_cells [lmap cell $branch_cells { $cell getName }]]
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # MODES AND CORNERS
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]

@@ -15,7 +15,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DI
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef \
     $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib)) \
   $(foreach side,north south east west slice_above slice_below,$(HANDOFF_DIR)/pin_order_$(side).txt) \
-  $(HANDOFF_HOLD) $(HANDOFF_DIR)/hold_summary.rpt $(HANDOFF_IR)
+  $(HANDOFF_HOLD) $(HANDOFF_DIR)/hold_summary.rpt $(HANDOFF_IR) $(HANDOFF_DIR)/scan_chains.tsv
 
 .PHONY: handoff handoff-check
 
@@ -23,7 +23,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DI
 # the last ir-check, which runs again only where the final layout or sign-off's power report is newer.
 handoff: gds $(IR_DIR)/ir_check.rpt
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(HANDOFF_DIR)/
+	@cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(BUILD)/cts/scan_chains.tsv $(HANDOFF_DIR)/
 	@echo "handoff: abstract"
 	@FINAL_DB=$(FINAL)/$(TOP).odb HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(call layout,flow/handoff_lef.tcl) > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
@@ -71,6 +71,8 @@ handoff-check:
 	  if [ ! -s $$view ]; then echo "CHECK $$(basename $$view): missing or empty"; failed=1; fi; \
 	done; \
 	$(PYTHON) flow/handoff_check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FINAL)/$(TOP).def || failed=1; \
+	$(PYTHON) scripts/check_chains.py $(FINAL)/$(TOP).def --lef $(CELL_LEFS) --order $(HANDOFF_DIR)/scan_chains.tsv \
+	  > $(HANDOFF_WORK)/chains.log || { tail -5 $(HANDOFF_WORK)/chains.log; failed=1; }; \
 	$(PYTHON) scripts/pin_order.py $(FINAL)/$(TOP).def --ports rtl/$(TOP).sv --settings flow/settings.tcl \
 	  --out $(HANDOFF_DIR) --check || failed=1; \
 	$(PYTHON) flow/handoff_check_views.py $(HANDOFF_DIR) --top $(TOP) --modes $(MODES) \

@@ -5,6 +5,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+INVERTERS = ("INV", "CKINV")
+
 CHAINS = 32
 CHAINS_PER_GROUP = 8
 LENGTH_SPREAD = 0.05
@@ -113,7 +115,7 @@ class Design:
         return drivers[0] if len(drivers) == 1 else None
 
     def is_repeater(self, instance):
-        return re.match(r"(BUF|HB|INV)", self.master[instance]) is not None and len(self.inputs(instance)) == 1
+        return re.match(r"(BUF|HB|INV|CKINV)", self.master[instance]) is not None and len(self.inputs(instance)) == 1
 
 
 # Shift group of each root multiplexer, from the shift clock gate that feeds it.
@@ -187,7 +189,7 @@ def scan_successor(design, net):
             elif design.is_repeater(instance) and pin in design.inputs(instance):
                 out = design.net_of.get((instance, design.output(instance)[0]))
                 if out:
-                    pending.append((out, inversions + master.startswith("INV")))
+                    pending.append((out, inversions + master.startswith(INVERTERS)))
     return found
 
 
@@ -224,6 +226,7 @@ def main():
     parser.add_argument("def_file", help="placed or routed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--report", help="chain table to write")
+    parser.add_argument("--order", help="chain list of the flow (chain, group, kind, instance, tree) to compare")
     arguments = parser.parse_args()
 
     design = Design(arguments.def_file, arguments.lef)
@@ -266,6 +269,28 @@ def main():
         if end != f"scan_out[{number}]":
             fault(f"chain {number}: scan_in[{number}] reaches {end or 'no scan output'}")
         chains.append(elements)
+
+    # LISTED ORDER
+    # The list that the flow hands off must name every element of each chain in the order traced here.
+    if arguments.order:
+        listed = defaultdict(list)
+        with open(arguments.order) as stream:
+            for line in stream:
+                if line.startswith("#") or not line.strip():
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 5:
+                    fault(f"{arguments.order}: cannot read line '{line.strip()}'")
+                    continue
+                listed[int(fields[0])].append((fields[2], fields[3].replace("\\", "")))
+        for number, elements in enumerate(chains):
+            traced = [(kind, name.replace("\\", "")) for kind, name in elements]
+            if listed.get(number) != traced:
+                at = next((index for index, pair in enumerate(zip(traced, listed.get(number, []))) if pair[0] != pair[1]),
+                          min(len(traced), len(listed.get(number, []))))
+                fault(f"chain {number}: the listed order differs from the layout at element {at}")
+        if set(listed) - set(range(CHAINS)):
+            fault(f"{arguments.order}: chains {sorted(set(listed) - set(range(CHAINS)))} are not in the layout")
 
     # CLOCK TREES AND GROUPS
     cache = {}
@@ -351,7 +376,7 @@ def main():
             net = design.net_of.get((driver[0], design.inputs(driver[0])[0]))
         for index in range(len(trail) - 1, -1, -1):
             if parity is not None and not (at_port and index == len(trail) - 1):
-                parity ^= design.master[design.driver(trail[index])[0]].startswith("INV")
+                parity ^= design.master[design.driver(trail[index])[0]].startswith(INVERTERS)
             enable_parity[trail[index]] = parity
         if enable_parity.get(design.net_of.get((instance, "SE"))) != 0:
             off_enable.append(instance)

@@ -5,8 +5,8 @@
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
-SIGNOFF_STEPS := picture macro-liberty signoff-run own-checks-final scan-chains scan-sim reset-sim key-residue ir-check \
-  handoff handoff-check
+SIGNOFF_STEPS := picture macro-liberty signoff-run own-checks-final scan-chains scan-chains-final scan-sim reset-sim \
+  key-residue ir-check handoff handoff-check
 
 # Steps after the build must not start the flow again where it failed, so its targets count as made.
 SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture
