@@ -1,6 +1,12 @@
 # SIMULATION
-# The four-state simulator runs the project's own netlist benches: scan shift and reset.
+# The four-state simulator runs the project's own netlist benches (scan shift and reset) and the bench's reset runs
+# from a random start.
 SIMULATOR := poppy
 SIMULATOR_VERSION := $(shell $(SIMULATOR) --version 2>/dev/null)
 
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 --build-threads 4
+
+# The same simulator starts the design module $(4) from random two-state flop values drawn with seed $(3), for the
+# bench's own runs on the RTL. $(5) holds the plusargs.
+simulate_random_start = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) \
+  --threads 4 --build-threads 4 --cache $(dir $(1))cache $(5)
