@@ -158,7 +158,8 @@ model-test:
 	@cd model && $(PYTHON) -m pytest -q
 
 # CI
-CI_STEPS := ci-flow equivalence scan-chains model-test check-floorplan check-slvt check-pass-bus check-bumps signoff-early
+CI_STEPS := ci-flow equivalence scan-chains model-test reset-random check-floorplan check-slvt check-pass-bus check-bumps \
+  signoff-early
 
 .PHONY: ci model-test
 ci: ci-checks

@@ -327,6 +327,34 @@ reset, or when the TX FIFO runs empty, the line sends all-zero words. After
 it was empty the line side waits until the FIFO holds four words and then
 reads one word a cycle.
 
+The line side is held in reset with the core, so ``tx_data`` is 0 from the
+fourth rising edge of ``clk_line`` after ``rst_core_n`` falls.
+
+With the core running on its functional clock, the first word after a line
+reset is on ``tx_data`` after the tenth rising edge of ``clk_line`` that
+samples ``rst_line_n`` high.
+That word starts an idle block. The ten edges are made up as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edges
+   * - reset synchronizer of ``rst_line_n``
+     - 2
+   * - core state seen in the line domain, and the line-side reset register
+     - 3
+   * - core state seen by the FIFO reader
+     - 2
+   * - write pointer synchronizer
+     - 2
+   * - output register
+     - 1
+
+``rst_line_n`` is asynchronous. A release inside the setup and hold window
+of an edge may be taken one edge later, so counted from the pin the first
+word comes after 10 or 11 edges.
+
 Association table
 -----------------
 
@@ -529,6 +557,14 @@ Where requests meet:
 - A command written while the core is in reset or sweeping stays pending and
   is accepted after the sweep.
 
+The command handshake needs the core clock faster than a third of the AHB
+clock (f\ :sub:`core` > f\ :sub:`ahb` / 3). After an AHB reset the AHB side
+holds its first request for nine ``clk_ahb`` cycles, which is long enough for
+an older request to leave the core's synchronizer only at that ratio.
+``clk_ahb`` may otherwise run at any lower frequency, and it may stop low
+between two cycles, because every crossing to and from the AHB side waits for
+its own handshake.
+
 Resets
 ------
 
@@ -561,18 +597,37 @@ Each reset alone:
 - Core reset: frames in the buffer are lost. A load accepted but not yet
   written is lost too: PENDING has already fallen and no LOAD_DONE comes, so
   software repeats a load whose LOAD_DONE does not arrive. ``frm_ready`` is 0 until the
-  sweep ends, 256 cycles after the release. The line sends zeros once the
-  TX FIFO is empty. STATUS.CORE_READY is 0, and a pending command waits.
+  sweep ends, 256 cycles after the release. The line sends zeros, as given
+  under Line side during resets. STATUS.CORE_READY is 0, and a pending
+  command waits.
+- Core reset and commands: PENDING, read once the reset has ended, tells
+  what happens to a command that met the reset. A command still pending is
+  accepted after the sweep, and a load then sets LOAD_DONE after
+  STATUS.CORE_READY rises. A command no longer pending was accepted before
+  the reset, and a load of it sets no LOAD_DONE after the sweep. An event
+  that the core raises less than one ``clk_ahb`` period before the reset
+  takes effect, three core cycles after the pin falls, may be lost.
 - Line reset: ``tx_data`` is 0. The core sees the reset, holds its line path
   (encoder, scrambler, FEC, rate loop, gearbox, FIFO write side) in reset, and
   cuts a frame in progress, which is counted as DROP_LINE. Buffered frames
-  wait. After the release the line path starts a new codeword.
+  wait. After the release the line path starts a new codeword, with the
+  first word at the time given under Line side during resets.
   STATUS.LINE_READY is 0 meanwhile.
 - AHB reset: the registers take their reset values, and a command whose
   handshake has not closed is withdrawn. A load withdrawn so is not written
   and sets no LOAD_DONE, even where PENDING had already fallen. The core and the line carry on, with the
   core's configuration unchanged. The slave takes a transfer in the first
   cycle after ``rst_ahb_n`` rises.
+- AHB reset and commands: a load is withdrawn when ``rst_ahb_n`` is first
+  sampled low at or before the edge of ``clk_ahb`` at which PENDING falls.
+  It is written, and sets LOAD_DONE, when that sample comes two ``clk_core``
+  periods or more after that edge. In between either can happen.
+- AHB reset and events: an event of the core that has not reached EVENTS
+  when ``rst_ahb_n`` is first sampled low is set in EVENTS after the reset.
+  One that has is cleared with the register and may be set once more.
+  STATUS reads its reset value 0 in the first three cycles after the reset,
+  while its synchronizers restart, and follows the core and the line after
+  that.
 
 No port takes a transfer while the logic behind it is in reset.
 

@@ -15,3 +15,32 @@ reset-sim: finish
 	  if [ $$status -ne 0 ] || ! grep -q '^RESET SIM PASS' sim.log; then \
 	    echo "reset sim: failed (exit $$status), see $(RESET_SIM_DIR)/sim.log"; exit 1; \
 	  fi
+
+# RESET RUNS FROM A RANDOM START
+# The bench's reset runs on the RTL, with every flop of the design starting from random values. Each run and seed
+# draws its own start. The clock gate model and the corrected macro models come from the same script as above.
+RESET_RANDOM_DIR ?= $(BUILD)/reset_random
+RESET_RANDOM_RUNS := reset_min reset_core reset_line reset_ahb
+RESET_RANDOM_SEEDS := 1 2 3
+BENCH_FILES := tb/dstx_tb_crypto_pkg.sv tb/dstx_tb_line_pkg.sv tb/dstx_tb_rx_pkg.sv tb/dstx_tb_sb_pkg.sv tb/alcor_dstx_tb.sv
+
+.PHONY: reset-random
+
+reset-random:
+	@rm -rf $(RESET_RANDOM_DIR) && mkdir -p $(RESET_RANDOM_DIR)
+	@$(PYTHON) scripts/reset_sim.py --netlist rtl/dstx_clock_gate.sv --bench tb/alcor_dstx_tb.sv \
+	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(RESET_RANDOM_DIR) > /dev/null
+	@printf '%s\n' $(abspath $(RESET_RANDOM_DIR)/cells.v $(foreach m,$(MACROS),$(RESET_RANDOM_DIR)/$(m).v) $(RTL) $(BENCH_FILES)) \
+	  > $(RESET_RANDOM_DIR)/bench.f
+	@failed=0; index=0; \
+	for run in $(RESET_RANDOM_RUNS); do \
+	  index=$$((index + 1)); \
+	  for seed in $(RESET_RANDOM_SEEDS); do \
+	    start=$$((10 * seed + index)); log=$(RESET_RANDOM_DIR)/$$run.$$start.log; \
+	    $(call simulate_random_start,$(RESET_RANDOM_DIR)/bench.f,alcor_dstx_tb,$$start,$(TOP),+test=$$run) > $$log 2>&1; \
+	    status=$$?; result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	    echo "reset random: $$run start $$start: $${result:-no verdict} (exit $$status)"; \
+	    if [ $$status -ne 0 ] || [ "$$result" != "BENCH PASS" ] || grep -q '^ERROR' $$log; then failed=1; fi; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "reset random: failed, see $(RESET_RANDOM_DIR)"; exit 1; }
