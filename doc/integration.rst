@@ -8,17 +8,19 @@ edge, and AHB-Lite slave, test ports and core clock on the north edge. The
 traffic manager's 576-bit bus enters the top slice at its north edge and is
 passed from the south edge of every slice to the north edge of the next.
 
-These notes give what the chip needs to place, power and connect the slices.
-Ports and registers are specified in doc/interface.rst and the implementation
-in doc/plan.rst.
+These notes give what the chip needs to place, power, connect and test the
+eight slices and to sign them off together. Ports and registers are specified
+in the interface specification and the implementation in the plan.
 
 Outline
 -------
 
-The die is a rectangle of 162.00 x 150.12 um, and core and die are the same
-box. The height is 556 rows of 0.27 um. The width follows from the cell and
-macro area at 53% utilization with the 16-bit GHASH digit, rounded to 3,000
-sites of 0.054 um, and the derivation is in flow/settings.tcl.
+The die is a rectangle of 162.00 x 150.12 um (24,319 um2, aspect 1.08), and
+core and die are the same box. The height is 556 rows of 0.27 um. The width
+is 3,000 sites of 0.054 um, which the cell and macro area of the first
+synthesis with the 16-bit GHASH digit gave at 53% utilization. The netlist
+has grown a little since, so the starting utilization is 53.3%. The outline
+was fixed at RTL freeze and will not change.
 
 Slice pitch and channel
 -----------------------
@@ -29,10 +31,9 @@ bury them. The slices therefore stack with a routing channel between them.
 
 The pitch is set by the bumps (design review R5). The requirements place VDD
 and VSS bumps in a checkerboard at a 50 um pitch, and the slice is signed off
-with a VDD bump at its origin. A
-shift of an even number of bump pitches keeps that phase, an odd number swaps
-VDD and VSS, and any other shift shows each slice the bumps at a different
-offset. We take the smallest multiple of 50 um that holds the die height.
+with a VDD bump at its origin. A shift of an even number of bump pitches
+keeps that phase, an odd number swaps VDD and VSS, and any other shift shows
+each slice the bumps at a different offset. We take the smallest multiple of 50 um that holds the die height.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +68,7 @@ Pins
 
 Pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7 and
 0.070 x 0.032 um on M6, each touching its edge. Positions are pin centres in
-um from the die origin, as placed in the final layout of run signoff-full2.
+um from the die origin, as placed in the final layout of run signoff-full3.
 
 .. list-table::
    :header-rows: 1
@@ -99,8 +100,8 @@ um from the die origin, as placed in the final layout of run signoff-full2.
    * - ``scan_in``, ``scan_out``
      - north
      - M7
-     - 16 pins above each quarter of the width, 0.64 apart, ``scan_in[8g+c]``
-       followed by ``scan_out[8g+c]``
+     - 16 pins above each quarter of the width, ``scan_in[8g+c]`` followed
+       by ``scan_out[8g+c]`` for *c* from 0 to 7
    * - ``frm_*``
      - west
      - M6
@@ -125,32 +126,48 @@ so the chip must route them by the pin order files and not by bit number.
 Pin order files
 ~~~~~~~~~~~~~~~
 
-``make pin-order`` reads the placed layout and writes one file an edge into
-``build/handoff``:
+``make handoff`` reads the final layout and writes six files into
+``build/handoff``, one for each edge in the slice's own frame and one for each
+neighbour in that neighbour's frame:
 
 .. list-table::
    :header-rows: 1
 
    * - File
-     - Edge
+     - Pins
      - Read by
    * - ``pin_order_north.txt``
-     - north, pins from west to east
-     - the slice above, and the chip's routing of the channel above
+     - north edge, from west to east
+     - the chip's routing of the channel above
    * - ``pin_order_south.txt``
-     - south, pins from west to east
-     - the slice below
+     - south edge, from west to east
+     - the chip's routing of the channel below
    * - ``pin_order_east.txt``
-     - east, pins from south to north
+     - east edge, from south to north
      - the SerDes side
    * - ``pin_order_west.txt``
-     - west, pins from south to north
+     - west edge, from south to north
      - the queue manager side
+   * - ``pin_order_slice_above.txt``
+     - north edge, from west to east, as the slice above reads it
+     - the slice above
+   * - ``pin_order_slice_below.txt``
+     - south edge, from west to east, as the slice below reads it
+     - the slice below
 
-Each line holds the position in the order, the pin, its direction, edge,
-layer and the x or y of its centre in um. The script checks the layout
-against the ports of ``rtl/alcor_dstx.sv``. It writes no file, and removes
-older ones, when it finds any of these:
+Each line of an edge file holds the position in the order, the pin, its
+direction, edge, layer and the x or y of its centre in um from the die
+origin. The two neighbour files give x from the neighbour's origin, which is
+the same x because every slice has the same orientation, and name the edge
+that faces ours (south for the slice above, north for the slice below). Their
+header gives the y of our edge in the neighbour's frame (-49.88 um for the
+slice above, 200.00 um for the slice below). A last column names the pin of
+the neighbour at the same x, ``pass_out[i]`` of the slice above for our
+``pass_in[i]`` and ``pass_in[i]`` of the slice below for our ``pass_out[i]``.
+The other north pins have no partner and show ``-``.
+
+The script checks the layout against the ports of ``rtl/alcor_dstx.sv``. It
+writes no file, and removes older ones, when it finds any of these:
 
 - a port without a pin, a pin without a port, or a pin whose direction
   differs from the port
@@ -165,8 +182,7 @@ Passing bus
 ``pass_out[i]`` lies at the x of ``pass_in[i]``, on the same layer and with
 the same pin width. The chip joins the slices with one straight M5 wire a bit,
 49.88 um long, from ``pass_out[i]`` of the slice above to ``pass_in[i]`` of
-the slice below, with no buffer in the channel. Bit 0 is the westmost. At a
-narrower die the step between bits shrinks, but the two edges keep the same x.
+the slice below, with no buffer in the channel. Bit 0 is the westmost.
 
 Each slice registers the bus at both edges, so a value leaves ``pass_out`` two
 ``clk_core`` cycles after it reached ``pass_in``. Slice *n*, counted from 1 at
@@ -185,7 +201,25 @@ clocks of neighbouring slices and the extra delay of driving the wire.
 Hold across the channel has no margin of its own, because both minimum
 delays are 0. The slice below may be clocked later than the slice above only
 by less than the shortest delay from the clock to ``pass_out`` of the slice
-above, which is read from its timing view.
+above, beyond the hold time of ``pass_in`` of the slice below, both read from
+the timing views.
+
+The func views of the signoff-full3 layout give that window at the
+``clk_core`` pins, for a clock slew of 20 ps and 9.5 fF of wire and pin on
+each bit:
+
+- At FF every bit leaves ``pass_out`` at least 99 ps later than the same
+  ``pass_in`` bit must be held. With the 8 ps hold uncertainty, the edge
+  at the pin of the slice below may come up to about 90 ps after the edge at
+  the pin of the slice above.
+- At SS the slowest bit needs 451 ps from the pin of the slice above to the
+  setup of the slice below, and about 4 ps more in the wire. The edge
+  at the pin of the slice below may come up to about 400 ps before the edge
+  at the pin of the slice above.
+
+The views leave far more room than the budgets, which bound any layout that
+meets them. The chip times the channel on these views with its own wire and
+clock.
 
 Clocks and resets
 -----------------
@@ -215,6 +249,12 @@ allow for the insertion delay inside the slice that the timing views give.
      - stopped low
      - 200 MHz
 
+The command crossing needs ``clk_core`` faster than a third of ``clk_ahb``
+(f\ :sub:`core` > f\ :sub:`ahb` / 3), as the interface specification gives
+under Commands. The chip may run ``clk_ahb`` slower than 750 MHz, or stop it
+low between cycles, but must not slow ``clk_core`` below that bound while
+the AHB side runs.
+
 The resets are active low. ``rst_core_n`` and ``rst_line_n`` may be asserted
 at any time and are released synchronously inside the slice. ``rst_ahb_n`` is
 an AHB input sampled on ``clk_ahb`` with the AHB budget. Each reset must be
@@ -236,17 +276,34 @@ held for its minimum length from the interface specification.
      - 2 ``clk_ahb`` cycles (2.67 ns)
      - synchronous to ``clk_ahb``
 
-Each reset may be used alone, and the other domains of the slice stay
-consistent. After ``rst_core_n`` rises the slice clears its association table
-for 256 core cycles and holds ``frm_ready`` at 0 until then.
-STATUS.CORE_READY shows the end of that sweep. In scan shift every reset is
-held high.
+The clocks must run while a reset is asserted, because each reset acts
+through a synchronizer or register in its own clock domain and its minimum
+length is counted in that clock. The core reset also holds the line side in
+reset, so ``clk_line`` must run during it too. Its 64 core cycles cover the
+three ``clk_line`` cycles that the line side needs to see it.
+
+The resets need no order. Each may be asserted and released alone or together
+with the others, at any time, and the other domains of the slice stay
+consistent, as the interface specification gives under Resets.
+
+- ``tx_data`` is 0 from the fourth ``clk_line`` edge after ``rst_core_n``
+  falls. After ``rst_core_n`` rises the slice clears its association table
+  for 256 core cycles, and holds ``frm_ready`` at 0 and commands pending
+  until then. STATUS.CORE_READY shows the end of that sweep.
+- After ``rst_line_n`` rises, with the core running, the first word leaves on
+  ``tx_data`` after the tenth ``clk_line`` edge that samples the pin high, or
+  the eleventh where the release falls inside the setup and hold window of an
+  edge.
+- After ``rst_ahb_n`` rises, the slave takes a transfer in the first
+  ``clk_ahb`` cycle.
+
+In scan shift every reset is held high.
 
 Port budgets
 ------------
 
-Functional mode, with the budgets counted from the mean clock arrival at the
-registers. Every minimum input and output delay is 0.
+The functional budgets count from the mean clock arrival at the registers,
+and every minimum input and output delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +333,14 @@ registers. Every minimum input and output delay is 0.
      -
      - 445 ps
      - 417 ps
-   * - ``ahb_*`` inputs, ``rst_ahb_n``
+   * - ``ahb_*`` inputs
      - ``clk_ahb``
      - 600 ps
+     -
+     - 693 ps
+   * - ``rst_ahb_n``
+     - ``clk_ahb``
+     - 600 ps, assumed
      -
      - 693 ps
    * - ``ahb_*`` outputs
@@ -294,13 +356,50 @@ registers. Every minimum input and output delay is 0.
    * - ``scan_out``
      - ``clk_core``
      -
-     - 445 ps
+     - 445 ps, assumed
      - 417 ps
 
-The requirements give ``frm_ready`` no budget. We assume the 445 ps of
-``pass_out``, which the wire to the queue manager and its setup must fit in.
-The views assume a BUFx4_ASAP7_75t_L driving every input and 2 fF on every
-output.
+The requirements leave three of these ports without a budget. We assume the
+following for them:
+
+- ``frm_ready`` takes the 445 ps of ``pass_out``, which the wire to the queue
+  manager and its setup must fit in.
+- ``rst_ahb_n`` is HRESETn, synchronous to ``clk_ahb``, and takes the 600 ps
+  of the other AHB inputs.
+- ``scan_out`` leaves the north edge beside the bus and takes the 445 ps of
+  ``pass_out``, so that the last flop of each chain is timed like any other
+  output register.
+
+``rst_core_n`` and ``rst_line_n`` are asynchronous. Each has a zero input
+delay on its own clock and a bound of one core period (888.89 ps) from the
+pin to its synchronizers, with no hold check, so the chip need not time them
+against a clock. The views assume a BUFx4_ASAP7_75t_L driving every input and
+2 fF on every output.
+
+The test modes have no budgets in the requirements either. We assume one
+test clock period for the scan ports in shift, and a fifth of the period at
+each end for every data port in capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - Scan shift
+     - ``scan_in[8g+c]``, ``scan_out[8g+c]``
+     - ``clk_shift<g>``
+     - 1.25 ns, assumed
+     - 1.25 ns, assumed
+   * - Scan capture
+     - every data port
+     - its own clock at 200 MHz
+     - 1 ns, assumed
+     - 1 ns, assumed
+
+In shift the functional outputs are not timed.
 
 Power
 -----
@@ -321,17 +420,60 @@ ideal source.
   off in x puts it on a VSS bump and swaps the rails.
 - The peak functional power is budgeted at 80 mW a slice at TT (60 to 90 mW
   estimated, of which the macros take 16.8 mW), or about 114 mA at 0.7 V over
-  the eight VDD bumps.
-- The slice's limit is 3% per rail at 1.25 times that peak, from the ideal
-  sources above. The drop in the bumps, the package and the chip's own grid
-  adds to it, and the chip's budget must leave that share to the slice.
+  the eight VDD bumps. The sign-off workload, which is the peak load of the
+  requirements, measured 48.4 mW at TT in run signoff-full3, so 1.25 times
+  that is 60.5 mW, or about 86 mA.
+
+Drop budget
+~~~~~~~~~~~
+
+The drop inside a slice and the drop in the chip add, so the chip's IR budget
+is shared between them. The slice takes 3% of 0.7 V per rail (21.0 mV) from
+the ideal sources at the bump points to any cell, at 1.25 times the peak
+functional power and at the activity of the shift simulation. The drop from
+the chip's supply through the package, the bumps and the chip's own grid to
+those points must fit in what the chip's budget leaves after that 3%.
+
+Because the workload is the peak load, sign-off holds the drop at the
+workload itself to 2.4% (3% divided by 1.25), and it measured 2.06% on the
+worst rail in run signoff-full3. Our own check of the same layout feeds both
+activities from both bump phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Bumps
+     - VDD drop
+     - VSS drop
+   * - 1.25 times the workload (60.5 mW)
+     - as signed off
+     - 16.45 mV (2.35%)
+     - 16.36 mV (2.34%)
+   * - 1.25 times the workload (60.5 mW)
+     - VDD and VSS swapped
+     - 16.10 mV (2.30%)
+     - 16.05 mV (2.29%)
+   * - scan shift
+     - as signed off
+     - 5.25 mV (0.75%)
+     - 5.72 mV (0.82%)
+   * - scan shift
+     - VDD and VSS swapped
+     - 5.28 mV (0.75%)
+     - 5.54 mV (0.79%)
+
+These figures are from run signoff-full3. The slice therefore uses at most
+16.45 mV, 2.35%, of its 21.0 mV, and the swapped phase drops no more than the
+signed-off one. The worst functional drop lies under the north edge near the
+``clk_core`` pin and at the north-east corner. The macros count at the
+specification's 1.2 mW for each 256x34 and 3 mW for each 256x128, read every
+cycle, and not from their views.
 
 Test mode control
 -----------------
 
-``test_mode`` and ``scan_en`` are static. The tester stops ``clk_core`` low
-before it changes ``scan_en``, since the clock multiplexers at the tree roots
-switch when it changes.
+``test_mode`` and ``scan_en`` are static, and set the mode as follows.
 
 .. list-table::
    :header-rows: 1
@@ -353,17 +495,49 @@ switch when it changes.
      - 0
      - ``scan_in`` at 0
 
-In shift the test clock on ``clk_core`` drives four shift clocks of 200 MHz,
-each a quarter period after the one before. Chain *c* of group *g* runs from
-``scan_in[8g+c]`` to ``scan_out[8g+c]``, and both are timed against
-``clk_shift<g>`` with 1.25 ns outside the slice. In capture every data port
-has 1 ns outside the slice against its own 200 MHz clock.
+Shift protocol
+~~~~~~~~~~~~~~
 
-A slice has 32 chains of 284 or 285 flops today, so one load takes 285 shift
-cycles, 1.43 us. The scan flops have an inverting output only, so chains
-invert. ``make place`` writes the order of every chain to
-``build/place/scan_chains.tsv``. How the chip reaches the 256 chains of the
-eight slices is the chip's choice.
+The tester drives an 800 MHz test clock on ``clk_core``. A divider in the
+slice turns it into four shift clocks of 200 MHz, ``clk_shift0`` to
+``clk_shift3``, one for each group of eight chains, and the multiplexers at
+the tree roots select them in place of the functional clocks. The AHB tree
+shifts with group 2 and the line tree with group 3.
+
+- The tester stops ``clk_core``, ``clk_line`` and ``clk_ahb`` low, sets
+  ``test_mode`` to 1 and only then changes ``scan_en``. The root multiplexers
+  switch with ``scan_en``, so ``clk_core`` must stay low from before it
+  changes until after, and this holds for every change of ``scan_en``.
+- While ``scan_en`` is 0 the divider is held clear, so every shift starts in
+  the same phase. Counted from the first rising edge of the test clock after
+  ``scan_en`` rises, group *g* shifts on edges *g* + 1, *g* + 5, *g* + 9 and
+  so on. One shift cycle is four test clock periods (5 ns), and the edge of
+  group *g* comes *g* x 1.25 ns after that of group 0.
+- ``scan_in[8g+c]`` may change from the edge of group *g* on and must be
+  steady 1.25 ns after it. ``scan_out[8g+c]`` changes after that edge and is
+  steady from 3.75 ns after it until the next one, where the tester strobes
+  it. Both are counted from the mean arrival of ``clk_shift<g>`` at the
+  registers of the group, which the shift views give.
+- For capture the tester stops ``clk_core`` low, sets ``scan_en`` to 0,
+  pulses the functional clocks at 200 MHz, stops them low and sets
+  ``scan_en`` to 1 again.
+
+Chain *c* of group *g* runs from ``scan_in[8g+c]`` to ``scan_out[8g+c]``, and
+no chain leaves its group. In run signoff-full3 the 32 chains hold 288 or 289
+flops each, and chains 21 and 31 each hold one lockup latch where they pass
+from one clock tree to another. One load therefore takes 289 shift cycles,
+1,156 test clock periods or 1.445 us. Each flop passes its inverted output to
+the next one, so a bit is inverted once for every flop that it passes. The
+flop *k*-th from ``scan_in`` holds the bit inverted *k* - 1 times, and
+``scan_out`` shows it inverted *L* times after the *L* flops of its chain.
+
+The clock tree step reorders the flops of each chain within each clock leaf
+and writes the final order to ``build/cts/scan_chains.tsv``. It holds a
+header line starting with ``#`` and one tab-separated line for each element
+of a chain, in order from ``scan_in`` to ``scan_out``: chain, group, kind
+(``flop`` or ``lockup``), instance as named in the final DEF, and clock tree
+(``core0`` to ``core3``, ``ahb`` or ``line``). How the chip reaches the 256
+chains of the eight slices is the chip's choice.
 
 Hand-off views
 --------------
@@ -395,7 +569,8 @@ Hand-off views
        from the constraints without the input driving cells
      - ``handoff``
      - read alone in OpenSTA at its corner, with every port of the netlist
-       in its direction and at least one clock pin
+       in its direction and at least one clock pin, and with the same arcs
+       at SS, TT and FF
    * - Netlist
      - ``alcor_dstx.v``
      - final netlist with scan, without fill and taps
@@ -414,16 +589,95 @@ Hand-off views
      - ``handoff``
      - read on the handed-off netlist at SS, TT and FF without a warning
    * - Pin order
-     - ``pin_order_*.txt``
-     - the pin order of each edge
+     - ``pin_order_<edge>.txt``, ``pin_order_slice_above.txt``,
+       ``pin_order_slice_below.txt``
+     - the pin order of each edge, and of the north and south edges as the
+       neighbours read them
      - ``handoff``, which runs ``pin-order`` on the final DEF
-     - the checks of ``pin-order``
+     - the checks of ``pin-order``, and every line of the six files against
+       the final DEF
+   * - Hold reports
+     - ``hold_<mode>_<corner>.rpt``, ``hold_summary.rpt``
+     - hold of func, shift and capture at SS and FF, each timed in a session
+       of its own on the final layout with the handed-off SDC and SPEF of its
+       corner, with a summary line and the 20 worst paths, one for each
+       endpoint, and the six summary lines in one file
+     - ``handoff``
+     - each report holds its summary and 20 hold paths with distinct
+       endpoints, ordered by slack, agreeing with the summary, and the
+       summary file matches the reports
+   * - IR reports
+     - ``ir_functional.rpt``, ``ir_shift.rpt``, ``ir_<activity>_VDD.png``,
+       ``ir_<activity>_VSS.png``
+     - static drop at 1.25 times the workload's power and at the activity of
+       the shift simulation, each rail with the bumps as signed off and
+       swapped, the 20 worst cells of each, and a drop map of each rail
+     - ``handoff``, a copy of what ``ir-check`` writes, run again where the
+       final layout or the sign-off power report is newer
+     - both rails at both bump phases, each drop agreeing with its percentage
+       and verdict, 20 cells ordered by drop, and every map listed, readable
+       and of the size the report gives
 
 The timing views must be written without the input driving cells, because
 these add the clock port's driver to every arc and would show the chip better
 hold than the flat layout has. The SDC sources read a timing helper of the
 sign-off setup at run time, and the chip needs a written copy in which the
 clock arrivals are resolved.
+
+Hold at hand-off
+~~~~~~~~~~~~~~~~
+
+The hold reports of the signoff-full3 layout sum up as follows, with slack in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst slack
+     - Total negative slack
+     - Failing endpoints
+   * - func
+     - SS
+     - +26.3
+     - 0
+     - 0
+   * - func
+     - FF
+     - +10.1
+     - 0
+     - 0
+   * - shift
+     - SS
+     - -22.0
+     - -35.1
+     - 2
+   * - shift
+     - FF
+     - -27.4
+     - -65.0
+     - 4
+   * - capture
+     - SS
+     - +26.3
+     - 0
+     - 0
+   * - capture
+     - FF
+     - +10.1
+     - 0
+     - 0
+
+Every failing path ends at ``scan_out[21]``, ``scan_out[22]``,
+``scan_out[23]`` or ``scan_out[31]`` in shift. Each starts at the last flop
+of its chain, which sits on the AHB or the line tree. That tree reaches the
+flop 100 to 135 ps before the core tree of the group reaches the register
+that the handed-off SDC takes as its reference, so the output may change
+before the reference edge. Sign-off of the same run, on the committed
+constraints, found +9.9 ps at FF in every mode. Hold at the macro pins rests
+on the macros' typical-only views with a 10% derate, so its slack is an
+estimate.
 
 Not done yet
 ------------
@@ -440,13 +694,12 @@ Not done yet
   to 0.023 um.
 - ``make pin-order`` alone still reads the placed layout. ``make handoff``
   writes the files from the final DEF.
-- The insertion delay of ``clk_core`` and the shortest delay from the clock to
-  ``pass_out`` are unknown until the clock trees are built, so the skew and
-  hold budget of the channel can't be checked yet.
+- Hold at ``scan_out[21]`` to ``scan_out[23]`` and ``scan_out[31]`` in shift
+  fails by up to 27.4 ps at FF against the handed-off SDC (signoff-full3
+  layout). Until it is fixed, the window in which the tester strobes these
+  four outputs ends 27.4 ps before the edge of their group rather than at it.
 - The outputs are constrained with 2 fF, but a ``pass_out`` bit drives about
   8.6 fF of channel wire, and the chip's wires to the other pins are longer
   still.
-- The peak power of 80 mW is a budget. Neither the power nor the drop has been
-  measured, and the swapped VDD and VSS phase has not been analysed.
-- The width will change if the GHASH digit changes, and the positions above
-  move with it. The pitch and channel stay.
+- The drop was measured at 1.25 times the sign-off workload (60.5 mW), not at
+  1.25 times the 80 mW that the chip budgets for a slice.
