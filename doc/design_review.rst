@@ -99,9 +99,12 @@ that covers the case, and its state at the commit that holds this file.
      - medium
      - Macro clocks lead their driving flops by at least 45 ps at FF; hold
        buffers go in band 1.
-     - hold at FF in sign-off, on macro input pins; the lead reached 71 ps
-       at FF on the frame buffer but only 3.5 to 31 ps on the table macros,
-       so their hold rests on delay cells (open)
+     - hold at FF in sign-off, on macro input pins. The frame buffer leads
+       by 76 ps at FF. The table macros lead by 20 ps at least and 23 to
+       47 ps on average (run signoff-full4), one of nine meeting 45 ps, so
+       68 hold cells remain on their inputs. The branch's 110 um of thin
+       wire to the field limits it; a root multiplexer beside the field
+       would close it (open, see the run record on hold classes)
    * - S1
      - A packet number written back after a dropped frame revives an entry:
        after zeroize (0 becomes 1), after wrap (0 becomes 1 under the old

@@ -11,8 +11,9 @@ edge. It is one of eight identical slices on the line card chip, built in
 ASAP7 as one flat level named ``alcor_dstx``.
 
 This plan is the specification of the implementation. The RTL is frozen at
-commit dce374c, whose layout passed sign-off; a later RTL change needs a
-reason from a report, a review or a failing test. The ports, registers
+commit 0cc508c, which clears every key register after a zeroize and in the
+sweep after a core reset (review case Z1); a later RTL change needs a reason
+from a report, a review or a failing test. The ports, registers
 and line format are in doc/interface.rst, the review findings in
 doc/design_review.rst, and the integration rules in doc/integration.rst.
 
@@ -317,6 +318,42 @@ flops within 2%. Each core flop is connected to the root of its slice, and a
 clock gate whose flops fall in two slices is cloned. A lockup latch goes
 wherever a chain passes from one clock tree to another. The divider's flops
 are kept out of the chains.
+
+The chains are first stitched by location, before any tree exists. Once the
+trees are built, each chain is reordered between its fixed points (ports,
+lockup latches and the last flop before each) so that the flops of one clock
+leaf follow each other, leaves in a nearest-neighbour walk. A hop between two
+leaves carries their skew and OCV into the scan data pin's hold check, and
+the reorder cut such hops from about 2,000 to about 770. The clock tree stage
+writes the final chain list, which the scan simulation, the key-residue
+check and the hand-off use.
+
+Clock trees
+-----------
+
+The six root multiplexers stand under the ``clk_core`` pin, so the four core
+trees start from one point. The tree builder works on M5's resistance with
+one buffer size (BUFx12f), a 50 ps slew aim and a 20 ps skew bound.
+
+- The SRAM clock pins come off the tree before it is built and hang on
+  branches of their own: a BUFx16f beside the root multiplexer drives M6 and
+  M7 to one BUFx12f at each macro. Table macros of the second and third
+  columns face channels without rows, so their buffers stand west of the
+  field and drive across the first column.
+- Leaves whose sinks are at least half ``pass_in`` registers hang one level
+  higher, so those registers are clocked one buffer ahead of the mean. The
+  ``pass_in`` budget has no minimum delay, and their late clock against the
+  early mean would otherwise need two or three hold cells a bit. They stay
+  within the 44 ps of port skew that sign-off allows.
+
+Design review R12 asks the macros to lead their driving flops by 45 ps at FF.
+The frame buffer macros lead by about 77 ps. The table macros lead by 20 ps
+at least and 23 to 47 ps on average (run signoff-full4), because the branch to the field is about 110 um of thin wire whose
+delay does not shrink at FF, while the flops' five-level tree does. A wider
+wire would help, but the router draws the branch at the default width. A
+root multiplexer of its own beside the field would close the gap, at the
+cost of a seventh clock multiplexer in the RTL and a tree that no longer
+starts with the others, which we did not take on.
 
 Power grid and IR drop
 ----------------------

@@ -65,8 +65,49 @@ and are estimates.
      - 
      - 0
      - 53,948 placed cells, 24,319 um2
+   * - trial-new
+     - 16
+     - GDS, zeroize RTL, scenes first
+     - +49.8
+     - 0
+     - +10.2 (every mode)
+     -
+     - 0
+     - 5,714 hold cells
+   * - trial-lead4
+     - 16
+     - GDS, pass_in leaves raised, BUFx16f branch driver
+     - +75.5
+     - 0
+     - +10.0 (every mode)
+     -
+     - 0
+     - 5,594 hold cells
+   * - signoff-full4
+     - 16
+     - make signoff, every step but the record
+     - +84.1 (sign-off)
+     - 0
+     - +8.1 (sign-off, every mode)
+     -
+     - 0
+     - 53,122 placed cells, 5,157 hold cells, 24,319 um2
+   * - signoff-full5
+     - 16
+     - sign-off of signoff-full4 with --record, SIGNOFF PASS
+     - +84.1
+     - 0
+     - +8.1 (every mode)
+     -
+     - 0
+     - as signoff-full4
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
-signoff_full3.rst. A second full run (signoff-full2, report lines in
-signoff_full2.txt) failed only on two pending rows with nothing under them.
-The layout picture is alcor_dstx.png.
+signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
+signoff_full4.rst (signoff-full4 and signoff-full5). A second full run
+(signoff-full2, report lines in signoff_full2.txt) failed only on two pending
+rows with nothing under them. The trial runs are full flows from synthesis to
+GDS in a separate build folder, judged by the flow's own extracted timing and
+by make hold-classes. The layout picture is alcor_dstx.png, and the hand-off
+excerpts with the four drop maps are handoff_excerpts.txt and
+handoff_ir_*.png, from signoff-full4.

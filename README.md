@@ -11,52 +11,66 @@ and staggered scan shift, and one of eight slices on the line card chip.
 
 ![Routed layout](runs/alcor_dstx.png)
 
-The last full run of `make signoff` gave **SIGNOFF PASS** (29 checks
-passed; frozen, antenna, rebuilt, levels and faults not applicable), in
-functional, shift and capture modes at SS, TT and FF, on the RTL frozen at
-commit dce374c.
+The last full run of `make signoff` (signoff-full4, commit f805466) passed
+every own check and every sign-off check but one: the record of figures,
+since the layout had moved. The sign-off command was then run again on the
+same layout with `--record` (signoff-full5), which gave **SIGNOFF PASS**
+(28 checks passed; frozen, antenna, rebuilt, levels, faults and, in a
+recording run, the record not applicable) in functional, shift and capture modes at SS, TT and FF. The RTL
+is frozen at commit 0cc508c, and the outline at 162.00 x 150.12 um.
 
 ## Targets and results
 
-Figures come from run signoff-full3 (`make signoff` at commit fa32f6e, whose
-RTL is that of dce374c and whose flow is unchanged since); records are in
-`runs/`. Figures through the SRAM macros rest on typical-only views and are
-estimates.
+Figures come from runs signoff-full4 and signoff-full5 (one layout, commit
+f805466); records are in `runs/`. Figures through the SRAM macros rest on
+typical-only views and are estimates.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Func setup at SS, 1.125 GHz | slack >= 0 | +64.2 ps | met |
-| Shift and capture setup at SS | slack >= 0 | +256.1 ps, +2,207.3 ps | met |
-| Hold in every mode | slack >= 0 at SS and FF | +26.4 ps (SS), +9.9 ps (FF) | met |
-| SLVT share | at most 28% of instances | 2.8% (own check) | met |
-| Static IR at the workload (3% at 1.25 times peak) | 2.4% per rail | 2.06%, 14.4 mV | met |
-| Static IR at 1.25 times peak and at shift activity, both bump phases | 3% per rail | own check, see runs/signoff_full3.rst | see record |
+| Func setup at SS, 1.125 GHz | slack >= 0 | +84.1 ps | met |
+| Shift and capture setup at SS | slack >= 0 | +291.5 ps, +2,272.4 ps | met |
+| Hold in every mode at SS | slack >= 0 | +27.3 ps | met |
+| Hold in every mode at FF | slack >= 0 | +8.1 ps (a table macro input, estimate) | met |
+| SLVT share | at most 28% of instances | 2.2% of 53,111 (own check) | met |
+| Static IR at the workload (sign-off) | 2.4% per rail | VDD 2.10%, VSS 1.94% (14.7 mV) | met |
+| Static IR at 1.25 times peak, both bump phases (own check) | 3% per rail | VDD 2.36% / 2.27%, VSS 2.19% / 2.32% (16.5 mV worst) | met |
+| Static IR at shift activity, both bump phases (own check) | 3% per rail | VDD 0.78% / 0.76%, VSS 0.81% / 0.79% | met |
 | Passing bus latency, registered at both edges | at most 4 cycles | 2 cycles | met |
 | `underrun_blocks` | 0 | 0 | met |
-| Instances | about 49,000 | 44,651 synthesized, 53,948 placed with hold cells | see note |
-| Utilization at floorplan, aspect | 53%, at most 1.3 | 53.7%, 1.08 | met |
-| Scan chains | 32 in four groups, within 5% | 32, 288 to 289 flops | met |
+| Outline (locked goal) | at most 24,320 um2 | 24,319 um2, aspect 1.08 | met |
+| Instances | about 49,000 | 44,521 synthesized; 53,122 placed, of which 5,157 hold cells (47,965 without) | see note |
+| Utilization at floorplan | 53% | 53.6% | met |
+| Scan chains | 32 in four groups, within 5% | 32, 288 to 289 flops, 2 lockups | met |
+| No key after zeroize or core reset (own scan unload) | 0 of 1,568 bits | 0 | met |
 | Router violations, DRC, LVS | none | 0, 0, pass | met |
-| Coverage | 90% of lines and branches | 99.3%, 98.9% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 85% | met |
+| Coverage | 90% of lines and branches | 99.3%, 99.0% | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | met |
 | Gate-level bench, synthesized and final netlists | every run | 24 of 24 | met |
 | Peak functional power | 80 mW budget at TT | 48.4 mW (16.8 mW macros) | met |
-| Macro clock lead over driving flops (plan, R12) | 45 ps at FF | 3.5 to 31 ps on the table macros | open |
+| Macro clock lead over driving flops (plan, R12) | 45 ps at FF | frame buffer 76 ps; table 20 ps least, 23 to 47 ps mean | open |
 
 The GHASH digit is 16 bits, the accepted width that came nearest 49,000
 instances after placement; the hold cells that repair adds bring the placed
-count above it.
+count above it. Hold cells fell from 5,844 to 5,157 this round, by class in
+runs/hold_classes.rst.
 
 ## Open items
 
-- The table macros lead the flops that drive them by only 3.5 to 31 ps at
-  FF, short of the 45 ps that the plan sets, so their hold rests on delay
-  cells. Sign-off hold passes.
-- Five mutants survive (a counter's saturation bit, the line side's start
-  synchronizer reset value, a shift-only gate enable, and three in control
-  logic); each is listed with its reason in runs/signoff_full3.rst.
+- R12: one of the nine table macros leads its driving flops by 45 ps at FF;
+  the least lead is 20 ps. The branch from the root multiplexer at the north
+  edge runs about 110 um of thin wire to the field, which does not speed up
+  at FF. Closing it needs a root multiplexer of the table's own beside the
+  field. 68 hold cells stand on the table's inputs. Sign-off hold passes.
+- Five mutants survive. Four are equivalent at the ports (a synchronizer
+  stage's reset value after any reset, a shift-only gate enable, the AES
+  round key cleared while idle, and a request field loaded every cycle) and
+  one, the counters' saturation, needs about 4.3e9 events. Reasons are in
+  runs/signoff_full4.rst.
 - The three SPEF files of the hand-off are one extraction, because the kit
   has one set of RC rules.
+- In shift, data pins between the line or AHB tree and a core tree are timed
+  although `scan_en` deselects them, which costs about 260 hold cells; we
+  left them timed rather than add an exception.
 
 ## Building
 
@@ -69,14 +83,17 @@ outside the checkout if you want results kept apart.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: flow through placement with its checks, equivalence, scan chains, the model's tests, the own layout checks, `signoff run --early` on the placed DEF, and `signoff run --only lock,design,bench,coverage,mutants`; ends with `N passed, N failed` |
+| `make ci` | the test command: flow through placement with its checks, equivalence, scan chains, the model's tests, the reset runs from random starts, the own layout checks, `signoff run --early` on the placed DEF, and `signoff run --only lock,design,bench,coverage,mutants`; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan, placement |
 | `make picture` | everything through routing, the GDS and the picture |
-| `make scan-sim` | scan shift simulation through every chain |
+| `make scan-sim` | scan shift simulation through every chain of the final netlist |
+| `make key-residue` | scan unload after a zeroize and after a core reset; fails on any key bit left |
+| `make reset-random` | the bench's reset runs from random two-state starts (in CI) |
+| `make hold-classes` | hold cells of the final layout by the class of endpoint they protect |
 | `make pin-order` | pin order of each edge, for both neighbours |
 | `make model` | the Murphi models of the table protocol (needs the Debian package rumur; outside CI) |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/alcor_dstx.toml` and every own check (scan, reset, IR, hand-off); fails unless the verdict is SIGNOFF PASS |
-| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, resolved SDC and pin order |
+| `make signoff` | rebuilds to GDS, runs `signoff run signoff/alcor_dstx.toml` and every own check (chains, scan, reset, key residue, IR, hand-off); fails unless the verdict is SIGNOFF PASS |
+| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, resolved SDC, pin order for each edge and each neighbour, chain order, hold reports at SS and FF and IR reports with drop maps, each checked |
 
 ## Documents
 
