@@ -33,7 +33,8 @@ The pitch is set by the bumps (design review R5). The requirements place VDD
 and VSS bumps in a checkerboard at a 50 um pitch, and the slice is signed off
 with a VDD bump at its origin. A shift of an even number of bump pitches
 keeps that phase, an odd number swaps VDD and VSS, and any other shift shows
-each slice the bumps at a different offset. We take the smallest multiple of 50 um that holds the die height.
+each slice the bumps at a different offset. We take the smallest multiple of
+50 um that holds the die height.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,7 @@ Pins
 
 Pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7 and
 0.070 x 0.032 um on M6, each touching its edge. Positions are pin centres in
-um from the die origin, as placed in the final layout of run signoff-full3.
+um from the die origin, as placed in the final layout of run signoff-full4.
 
 .. list-table::
    :header-rows: 1
@@ -204,17 +205,18 @@ by less than the shortest delay from the clock to ``pass_out`` of the slice
 above, beyond the hold time of ``pass_in`` of the slice below, both read from
 the timing views.
 
-The func views of the signoff-full3 layout give that window at the
-``clk_core`` pins, for a clock slew of 20 ps and 9.5 fF of wire and pin on
-each bit:
+We estimated that window by interpolating the arcs of the func views of the
+signoff-full4 layout at the ``clk_core`` pins, for a clock slew of 20 ps and
+9.5 fF of wire and pin on each bit. It is no timing run, and the chip's own
+timing of the channel decides:
 
-- At FF every bit leaves ``pass_out`` at least 99 ps later than the same
+- At FF every bit leaves ``pass_out`` at least 92 ps later than the same
   ``pass_in`` bit must be held. With the 8 ps hold uncertainty, the edge
-  at the pin of the slice below may come up to about 90 ps after the edge at
+  at the pin of the slice below may come up to about 84 ps after the edge at
   the pin of the slice above.
-- At SS the slowest bit needs 451 ps from the pin of the slice above to the
+- At SS the slowest bit needs 482 ps from the pin of the slice above to the
   setup of the slice below, and about 4 ps more in the wire. The edge
-  at the pin of the slice below may come up to about 400 ps before the edge
+  at the pin of the slice below may come up to about 375 ps before the edge
   at the pin of the slice above.
 
 The views leave far more room than the budgets, which bound any layout that
@@ -421,7 +423,7 @@ ideal source.
 - The peak functional power is budgeted at 80 mW a slice at TT (60 to 90 mW
   estimated, of which the macros take 16.8 mW), or about 114 mA at 0.7 V over
   the eight VDD bumps. The sign-off workload, which is the peak load of the
-  requirements, measured 48.4 mW at TT in run signoff-full3, so 1.25 times
+  requirements, measured 48.4 mW at TT in run signoff-full4, so 1.25 times
   that is 60.5 mW, or about 86 mA.
 
 Drop budget
@@ -435,8 +437,8 @@ the chip's supply through the package, the bumps and the chip's own grid to
 those points must fit in what the chip's budget leaves after that 3%.
 
 Because the workload is the peak load, sign-off holds the drop at the
-workload itself to 2.4% (3% divided by 1.25), and it measured 2.06% on the
-worst rail in run signoff-full3. Our own check of the same layout feeds both
+workload itself to 2.4% (3% divided by 1.25), and it measured 2.10% on the
+worst rail in run signoff-full4. Our own check of the same layout feeds both
 activities from both bump phases:
 
 .. list-table::
@@ -448,24 +450,23 @@ activities from both bump phases:
      - VSS drop
    * - 1.25 times the workload (60.5 mW)
      - as signed off
-     - 16.45 mV (2.35%)
-     - 16.36 mV (2.34%)
+     - 16.51 mV (2.36%)
+     - 15.34 mV (2.19%)
    * - 1.25 times the workload (60.5 mW)
      - VDD and VSS swapped
-     - 16.10 mV (2.30%)
-     - 16.05 mV (2.29%)
+     - 15.87 mV (2.27%)
+     - 16.21 mV (2.32%)
    * - scan shift
      - as signed off
-     - 5.25 mV (0.75%)
-     - 5.72 mV (0.82%)
+     - 5.45 mV (0.78%)
+     - 5.68 mV (0.81%)
    * - scan shift
      - VDD and VSS swapped
-     - 5.28 mV (0.75%)
+     - 5.30 mV (0.76%)
      - 5.54 mV (0.79%)
 
-These figures are from run signoff-full3. The slice therefore uses at most
-16.45 mV, 2.35%, of its 21.0 mV, and the swapped phase drops no more than the
-signed-off one. The worst functional drop lies under the north edge near the
+These figures are from run signoff-full4. The slice therefore uses at most
+16.51 mV, 2.36%, of its 21.0 mV, in either bump phase. The worst functional drop lies under the north edge near the
 ``clk_core`` pin and at the north-east corner. The macros count at the
 specification's 1.2 mW for each 256x34 and 3 mW for each 256x128, read every
 cycle, and not from their views.
@@ -523,7 +524,7 @@ shifts with group 2 and the line tree with group 3.
   ``scan_en`` to 1 again.
 
 Chain *c* of group *g* runs from ``scan_in[8g+c]`` to ``scan_out[8g+c]``, and
-no chain leaves its group. In run signoff-full3 the 32 chains hold 288 or 289
+no chain leaves its group. In run signoff-full4 the 32 chains hold 288 or 289
 flops each, and chains 21 and 31 each hold one lockup latch where they pass
 from one clock tree to another. One load therefore takes 289 shift cycles,
 1,156 test clock periods or 1.445 us. Each flop passes its inverted output to
@@ -531,8 +532,10 @@ the next one, so a bit is inverted once for every flop that it passes. The
 flop *k*-th from ``scan_in`` holds the bit inverted *k* - 1 times, and
 ``scan_out`` shows it inverted *L* times after the *L* flops of its chain.
 
-The clock tree step reorders the flops of each chain within each clock leaf
-and writes the final order to ``build/cts/scan_chains.tsv``. It holds a
+The clock tree step reorders each chain so that the flops of one clock leaf
+follow each other between the chain's ports and lockup latches, and writes
+the final order to ``build/cts/scan_chains.tsv``, which the hand-off copies as
+``scan_chains.tsv`` and checks against the final DEF. It holds a
 header line starting with ``#`` and one tab-separated line for each element
 of a chain, in order from ``scan_in`` to ``scan_out``: chain, group, kind
 (``flop`` or ``lockup``), instance as named in the final DEF, and clock tree
@@ -627,7 +630,7 @@ clock arrivals are resolved.
 Hold at hand-off
 ~~~~~~~~~~~~~~~~
 
-The hold reports of the signoff-full3 layout sum up as follows, with slack in
+The hold reports of the signoff-full4 layout sum up as follows, with slack in
 ps:
 
 .. list-table::
@@ -640,44 +643,42 @@ ps:
      - Failing endpoints
    * - func
      - SS
-     - +26.3
+     - +27.5
      - 0
      - 0
    * - func
      - FF
-     - +10.1
+     - +10.2
      - 0
      - 0
    * - shift
      - SS
-     - -22.0
-     - -35.1
-     - 2
+     - +27.2
+     - 0
+     - 0
    * - shift
      - FF
-     - -27.4
-     - -65.0
-     - 4
+     - +10.2
+     - 0
+     - 0
    * - capture
      - SS
-     - +26.3
+     - +27.5
      - 0
      - 0
    * - capture
      - FF
-     - +10.1
+     - +10.2
      - 0
      - 0
 
-Every failing path ends at ``scan_out[21]``, ``scan_out[22]``,
-``scan_out[23]`` or ``scan_out[31]`` in shift. Each starts at the last flop
-of its chain, which sits on the AHB or the line tree. That tree reaches the
-flop 100 to 135 ps before the core tree of the group reaches the register
-that the handed-off SDC takes as its reference, so the output may change
-before the reference edge. Sign-off of the same run, on the committed
-constraints, found +9.9 ps at FF in every mode. Hold at the macro pins rests
+Sign-off of the same layout found +27.3 ps at SS and +8.1 ps at FF in every
+mode, the latter at a table macro's data input. Hold at the macro pins rests
 on the macros' typical-only views with a 10% derate, so its slack is an
-estimate.
+estimate. The shift reports time ``scan_out`` against the register that the
+handed-off SDC names as its reference, and the last flops of the chains that
+end on the AHB or line tree are clocked 100 to 135 ps ahead of it, so those
+outputs carry delay cells to hold.
 
 Not done yet
 ------------
@@ -694,10 +695,6 @@ Not done yet
   to 0.023 um.
 - ``make pin-order`` alone still reads the placed layout. ``make handoff``
   writes the files from the final DEF.
-- Hold at ``scan_out[21]`` to ``scan_out[23]`` and ``scan_out[31]`` in shift
-  fails by up to 27.4 ps at FF against the handed-off SDC (signoff-full3
-  layout). Until it is fixed, the window in which the tester strobes these
-  four outputs ends 27.4 ps before the edge of their group rather than at it.
 - The outputs are constrained with 2 fF, but a ``pass_out`` bit drives about
   8.6 fF of channel wire, and the chip's wires to the other pins are longer
   still.
