@@ -102,9 +102,19 @@ and are estimates.
      - 0
      - as signoff-full4
 
+   * - release-1.0
+     - 16
+     - make signoff from a clean checkout at 8c1c524, then --release; SIGNOFF PASS both
+     - +84.1 (sign-off)
+     - 0
+     - +8.1 (sign-off, every mode)
+     -
+     - 0
+     - as signoff-full4
+
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
-signoff_full4.rst (signoff-full4 and signoff-full5). A second full run
+signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst. A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and

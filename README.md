@@ -11,18 +11,18 @@ and staggered scan shift, and one of eight slices on the line card chip.
 
 ![Routed layout](runs/alcor_dstx.png)
 
-The last full run of `make signoff` (signoff-full4, commit f805466) passed
-every own check and every sign-off check but one: the record of figures,
-since the layout had moved. The sign-off command was then run again on the
-same layout with `--record` (signoff-full5), which gave **SIGNOFF PASS**
-(28 checks passed; frozen, antenna, rebuilt, levels, faults and, in a
-recording run, the record not applicable) in functional, shift and capture modes at SS, TT and FF. The RTL
-is frozen at commit 0cc508c, and the outline at 162.00 x 150.12 um.
+**Release 1.0** is commit 8c1c524. From a clean checkout with an empty build
+folder, `make signoff` passed every step, and the sign-off command gave
+**SIGNOFF PASS** (29 checks passed; frozen, antenna, rebuilt, levels and
+faults not applicable) in functional, shift and capture modes at SS, TT and
+FF, both in that run and with `--release` on its result. The RTL is frozen at
+commit 0cc508c, and the outline at 162.00 x 150.12 um. The record is
+runs/release_1_0.rst.
 
 ## Targets and results
 
-Figures come from runs signoff-full4 and signoff-full5 (one layout, commit
-f805466); records are in `runs/`. Figures through the SRAM macros rest on
+Figures come from the release run at commit 8c1c524, whose layout equals
+that of runs signoff-full4 and signoff-full5; records are in `runs/`. Figures through the SRAM macros rest on
 typical-only views and are estimates.
 
 | Target | Limit | Measured | State |
@@ -71,6 +71,42 @@ runs/hold_classes.rst.
 - In shift, data pins between the line or AHB tree and a core tree are timed
   although `scan_en` deselects them, which costs about 260 hold cells; we
   left them timed rather than add an exception.
+
+## Release notes
+
+Release 1.0 holds the RTL and bench, the flow from synthesis to GDS, the
+sign-off configuration and the hand-off views, which `make handoff` builds
+from the final database into `build/handoff`: GDS, LEF abstract, final
+netlist, SPEF of each corner, resolved SDC of each mode, timing models of
+each mode at SS, TT and FF, pin order of each edge and for each neighbour,
+the chain order, hold reports at SS and FF and IR reports with drop maps.
+The integration notes (doc/integration.rst) tell the chip team how to place
+eight slices and sign them off together.
+
+Since the previous sign-off:
+
+- No key survives a zeroize or a core reset: the key registers are cleared,
+  and a scan unload of the final netlist checks it.
+- Hold cells fell from 5,844 to 5,157: the flow times the shift budgets as
+  sign-off does, ``pass_in`` registers are clocked one level early, and the
+  chains are reordered by clock leaf after the tree.
+- The bench resets every crossing in every cycle of its transfer, from
+  random starts as well, and the specification gives the line start-up and
+  the command crossing's clock-ratio rule.
+
+Known limits:
+
+- R12 is open: the table macros lead their driving flops by 20 ps at least,
+  not 45 ps, at FF.
+- The SRAM views are typical-only, so every figure through the macros,
+  hold at FF among them, is an estimate. The GDS holds the macros as empty
+  cells.
+- The three SPEF files are one extraction, since the kit has one set of RC
+  rules, and the timing models are built on it.
+- The drop was measured at 1.25 times the workload (60.5 mW), not at 1.25
+  times the 80 mW budget of a slice.
+- The passing bus's window across the channel is an estimate from the
+  views, not a timing run of two slices.
 
 ## Building
 
