@@ -12,6 +12,9 @@ LAYOUT_VERSION := $(shell $(LAYOUT) -version 2>/dev/null)
 # Each stage script runs in a fresh session that ends with the script. laypnr reads OpenROAD's Tcl.
 layout = $(LAYOUT) -exit $(1)
 
+# The layout scripts reach the router's own commands through these procs, which flow/setup.tcl sources.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # LAYOUT VIEWS
 # KLayout's Python module streams the GDS and draws the picture.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
