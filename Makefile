@@ -16,7 +16,7 @@ SYNTH_PARAMETERS :=
 
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_CONSTRAINTS := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
-SETUP := flow/setup.tcl flow/settings.tcl
+SETUP := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 SCENES := flow/scenes.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 SCAN := $(filter-out flow/scan_reorder.tcl,$(sort $(wildcard flow/scan_*.tcl flow/scan_*.py)))
 

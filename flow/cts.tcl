@@ -35,8 +35,7 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREES
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
-clock_tree_synthesis -max_slew $cts_max_slew -max_skew $cts_max_skew -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter -no_inverters
+build_clock_trees $cts_max_slew $cts_max_skew $cts_cluster_size $cts_cluster_diameter
 detailed_placement
 
 # PASS_IN REGISTERS
@@ -85,7 +84,7 @@ dict for {root_name macros} $macro_roots {
     set trunk [odb::dbNet_create $block macro_clock_${root_name}_trunk]
     [$driver findITerm A] connect $root
     [$driver findITerm Y] connect $trunk
-    set_net_routing -layers $macro_branch_layers [get_nets [$trunk getName]]
+    route_on_layers $macro_branch_layers [get_nets [$trunk getName]]
     lappend branch_cells $driver
 
     foreach macro $macros {
@@ -100,7 +99,7 @@ dict for {root_name macros} $macro_roots {
         [$buffer findITerm A] connect $trunk
         [$buffer findITerm Y] connect $local
         [$macro findITerm $macro_clock_pin] connect $local
-        set_net_routing -layers $macro_pin_layers [get_nets [$local getName]]
+        route_on_layers $macro_pin_layers [get_nets [$local getName]]
         lappend branch_cells $buffer
     }
 }

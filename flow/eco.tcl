@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] scenes.tcl]
 read_scenes {func shift capture}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach net [get_nets macro_clock_*] {
-    set_net_routing -layers [expr {[string match *_trunk [get_name $net]] ? $macro_branch_layers : $macro_pin_layers}] $net
+    route_on_layers [expr {[string match *_trunk [get_name $net]] ? $macro_branch_layers : $macro_pin_layers}] $net
 }
 set out $::env(STAGE_DIR)
 set summary $out/summary.rpt
@@ -16,7 +16,7 @@ set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 # FIGURES OF A ROUND
 # Router markers, then the negative slack summed over every scene, setup and hold, on extracted wires.
 proc router_markers {file} {
-    detailed_route -check_only -output_drc $file
+    write_route_markers $file
     set report [open $file]
     set count [regexp -all -line {^\s*violation type:} [read $report]]
     close $report
@@ -50,11 +50,11 @@ set limits_before [limit_violations]
 # REPAIR
 # Timing and limits are repaired on extracted wires, routed again and extracted again; the router then mends its
 # last markers. The whole round is a trial that is taken back unless it leaves the design better.
-begin_trial
+trial_begin
 unset_dont_use $hold_cells
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction
+repair_on_routes $setup_margin $hold_margin $extraction
 set_dont_use $hold_cells
-finish_route
+mend_routes
 set markers_after [router_markers $out/drc.rpt]
 write_db $out/candidate.odb
 write_def $out/candidate.def
@@ -67,12 +67,12 @@ set better [expr {$markers_after <= $markers_before && $limits_after <= $limits_
 set verdict [format "eco: markers %d -> %d, limit violations %d -> %d, negative slack %.1f -> %.1f ps" \
     $markers_before $markers_after $limits_before $limits_after $slack_before $slack_after]
 if {$better} {
-    end_trial -keep
+    trial_end 1
     file rename -force $out/candidate.odb $out/$design.odb
     file rename -force $out/candidate.def $out/$design.def
     puts "$verdict, kept"
 } else {
-    end_trial -undo
+    trial_end 0
     extract_parasitics {*}$extraction
     file copy -force $out/drc_before.rpt $out/drc.rpt
     file delete $out/candidate.odb $out/candidate.def

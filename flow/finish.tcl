@@ -12,7 +12,7 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-detailed_route -check_only -output_drc $out/drc.rpt
+write_route_markers $out/drc.rpt
 set violations [check_antennas -report_file $out/antenna.rpt]
 puts "antenna violations $violations"
 foreach net {VDD VSS} {
@@ -34,7 +34,7 @@ write_verilog -remove_cells $physical_only $out/$design.v
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
 read_scenes {func shift capture}
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_wires $platform/rcx_patterns.rules
 write_spef $out/$design.spef
 read_spef $out/$design.spef
 set summary $out/summary.rpt

@@ -52,9 +52,7 @@ foreach name [concat $frame_buffers $tables] {
 }
 
 # ROWS AND TAPS
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo \
-    -row_min_width $row_limit -row_min_height $row_limit
+place_taps $tap_master $tap_distance $macro_halo $row_limit
 
 # POWER GRID
 source [file join [file dirname [info script]] power_grid.tcl]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 
 set_thread_count $threads
 set corner [string toupper $::env(CORNER)]
@@ -28,7 +29,7 @@ read_db $::env(FINAL_DB)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_wires $platform/rcx_patterns.rules
 set spef [expr {$::env(SPEF_OUT) ne "" ? $::env(SPEF_OUT) : "$work/$design.spef"}]
 write_spef $spef
 read_spef $spef

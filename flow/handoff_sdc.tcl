@@ -17,7 +17,7 @@ define_scene ${mode}_ff -mode $mode -liberty $corner_libraries(FF)
 read_constraints $mode
 set_propagated_clock [all_clocks]
 set file $out/${design}_$mode.sdc
-write_sdc -mode $mode $file
+write_mode_sdc $mode $file
 
 # The writer names the slow library in every set_driving_cell. That option is taken out, so that the file reads
 # at any corner and the driver comes from the libraries loaded there.

@@ -14,7 +14,7 @@ file delete $summary
 # branches keep to the upper layers that their lead was planned on.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach net [get_nets macro_clock_*] {
-    set_net_routing -layers [expr {[string match *_trunk [get_name $net]] ? $macro_branch_layers : $macro_pin_layers}] $net
+    route_on_layers [expr {[string match *_trunk [get_name $net]] ? $macro_branch_layers : $macro_pin_layers}] $net
 }
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
