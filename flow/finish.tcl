@@ -31,11 +31,13 @@ set physical_only [lsort -unique [lmap inst [$block getInsts] {
 write_verilog -remove_cells $physical_only $out/$design.v
 
 # PARASITICS AND TIMING
+# The wires are extracted before the constraints are read, so that the port budgets take the reference register
+# that sign-off takes.
+extract_wires $platform/rcx_patterns.rules
+write_spef $out/$design.spef
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
 read_scenes {func shift capture}
-extract_wires $platform/rcx_patterns.rules
-write_spef $out/$design.spef
 read_spef $out/$design.spef
 set summary $out/summary.rpt
 file delete $summary

@@ -19,3 +19,19 @@ hold-classes: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef
 	  done; \
 	done
 	@$(PYTHON) flow/hold_classes.py --out $(REPORTS)/hold_classes.rpt $(HOLD_CLASS_WORK)/*.tsv
+
+# FLOW TIMER AGAINST SIGN-OFF
+# The flow's extraction is timed as the repair stages time it and compared endpoint by endpoint with the hold slack
+# of a sign-off run on the same layout. The flow's hold margin is set from this difference.
+TIMER_WORK := $(REPORTS)/hold_ends
+SIGNOFF_TIMING ?= $(BUILD)/signoff/$(TOP)
+
+.PHONY: timer-difference
+
+timer-difference: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef
+	@rm -rf $(TIMER_WORK) && mkdir -p $(TIMER_WORK)
+	@FINAL_DB=$(FINAL)/$(TOP).odb FINAL_SPEF=$(FINAL)/$(TOP).spef HOLD_ENDS=$(TIMER_WORK) \
+	  $(call layout,flow/hold_ends.tcl) > $(TIMER_WORK)/hold_ends.log 2>&1 \
+	  || { tail -20 $(TIMER_WORK)/hold_ends.log; echo "timer-difference: failed, see $(TIMER_WORK)/hold_ends.log"; exit 1; }
+	@grep '^hold ends:' $(TIMER_WORK)/hold_ends.log
+	@$(PYTHON) flow/timer_difference.py --flow $(TIMER_WORK) --signoff $(SIGNOFF_TIMING) --out $(REPORTS)/timer_difference.rpt

@@ -18,20 +18,24 @@ foreach lib $corner_libraries(FF) {
 # MODES AND SCENES
 # Every mode is timed at SS for setup and hold, and at FF for hold. Behind a built tree the clocks are propagated,
 # and the constraints then take their port delays from the mean arrival at the registers.
-# A mode's scenes are made before its constraints are read. The port budgets measure the mean arrival in the
-# scenes that exist when the constraints run, so a mode read first would count from the ideal edge, and one read
-# later from another mode's arrivals.
+# Each corner reads the constraints into a mode of its own, after its scene is made. The port budgets count from
+# the register nearest the mean arrival over the scenes that exist when the constraints run. Read once for both
+# corners, they took a register between the two means, and port paths at FF came out up to 8 ps kinder than in
+# sign-off, which reads each corner alone. The fast scenes are therefore read first, on their own, where hold is
+# decided, and the slow ones after them.
 proc read_scenes {modes} {
-    foreach mode $modes {
-        set_mode $mode
-        define_scene ${mode}_ss -mode $mode -liberty $::corner_libraries(SS)
-        define_scene ${mode}_ff -mode $mode -liberty $::corner_libraries(FF)
-        read_constraints $mode
-        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-            set_propagated_clock [all_clocks]
+    foreach corner {FF SS} {
+        foreach mode $modes {
+            set scene ${mode}_[string tolower $corner]
+            set_mode $scene
+            define_scene $scene -mode $scene -liberty $::corner_libraries($corner)
+            read_constraints $mode
+            if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+                set_propagated_clock [all_clocks]
+            }
         }
     }
-    set_mode [lindex $modes 0]
+    set_mode [lindex $modes 0]_ss
 }
 
 proc report_scenes {stage file} {
