@@ -28,6 +28,13 @@ set_case_analysis 0 [get_ports {clk_line clk_ahb}]
 set_sense -type clock -stop_propagation -clocks [get_clocks clk_test] \
     [get_pins -of_objects [get_cells u_clk_ctrl.u_mux_core*] -filter "direction == output"]
 
+# SCAN FLOP DATA INPUTS
+# scan_en holds the select pin of every scan flop at 1, so each flop loads its scan input and its data input is
+# deselected. The cell's data checks under !SE follow the case, but it also has a data check with no condition,
+# which no case turns off, and which would time functional paths between the trees that share a shift clock. That
+# check is disabled here. The flow's checks prove the case at the select pin of every flop named.
+set_disable_timing -from CLK -to D [get_cells -filter "ref_name =~ SDFH*" *]
+
 source [file join [file dirname [info script]] common.sdc]
 
 source /opt/signoff/sdc.tcl

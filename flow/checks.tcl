@@ -24,6 +24,20 @@ tee -variable setup_log { check_setup -verbose }
 set gaps [regexp -all -line {^Warning: } $setup_log]
 verdict timing $gaps "$gaps kinds of gap in the $mode constraints (unconstrained endpoints, missing delays or clocks)"
 
+# DISABLED DATA CHECKS
+# A flop whose data check the constraints disable must have its scan select held at 1 by the mode's case analysis,
+# so that the data input is deselected in every cycle of the mode.
+with_output_to_variable disabled_log { report_disabled_edges }
+set deselected [regexp -all -line -inline {^(\S+) CLK D(?: when: \S+)? constraint$} $disabled_log]
+set flops [lsort -unique [lmap {line flop} $deselected { set flop }]]
+set unproven [lmap flop $flops {
+    set select [get_pins -quiet $flop/SE]
+    if {[llength $select] && [sta::pin_sim_logic_value $select] eq "1"} continue
+    set flop
+}]
+verdict deselected_data [llength $unproven] \
+    "[llength $flops] flops with the data check disabled, [llength $unproven] without scan select at 1 [join [lrange $unproven 0 4] {, }]"
+
 # LAYOUT
 # The layout checks do not depend on the mode, so they run with the functional constraints only.
 if {$mode eq "func"} {
