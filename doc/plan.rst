@@ -347,13 +347,71 @@ one buffer size (BUFx12f), a 50 ps slew aim and a 20 ps skew bound.
   within the 44 ps of port skew that sign-off allows.
 
 Design review R12 asks the macros to lead their driving flops by 45 ps at FF.
-The frame buffer macros lead by about 77 ps. The table macros lead by 20 ps
-at least and 23 to 47 ps on average (run signoff-full4), because the branch to the field is about 110 um of thin wire whose
-delay does not shrink at FF, while the flops' five-level tree does. A wider
-wire would help, but the router draws the branch at the default width. A
-root multiplexer of its own beside the field would close the gap, at the
-cost of a seventh clock multiplexer in the RTL and a tree that no longer
-starts with the others, which we did not take on.
+The frame buffer macros lead by about 77 ps. The table macros lead by about
+20 ps at least, because the branch to the field is about 110 um of thin wire
+whose delay does not shrink at FF, while the flops' five-level tree does. The
+router draws the branch at the default width whatever rule it is given. A
+root of the table's own beside the field, built in layout only after its
+review, reached 36.4 ps at the worst macro, and the tree builder balanced it
+back towards the other core trees (design review, table clock root). R12
+stays open.
+
+Timing repair
+-------------
+
+Setup is repaired after the tree and again on global routes, with a 10 ps
+margin. Hold is repaired once, in the ECO stage, on the routed layout with
+extracted wires, where the parasitics are final. Release 1.0 repaired hold at
+the tree, on global routes and in the ECO stage, and each later set of
+parasitics took part of the earlier margin away, so the stages added 2,194,
+1,548 and 1,415 hold cells.
+
+The hold margin on top of the 8 ps uncertainty is what the flow's timer can
+be kinder than sign-off. ``make timer-difference`` times a routed layout as
+the ECO stage does and compares every endpoint's hold slack with a sign-off
+run on the same layout. On the release 1.0 layout, for the endpoints within
+30 ps of a hold miss in sign-off (flow minus sign-off, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Endpoints
+     - Mean
+     - 99th percentile
+     - Largest
+   * - func and capture at FF
+     - 10,856
+     - 0.3
+     - 2.3
+     - 4.1
+   * - shift at FF
+     - 9,220
+     - 0.5
+     - 2.0
+     - 3.8
+   * - every mode at SS
+     - 8
+     - 0.6
+     - 1.4
+     - 1.4
+
+The largest is at a table macro input, and only 14 endpoints differ by over
+3 ps, so the margin is 5 ps. Two causes of larger differences were removed
+before this measurement. The port budgets take their reference register from
+the clock arrivals when the constraints are read, and the flow read them
+before any parasitics and with both corners loaded, so input paths at FF were
+up to 9 ps kinder than in sign-off. The ECO stage now extracts the wires
+first, and each corner reads the constraints into a mode of its own, FF
+before SS.
+
+In shift, ``scan_en`` holds the select pin of every scan flop at 1, so the
+flop loads its scan input. The SDFH cell's data checks are conditioned on
+``!SE`` and follow the case, but the cell also has a data check with no
+condition, which kept functional paths between the line or AHB tree and a
+core tree timed on the shared shift clock. The shift constraints disable that
+check, and the flow's checks fail unless the case holds every such select pin
+at 1 (all 9,239 scan flops).
 
 Power grid and IR drop
 ----------------------

@@ -162,7 +162,6 @@ set summary $out/summary.rpt
 file delete $summary
 report_scenes tree $summary
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(ROUTED_DB)
+
+# The port budgets take their reference register from the clock arrivals when the constraints are read, as in
+# sign-off, so the wires are extracted first.
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+extract_parasitics {*}$extraction
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
 read_scenes {func shift capture}
@@ -11,7 +16,6 @@ foreach net [get_nets macro_clock_*] {
 set out $::env(STAGE_DIR)
 set summary $out/summary.rpt
 file delete $summary
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 
 # FIGURES OF A ROUND
 # Router markers, then the negative slack summed over every scene, setup and hold, on extracted wires.
@@ -50,6 +54,8 @@ set limits_before [limit_violations]
 # REPAIR
 # Timing and limits are repaired on extracted wires, routed again and extracted again; the router then mends its
 # last markers. The whole round is a trial that is taken back unless it leaves the design better.
+# Hold is repaired here alone, where the parasitics are final. The repair may take the HB delay cells, which the
+# platform bars with the other small cells, since one of them does the work of several buffers.
 trial_begin
 unset_dont_use $hold_cells
 repair_on_routes $setup_margin $hold_margin $extraction

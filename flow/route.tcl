@@ -27,7 +27,6 @@ report_scenes global_route $summary
 # REPAIR ON GLOBAL ROUTES
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

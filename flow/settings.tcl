@@ -134,8 +134,10 @@ set macro_lead_slow 80
 set macro_lead_fast 45
 
 # TIMING REPAIR
+# Hold is repaired once, on the routed and extracted layout. Its margin covers the most that the flow's timer was
+# seen to be kinder than sign-off at an endpoint near hold (4.1 ps, derived in the plan).
 set setup_margin 10
-set hold_margin 10
+set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING

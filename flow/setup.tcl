@@ -24,14 +24,6 @@ foreach macro $::env(MACROS) {
 # Repairs keep to the cells of synthesis, and add no clock gate or scan flop.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHLx* DLLx* SDF* ICG*}
 
-# Hold repair alone may take the HB delay cells, which the platform bars with the other small cells. One of them
-# does the work of several buffers.
-proc repair_hold {} {
-    unset_dont_use $::hold_cells
-    repair_timing -hold -setup_margin $::setup_margin -hold_margin $::hold_margin
-    set_dont_use $::hold_cells
-}
-
 proc read_constraints {mode} {
     read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]
     source $::platform/setRC.tcl
