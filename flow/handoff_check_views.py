@@ -179,10 +179,11 @@ def read_ir(folder, path, activity):
     faults = []
     if not lines or not re.match(rf"\S+ static IR drop, {activity}: ", lines[0]):
         raise Fault(f"{path.name} line 1 does not name the {activity} analysis")
-    limits = re.search(rf"supply ({NUMBER}) V .*limit ({NUMBER})% per rail", lines[1] if len(lines) > 1 else "")
+    limits = re.search(rf"supply ({NUMBER}) V .*limit ({NUMBER})% per rail.*against ({NUMBER}) V at SS",
+                       lines[1] if len(lines) > 1 else "")
     if limits is None:
-        raise Fault(f"{path.name} line 2 gives no supply and limit")
-    supply, limit = float(limits[1]), float(limits[2])
+        raise Fault(f"{path.name} line 2 gives no supply, limit and slow-corner supply")
+    supply, limit, slow_supply = float(limits[1]), float(limits[2]), float(limits[3])
 
     sections, name = {}, None
     for number, line in enumerate(lines[2:], 3):
@@ -194,15 +195,18 @@ def read_ir(folder, path, activity):
 
     rails = {}
     for number, line in sections.get("RAILS", [])[1:]:
-        row = re.match(rf"(\w+)\s+(\w+)\s+({NUMBER})\s+({NUMBER})\s+(ok|OVER)\s+(\S+) "
+        row = re.match(rf"(\w+)\s+(\w+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(ok|OVER)\s+(\S+) "
                        rf"\(({NUMBER}), ({NUMBER})\)$", line)
         if row is None:
             faults.append(f"{path.name} line {number} is no rail row: '{line}'")
             continue
-        net, phase, millivolts, percent, verdict = row[1], row[2], float(row[3]), float(row[4]), row[5]
+        net, phase, millivolts, percent, slow_percent, verdict = \
+            row[1], row[2], float(row[3]), float(row[4]), float(row[5]), row[6]
         rails[(net, phase)] = millivolts
         if abs(millivolts / 1e3 / supply * 100 - percent) > 0.002:
             faults.append(f"{path.name} line {number}: {millivolts} mV is not {percent}% of {supply} V")
+        if abs(millivolts / 1e3 / slow_supply * 100 - slow_percent) > 0.002:
+            faults.append(f"{path.name} line {number}: {millivolts} mV is not {slow_percent}% of {slow_supply} V")
         if (percent <= limit) != (verdict == "ok"):
             faults.append(f"{path.name} line {number}: {percent}% against {limit}% is not '{verdict}'")
     wanted = {(net, phase) for net in RAILS for phase in PHASES}

@@ -17,8 +17,10 @@ from power_sources import LAYER, bumps, nearest_on_wires
 LIMIT_PCT = 3.0
 FUNCTIONAL_SCALE = 1.25
 
-# Sign-off's corner for power and drop is TT, at 0.7 V.
+# Sign-off's corner for power and drop is TT, at 0.7 V. The drop is also given against the slow corner's 0.63 V,
+# where the timing closes.
 SUPPLY = 0.7
+SLOW_SUPPLY = 0.63
 
 PHASES = ("signed_off", "swapped")
 ACTIVITIES = ("functional", "shift")
@@ -270,14 +272,14 @@ def activity_report(out, design, activity, heading, sources, cells, die_width, d
 
     lines = [f"{design} static IR drop, {activity}: {heading}",
              f"supply {SUPPLY} V at TT, limit {LIMIT_PCT}% per rail ({limit * 1e3:.1f} mV), bumps as signed off "
-             f"and with VDD and VSS swapped",
+             f"and with VDD and VSS swapped, drop also against {SLOW_SUPPLY} V at SS",
              "worst instances are cells of the final netlist, without fill, taps and end caps",
              "",
              "RAILS",
-             f"{'rail':<5} {'bumps':<11} {'drop mV':>8} {'drop %':>7}  {'verdict':<7}  worst instance"]
+             f"{'rail':<5} {'bumps':<11} {'drop mV':>8} {'drop %':>7} {'% SS':>7}  {'verdict':<7}  worst instance"]
     for net, phase, drop, instance, x, y, verdict in rails:
-        lines.append(f"{net:<5} {phase:<11} {drop * 1e3:8.2f} {drop / SUPPLY * 100:7.3f}  {verdict:<7}  "
-                     f"{instance} ({x:.2f}, {y:.2f})")
+        lines.append(f"{net:<5} {phase:<11} {drop * 1e3:8.2f} {drop / SUPPLY * 100:7.3f} {drop / SLOW_SUPPLY * 100:7.3f}  "
+                     f"{verdict:<7}  {instance} ({x:.2f}, {y:.2f})")
 
     for net, phase, *_ in rails:
         ranked = sorted(((instance, found) for instance, found in drops[(net, phase)].items() if instance in cells),
@@ -347,7 +349,7 @@ def main():
         "functional": f"{FUNCTIONAL_SCALE} times the power of sign-off's workload run, {total * 1e3:.2f} mW",
         "shift": f"the activity of the scan shift simulation, {share:.1f}% of pins annotated from its dump",
     }
-    lines = [f"{'activity':<11} {'bumps':<11} {'net':<4} {'drop mV':>8} {'drop %':>7}  worst instance",
+    lines = [f"{'activity':<11} {'bumps':<11} {'net':<4} {'drop mV':>8} {'drop %':>7} {'% SS':>7}  worst instance",
              "-" * 100]
     cells = netlist_cells(arguments.netlist)
     failed, count = 0, 0
@@ -357,9 +359,10 @@ def main():
         failed += over
         for net, phase, drop, instance, x, y, verdict in sorted(rails, key=lambda rail: PHASES.index(rail[1])):
             count += 1
-            lines.append(f"{activity:<11} {phase:<11} {net:<4} {drop * 1e3:8.2f} {drop / SUPPLY * 100:7.3f}  "
-                         f"{instance} ({x:.2f}, {y:.2f}) {verdict}")
-    lines.append(f"limit {LIMIT_PCT}% of {SUPPLY} V per rail ({LIMIT_PCT * SUPPLY * 10:.1f} mV)")
+            lines.append(f"{activity:<11} {phase:<11} {net:<4} {drop * 1e3:8.2f} {drop / SUPPLY * 100:7.3f} "
+                         f"{drop / SLOW_SUPPLY * 100:7.3f}  {instance} ({x:.2f}, {y:.2f}) {verdict}")
+    lines.append(f"limit {LIMIT_PCT}% of {SUPPLY} V per rail ({LIMIT_PCT * SUPPLY * 10:.1f} mV); '% SS' is the drop "
+                 f"against {SLOW_SUPPLY} V")
     report = "\n".join(lines) + "\n"
     (out / "ir_check.rpt").write_text(report)
     print(report, end="")
