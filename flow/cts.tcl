@@ -33,6 +33,51 @@ foreach inst [$block getInsts] {
     $term disconnect
 }
 
+# TABLE CLOCK ROOT
+# The association table gets a root of its own beside the field, fed from its group's root net. The long wire
+# from the root multiplexer is then common to the table macros and the flops that drive them.
+proc new_cell {master name x y} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+dict for {root_name macros} $macro_roots {
+    if {[[[lindex $macros 0] getMaster] getName] eq $table_master} {
+        set table_group_root [$block findNet $root_name]
+    }
+}
+lassign [macro_span $table_master] field_west field_south field_east field_north
+set root_master [[ord::get_db] findMaster $table_root_buffer]
+set root_x [expr {[ord::microns_to_dbu [expr {$field_west - $table_root_offset}]] - [$root_master getWidth]}]
+set root_y [ord::microns_to_dbu [expr {($field_south + $field_north) / 2}]]
+set table_root [new_cell $table_root_buffer table_clock_root $root_x $root_y]
+set table_clock [odb::dbNet_create $block table_clock]
+[$table_root findITerm A] connect $table_group_root
+[$table_root findITerm Y] connect $table_clock
+set table_cells [list $table_root]
+
+# Stages beside the root take the flops below the macro branches.
+set flop_clock $table_clock
+for {set stage 1} {$stage <= $table_flop_stages} {incr stage} {
+    set root_x [expr {$root_x - [$root_master getWidth]}]
+    set buffer [new_cell $table_root_buffer table_flop_clock_${stage}_buffer $root_x $root_y]
+    set net [odb::dbNet_create $block table_flop_clock_${stage}]
+    [$buffer findITerm A] connect $flop_clock
+    [$buffer findITerm Y] connect $net
+    set flop_clock $net
+    lappend table_cells $buffer
+}
+
+foreach term [$table_group_root getITerms] {
+    if {![string match u_assoc_table.* [[$term getInst] getName]]} continue
+    $term disconnect
+    $term connect $flop_clock
+}
+detailed_placement
+set_dont_touch [get_cells [lmap cell $table_cells { $cell getName }]]
+
 # CLOCK TREES
 set_cts_config -buf_list $cts_buffers -root_buf $cts_root_buffer
 build_clock_trees $cts_max_slew $cts_max_skew $cts_cluster_size $cts_cluster_diameter
@@ -67,31 +112,47 @@ puts "pass_in leaves raised one level: $raised"
 # A strong driver beside the root multiplexer feeds one buffer at each macro over M6 and M7. Table macros of the
 # second and third columns face channels without rows, so their buffers stand in the rows west of the field and
 # drive across the first column.
-proc new_cell {master name x y} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-lassign [macro_span $table_master] field_west
+# Table macros instead take one buffer per row of the field, on the net ahead of the buffer that feeds the table
+# root, so that the macro clocks switch with the table root instead of one stage after it. Hung on the table root's
+# own input net, the nine branches loaded the buffer above the whole group-2 tree and made group 2 late by about
+# 14 ps at SS.
 set field_west [ord::microns_to_dbu $field_west]
-set branch_cells {}
+set branch_cells $table_cells
+set table_leaf [[[[$table_root findITerm A] getNet] getFirstOutput] getInst]
+if {![string match clkbuf_* [$table_leaf getName]]} {
+    error "table clock root: fed by [$table_leaf getName], not by a buffer of the group's tree"
+}
+set table_feed [[$table_leaf findITerm A] getNet]
+set table_rows [dict create]
 dict for {root_name macros} $macro_roots {
     set root [$block findNet $root_name]
-    set multiplexer [[$root getFirstOutput] getInst]
-    set driver [new_cell $macro_branch_driver macro_clock_${root_name}_driver {*}[$multiplexer getLocation]]
-    set trunk [odb::dbNet_create $block macro_clock_${root_name}_trunk]
-    [$driver findITerm A] connect $root
-    [$driver findITerm Y] connect $trunk
-    route_on_layers $macro_branch_layers [get_nets [$trunk getName]]
-    lappend branch_cells $driver
+    if {$root_name ne [$table_group_root getName]} {
+        set multiplexer [[$root getFirstOutput] getInst]
+        set driver [new_cell $macro_branch_driver macro_clock_${root_name}_driver {*}[$multiplexer getLocation]]
+        set trunk [odb::dbNet_create $block macro_clock_${root_name}_trunk]
+        [$driver findITerm A] connect $root
+        [$driver findITerm Y] connect $trunk
+        route_on_layers $macro_branch_layers [get_nets [$trunk getName]]
+        lappend branch_cells $driver
+    }
 
     foreach macro $macros {
         set pin_box [[$macro findITerm $macro_clock_pin] getBBox]
         set x [expr {[$pin_box xMin] - [ord::microns_to_dbu 2.0]}]
         if {[[$macro getMaster] getName] eq $table_master} {
             set x [expr {$field_west - [ord::microns_to_dbu 3.0]}]
+            set row [expr {round([ord::dbu_to_microns [$pin_box yMin]])}]
+            if {![dict exists $table_rows $row]} {
+                set driver [new_cell $table_root_buffer table_macro_clock_${row}_buffer \
+                    [expr {$x - [ord::microns_to_dbu 3.0]}] [$pin_box yMin]]
+                set net [odb::dbNet_create $block table_macro_clock_${row}]
+                [$driver findITerm A] connect $table_feed
+                [$driver findITerm Y] connect $net
+                route_on_layers $macro_branch_layers [get_nets [$net getName]]
+                lappend branch_cells $driver
+                dict set table_rows $row $net
+            }
+            set trunk [dict get $table_rows $row]
         }
         set name [string map {. _ \[ _ \] _ \\ {}} [$macro getName]]
         set buffer [new_cell $macro_branch_buffer macro_clock_${name}_buffer $x [$pin_box yMin]]

@@ -133,6 +133,14 @@ set macro_pin_layers M5-M7
 set macro_lead_slow 80
 set macro_lead_fast 45
 
+# TABLE CLOCK ROOT
+# The table's root buffer stands in the rows west of the field, this far from its west face and half-way up its
+# height. The flops hang this many buffers further down. The tree builder balances the rest of group 2 to them,
+# and with one buffer it left group 2 late against group 1 by 28 ps at SS.
+set table_root_buffer BUFx16f_ASAP7_75t_L
+set table_root_offset 4.0
+set table_flop_stages 2
+
 # TIMING REPAIR
 # Hold is repaired once, on the routed and extracted layout. Its margin covers the most that the flow's timer was
 # seen to be kinder than sign-off at an endpoint near hold (4.1 ps, derived in the plan).
