@@ -98,13 +98,12 @@ that covers the case, and its state at the commit that holds this file.
        against the macros' 50 ps hold.
      - medium
      - Macro clocks lead their driving flops by at least 45 ps at FF; hold
-       buffers go in band 1.
-     - hold at FF in sign-off, on macro input pins. The frame buffer leads
-       by 76 ps at FF. The table macros lead by 20 ps at least and 23 to
-       47 ps on average (run signoff-full4), one of nine meeting 45 ps, so
-       68 hold cells remain on their inputs. The branch's 110 um of thin
-       wire to the field limits it; a root multiplexer beside the field
-       would close it (open, see the run record on hold classes)
+       buffers go in band 1. The table has a clock root of its own beside
+       the field (table clock root, below).
+     - hold at FF in sign-off, on macro input pins; the hold-class report's
+       lead of each macro against each driver at FF. Release 1.1: table
+       macros 56.7 to 78.0 ps on average and 47.5 ps at the least driver,
+       frame buffer 68.3 ps at least, no hold cell on a macro input
    * - S1
      - A packet number written back after a dropped frame revives an entry:
        after zeroize (0 becomes 1), after wrap (0 becomes 1 under the old
@@ -166,3 +165,102 @@ that covers the case, and its state at the commit that holds this file.
        command crossing clears its key once the core is seen idle.
      - key-residue scan unload of the final netlist, after a zeroize and
        after a core reset
+
+Table clock root (R12)
+----------------------
+
+R12 was still open at release 1.0, and the last branch design left for it
+was a root multiplexer of the table's own beside the field, a change of the
+clock architecture after RTL freeze. The proposal was reviewed against the
+requirements alone before any work on it, with the figures of the proposal
+as the only inputs, working concrete cases. The faults and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The lead becomes the table's local tree against a one-buffer macro
+       branch, two stages of about 18 ps at FF less the branch wire: 33 ps
+       at the nearest macro and 21 ps at the top of the east column, so no
+       macro reaches 45 ps.
+     - high
+     - More stages between the table root and its flops than between the
+       common point and the macros, with the branches taken off ahead of
+       the table root.
+     - clock tree stage lead report: 21.9 ps at the worst macro with one
+       stage, 55.7 ps with the branches ahead of the root and two
+       flop-side stages (runs, table clock root)
+   * - T2
+     - Nothing balances the new tree against the other core trees. Its feed
+       wire does not scale with the corner, so the table arrives early or
+       late by 6 to 42 ps depending on the feed, and the clock paths split
+       at the pin, which doubles the OCV on table-to-core paths.
+     - medium
+     - One feed from the group-2 root (T4), so the table's subtree is part
+       of the group-2 tree and the tree builder balances it.
+     - latency of the table's flops against the rest of group 2: within
+       1 ps; group 2 runs 7 to 16 ps behind the other core roots at SS,
+       covered by sign-off's setup and hold in every mode
+   * - T3
+     - Two unmatched feeds (``clk_core`` and ``clk_shift2``) make the
+       table-to-group-2 skew differ between func and shift, and add load to
+       the ``clk_core`` port and its timing model.
+     - medium
+     - One feed from the group-2 root (T4).
+     - no second feed exists; the ``clk_core`` port is unchanged
+   * - T4
+     - The RTL is frozen, and the change edits clock control and the top.
+     - high
+     - Build the same tree shape in layout alone: a clock buffer beside the
+       field, fed from the group-2 root multiplexer, with the table's flops
+       and macros under it.
+     - built in the clock tree stage; equivalence, chains, scan simulation,
+       bench and key residue on the final netlist in ``make signoff``
+   * - T5
+     - The AHB root also carries ``clk_shift2`` in shift, so a group-2 chain
+       can pass from the table's tree to the AHB tree without a lockup.
+     - medium
+     - The table's subtree is a branch of the group-2 tree, not a new root,
+       so a chain that leaves it stays on its group's tree; lockups stand
+       where a chain changes root, as before.
+     - chain check of the final layout; scan simulation
+   * - T6
+     - The far multiplexer switches its select later than the others, and
+       a runt can leave it if ``scan_en`` changes with the test clock
+       running.
+     - low
+     - No new multiplexer under T4. The tester holds the test clock low
+       around each ``scan_en`` edge, as the integration notes require.
+     - not applicable under T4
+   * - T7
+     - The crossing check must see the new root as ``clk_core``.
+     - low
+     - No new root under T4.
+     - sign-off crossings
+   * - T8
+     - A chain reordered by leaf can start or end on a table flop, whose
+       clock differs from the other port registers of its group.
+     - low
+     - The table's flops are balanced with the rest of group 2.
+     - sign-off port skew
+   * - T9
+     - The new root and its feeds sit in the channel west of the field,
+       where the table's pins, the passing bus and the highest drop meet.
+     - low
+     - The root stands 4 um west of the field, outside the macro halo.
+     - sign-off routing and IR; own IR check
+
+The table's root in layout is a BUFx16f 4 um west of the field, half-way up,
+on the group-2 root net. It clocks the 648 table flops on that root through
+two more BUFx16f, and the tree builder builds their subtree below. After the
+tree, one BUFx16f for each row of three macros, on the group-2 net ahead of
+the buffer that feeds the table root, drives the row's branch buffers. Eight
+variants were tried at the clock tree stage (runs, table clock root). The
+cost is about 209 hold cells, mostly at ``pass_in`` registers of group 2,
+which the tree builder balances a few ps later to match the table's flops.

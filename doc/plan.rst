@@ -336,10 +336,18 @@ trees start from one point. The tree builder works on M5's resistance with
 one buffer size (BUFx12f), a 50 ps slew aim and a 20 ps skew bound.
 
 - The SRAM clock pins come off the tree before it is built and hang on
-  branches of their own: a BUFx16f beside the root multiplexer drives M6 and
-  M7 to one BUFx12f at each macro. Table macros of the second and third
-  columns face channels without rows, so their buffers stand west of the
-  field and drive across the first column.
+  branches of their own. For the frame buffer, a BUFx16f beside its root
+  multiplexer drives M6 and M7 to one BUFx12f at each macro.
+- The association table has a root of its own in layout: a BUFx16f in the
+  rows west of the field, half-way up, on the group-2 root net, takes the
+  clock pins of the table's flops on that root through two more BUFx16f in
+  series, and the tree builder builds their subtree below. After the tree,
+  one BUFx16f for each row of macros, on the group-2 net ahead of the buffer
+  that feeds the table root, drives that row's three BUFx12f branch buffers.
+  The long wire from the north edge is then common to the macros and their
+  drivers, and the lead is set by cells that speed up together at FF. Table
+  macros of the second and third columns face channels without rows, so
+  their buffers stand west of the field and drive across the first column.
 - Leaves whose sinks are at least half ``pass_in`` registers hang one level
   higher, so those registers are clocked one buffer ahead of the mean. The
   ``pass_in`` budget has no minimum delay, and their late clock against the
@@ -347,14 +355,12 @@ one buffer size (BUFx12f), a 50 ps slew aim and a 20 ps skew bound.
   within the 44 ps of port skew that sign-off allows.
 
 Design review R12 asks the macros to lead their driving flops by 45 ps at FF.
-The frame buffer macros lead by about 77 ps. The table macros lead by about
-20 ps at least, because the branch to the field is about 110 um of thin wire
-whose delay does not shrink at FF, while the flops' five-level tree does. The
-router draws the branch at the default width whatever rule it is given. A
-root of the table's own beside the field, built in layout only after its
-review, reached 36.4 ps at the worst macro, and the tree builder balanced it
-back towards the other core trees (design review, table clock root). R12
-stays open.
+The branch of release 1.0 ran about 110 um of thin wire from the root
+multiplexer to the field, whose delay does not shrink at FF while the
+flops' five-level tree does, and the table macros led by about 20 ps at
+least. The table's own root (design review, table clock root) makes the
+wire common to both sides. The tree builder balances the rest of group 2 to
+the table's flops, so group 2 runs a few ps behind the other core roots.
 
 Timing repair
 -------------
