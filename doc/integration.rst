@@ -69,7 +69,7 @@ Pins
 
 Pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7 and
 0.070 x 0.032 um on M6, each touching its edge. Positions are pin centres in
-um from the die origin, as placed in the final layout of run signoff-full4.
+um from the die origin, as placed in the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -93,11 +93,11 @@ um from the die origin, as placed in the final layout of run signoff-full4.
    * - ``ahb_*``, ``clk_ahb``, ``rst_ahb_n``
      - north
      - M7
-     - x 94.288 to 136.912, above the table macros, in no bit order
+     - x 94.288 to 136.336, above the table macros, in no bit order
    * - ``test_mode``, ``scan_en``
      - north
      - M7
-     - x 139.024 and 115.216
+     - x 135.568 and 60.304
    * - ``scan_in``, ``scan_out``
      - north
      - M7
@@ -110,11 +110,11 @@ um from the die origin, as placed in the final layout of run signoff-full4.
    * - ``tx_data[63:0]``
      - east
      - M6
-     - y 46.864 to 69.520, in no bit order
+     - y 80.656 to 101.968, in no bit order
    * - ``rst_line_n``, ``clk_line``
      - east
      - M6
-     - y 42.640 and 129.424
+     - y 110.608 and 134.992
    * - ``VDD``, ``VSS``
      - whole die
      - M9
@@ -206,18 +206,21 @@ above, beyond the hold time of ``pass_in`` of the slice below, both read from
 the timing views.
 
 We estimated that window by interpolating the arcs of the func views of the
-signoff-full4 layout at the ``clk_core`` pins, for a clock slew of 20 ps and
-9.5 fF of wire and pin on each bit. It is no timing run, and the chip's own
-timing of the channel decides:
+release 1.1 layout at the ``clk_core`` pins, for a clock slew of 20 ps and
+9.5 fF of wire and pin on each bit. The data slew at ``pass_in`` is taken as
+the slew that the same view gives at ``pass_out`` for that load. It is no
+timing run, and the chip's own timing of the channel decides:
 
-- At FF every bit leaves ``pass_out`` at least 92 ps later than the same
-  ``pass_in`` bit must be held. With the 8 ps hold uncertainty, the edge
-  at the pin of the slice below may come up to about 84 ps after the edge at
+- At FF the least delay from the clock to any ``pass_out`` bit is 233 ps and
+  the largest hold time of any ``pass_in`` bit is 134 ps, so every bit leaves
+  at least 99 ps later than it must be held. With the 8 ps hold uncertainty,
+  the edge at the pin of the slice below may come up to about 91 ps after the
+  edge at the pin of the slice above.
+- At SS the slowest ``pass_out`` bit (531 ps) and the largest ``pass_in``
+  setup time (-17 ps) together need 514 ps from the pin of the slice above to
+  the setup of the slice below, and about 4 ps more in the wire. The edge at
+  the pin of the slice below may come up to about 344 ps before the edge at
   the pin of the slice above.
-- At SS the slowest bit needs 482 ps from the pin of the slice above to the
-  setup of the slice below, and about 4 ps more in the wire. The edge
-  at the pin of the slice below may come up to about 375 ps before the edge
-  at the pin of the slice above.
 
 The views leave far more room than the budgets, which bound any layout that
 meets them. The chip times the channel on these views with its own wire and
@@ -423,8 +426,8 @@ ideal source.
 - The peak functional power is budgeted at 80 mW a slice at TT (60 to 90 mW
   estimated, of which the macros take 16.8 mW), or about 114 mA at 0.7 V over
   the eight VDD bumps. The sign-off workload, which is the peak load of the
-  requirements, measured 48.4 mW at TT in run signoff-full4, so 1.25 times
-  that is 60.5 mW, or about 86 mA.
+  requirements, measured 48.4 mW at TT in run release-1.1, so 1.25 times
+  that is 60.45 mW, or about 86 mA.
 
 Drop budget
 ~~~~~~~~~~~
@@ -437,39 +440,44 @@ the chip's supply through the package, the bumps and the chip's own grid to
 those points must fit in what the chip's budget leaves after that 3%.
 
 Because the workload is the peak load, sign-off holds the drop at the
-workload itself to 2.4% (3% divided by 1.25), and it measured 2.10% on the
-worst rail in run signoff-full4. Our own check of the same layout feeds both
-activities from both bump phases:
+workload itself to 2.4% of 0.7 V (3% divided by 1.25), and in run release-1.1
+it measured 13.67 mV on the worst rail (VDD), which is 1.95% of 0.7 V and
+2.17% of the slow corner's 0.63 V. Our own check of the same layout feeds both
+activities from both bump phases. The drops are measured at 0.7 V (TT), and
+each is given as a percentage of 0.7 V and then of 0.63 V:
 
 .. list-table::
    :header-rows: 1
 
    * - Activity
      - Bumps
-     - VDD drop
-     - VSS drop
-   * - 1.25 times the workload (60.5 mW)
+     - VDD drop (% of 0.7 V, % of 0.63 V)
+     - VSS drop (% of 0.7 V, % of 0.63 V)
+   * - 1.25 times the workload (60.45 mW)
      - as signed off
-     - 16.51 mV (2.36%)
-     - 15.34 mV (2.19%)
-   * - 1.25 times the workload (60.5 mW)
+     - 15.86 mV (2.27%, 2.52%)
+     - 14.62 mV (2.09%, 2.32%)
+   * - 1.25 times the workload (60.45 mW)
      - VDD and VSS swapped
-     - 15.87 mV (2.27%)
-     - 16.21 mV (2.32%)
+     - 15.14 mV (2.16%, 2.40%)
+     - 14.84 mV (2.12%, 2.36%)
    * - scan shift
      - as signed off
-     - 5.45 mV (0.78%)
-     - 5.68 mV (0.81%)
+     - 5.24 mV (0.75%, 0.83%)
+     - 5.67 mV (0.81%, 0.90%)
    * - scan shift
      - VDD and VSS swapped
-     - 5.30 mV (0.76%)
-     - 5.54 mV (0.79%)
+     - 5.24 mV (0.75%, 0.83%)
+     - 5.53 mV (0.79%, 0.88%)
 
-These figures are from run signoff-full4. The slice therefore uses at most
-16.51 mV, 2.36%, of its 21.0 mV, in either bump phase. The worst functional drop lies under the north edge near the
-``clk_core`` pin and at the north-east corner. The macros count at the
-specification's 1.2 mW for each 256x34 and 3 mW for each 256x128, read every
-cycle, and not from their views.
+These figures are from run release-1.1. The slice therefore uses at most
+15.86 mV of its 21.0 mV, in either bump phase. That is 2.27% of 0.7 V, and
+2.52% of 0.63 V, which is also within 3%. The worst VDD drop lies under the
+north edge at the clock roots near the ``clk_core`` pin. The worst VSS drop
+lies under the south edge near x 88 um, among the ``pass_out`` drivers, with
+the bumps as signed off, and under the north edge with them swapped. The
+macros count at the specification's 1.2 mW for each 256x34 and 3 mW for each
+256x128, read every cycle, and not from their views.
 
 Test mode control
 -----------------
@@ -524,7 +532,7 @@ shifts with group 2 and the line tree with group 3.
   ``scan_en`` to 1 again.
 
 Chain *c* of group *g* runs from ``scan_in[8g+c]`` to ``scan_out[8g+c]``, and
-no chain leaves its group. In run signoff-full4 the 32 chains hold 288 or 289
+no chain leaves its group. In run release-1.1 the 32 chains hold 288 or 289
 flops each, and chains 21 and 31 each hold one lockup latch where they pass
 from one clock tree to another. One load therefore takes 289 shift cycles,
 1,156 test clock periods or 1.445 us. Each flop passes its inverted output to
@@ -627,10 +635,21 @@ hold than the flat layout has. The SDC sources read a timing helper of the
 sign-off setup at run time, and the chip needs a written copy in which the
 clock arrivals are resolved.
 
+``alcor_dstx_shift.sdc`` disables the check from ``CLK`` to ``D`` on every
+scan flop, with one ``set_disable_timing`` line for each of the 9,239 flops.
+In shift ``scan_en`` holds the select pin of every scan flop at 1, so ``D`` is
+not loaded. The cell also has a data check at ``D`` with no condition on the
+select pin, which would time functional paths between the trees that share a
+shift clock. The chip must keep these lines when it times shift with that
+file on the handed-off netlist. The shift views carry arcs at the ports only
+(``clk_core`` to the outputs, and setup and hold of the 32 ``scan_in`` pins),
+so no arc of theirs ends at a scan flop and the disabled checks do not show
+in them.
+
 Hold at hand-off
 ~~~~~~~~~~~~~~~~
 
-The hold reports of the signoff-full4 layout sum up as follows, with slack in
+The hold reports of the release 1.1 layout sum up as follows, with slack in
 ps:
 
 .. list-table::
@@ -643,42 +662,47 @@ ps:
      - Failing endpoints
    * - func
      - SS
-     - +27.5
+     - +22.4
      - 0
      - 0
    * - func
      - FF
-     - +10.2
+     - +8.2
      - 0
      - 0
    * - shift
      - SS
-     - +27.2
+     - +22.3
      - 0
      - 0
    * - shift
      - FF
-     - +10.2
+     - +6.9
      - 0
      - 0
    * - capture
      - SS
-     - +27.5
+     - +22.4
      - 0
      - 0
    * - capture
      - FF
-     - +10.2
+     - +8.2
      - 0
      - 0
 
-Sign-off of the same layout found +27.3 ps at SS and +8.1 ps at FF in every
-mode, the latter at a table macro's data input. Hold at the macro pins rests
-on the macros' typical-only views with a 10% derate, so its slack is an
-estimate. The shift reports time ``scan_out`` against the register that the
-handed-off SDC names as its reference, and the last flops of the chains that
-end on the AHB or line tree are clocked 100 to 135 ps ahead of it, so those
-outputs carry delay cells to hold.
+Sign-off of the same layout found +21.5 ps at SS and +7.7 ps at FF in every
+mode. At both corners the binding path runs from ``u_framer.u_gcm.mask[122]``
+to the scan input of ``u_framer.u_build.cipher[48]``, which also binds the
+func and capture reports above. The shift reports are bound instead by a
+``scan_in`` pin at the first flop of its chain (``scan_in[23]`` at SS and
+``scan_in[6]`` at FF). Hold at the macro pins rests on the macros'
+typical-only views with a 10% derate, so its slack is an estimate. The shift
+reports time ``scan_out`` against the register that the handed-off SDC names
+as its reference, near the mean clock arrival of the group. The last flops of
+the chains that end on the AHB or line tree are clocked ahead of that mean,
+by up to 61 ps in group 2 and 68 ps in group 3 at SS in sign-off's port skew
+check, so those outputs carry delay cells to hold.
 
 Not done yet
 ------------
@@ -698,5 +722,5 @@ Not done yet
 - The outputs are constrained with 2 fF, but a ``pass_out`` bit drives about
   8.6 fF of channel wire, and the chip's wires to the other pins are longer
   still.
-- The drop was measured at 1.25 times the sign-off workload (60.5 mW), not at
+- The drop was measured at 1.25 times the sign-off workload (60.45 mW), not at
   1.25 times the 80 mW that the chip budgets for a slice.

@@ -112,9 +112,89 @@ and are estimates.
      - 0
      - as signoff-full4
 
+   * - hooks
+     - 16
+     - full flow with the router's own commands behind hook procs
+     - +76.2
+     - 0
+     - +10.2 (every mode)
+     -
+     - 0
+     - final DEF and netlist equal to release 1.0's, byte for byte
+   * - h1
+     - 16
+     - GDS; hold repaired once in the ECO stage with a 5 ps margin,
+       constraints read after the parasitics, shift data checks disabled;
+       sign-off slack and timing checks passed
+     - +77.5 (sign-off)
+     - 0
+     - +8.2 (sign-off, every mode)
+     -
+     - 0
+     - 2,527 hold cells
+   * - h2
+     - 16
+     - GDS, h1 with both clock pins of each root multiplexer on one net
+       (taken back)
+     - +60.5
+     - 0
+     - +7.3 (every mode)
+     -
+     - 0
+     - 2,517 hold cells
+   * - h3
+     - 16
+     - GDS, h1 with the ``pass_out`` leaves lowered one level (taken back)
+     - +79.7
+     - 0
+     - +8.4 (every mode)
+     -
+     - 0
+     - 2,519 hold cells
+   * - hb
+     - 16
+     - GDS, h1 with the table's own clock root (released layout)
+     - +108.3
+     - 0
+     - +8.2 (every mode)
+     -
+     - 0
+     - 2,736 hold cells
+   * - hc
+     - 16
+     - GDS, hb with late ``pass_in`` leaves raised twice (taken back)
+     - +104.6
+     - 0
+     - +8.8 (flow), -16.1 at FF in the hold-class sessions
+     -
+     - 0
+     - 2,920 hold cells
+   * - release-1.1a
+     - 16
+     - make signoff from a clean checkout at 040b198 (h1); every check and
+       own step but the record
+     - +77.5 (sign-off)
+     - 0
+     - +8.2 (sign-off, every mode)
+     -
+     - 0
+     - 2,527 hold cells
+   * - release-1.1b
+     - 16
+     - make signoff from a clean checkout at b66f4fe (hb); every check and
+       own step but the record
+     - +108.5 (sign-off)
+     - 0
+     - +7.7 (sign-off, every mode)
+     -
+     - 0
+     - 2,736 hold cells
+
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
-signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst. A second full run
+signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst,
+hold_margin.rst (the flow's timer against sign-off, and the shift data
+checks), r12_table_root.rst and release_1_1.rst. A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and

@@ -169,3 +169,137 @@ Closing R12 needs a root multiplexer of the table's own beside the field, a
 seventh clock multiplexer in the RTL and a tree that starts apart from the
 other three core trees. With 68 hold cells left on the table's inputs, we did
 not change the clock architecture for it.
+
+Release 1.1
+-----------
+
+Release 1.0 (run signoff-full4) kept 5,157 hold cells. Three causes were
+fixed for release 1.1, and the classes were counted again with
+``make hold-classes`` on each build's final database. Hold cells now come
+only from the ECO stage, so each idea was judged on a full build to the final
+database (about four minutes) rather than at the tree or global route.
+
+- h1: hold is repaired once, in the ECO stage on extracted wires, with a
+  5 ps margin derived from the flow's timer against sign-off (plan, timing
+  repair). The constraints are read after the parasitics, one corner per
+  mode, so the port budgets take sign-off's reference register. The shift
+  constraints disable the scan flops' unconditioned data check.
+- 1.1: h1 with the table's own clock root (runs, table clock root). This is
+  the released layout.
+- h2: h1 with both functional clock pins of each root multiplexer on one
+  tree net (taken back).
+- h3: h1 with the leaves of the ``pass_out`` registers lowered one level
+  (taken back).
+- hc: 1.1 with ``pass_in`` leaves raised a second level wherever their
+  registers stayed less than 12 ps ahead of the core mean (taken back).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - signoff-full4 (1.0)
+     - h1
+     - 1.1
+     - h2
+     - h3
+     - hc
+   * - table macro inputs
+     - 68
+     - 60
+     - 0
+     - 69
+     - 70
+     - 0
+   * - ``pass_in`` registers
+     - 961
+     - 957
+     - 1,176
+     - 1,024
+     - 992
+     - 1,019
+   * - scan hops within a tree
+     - 2,838
+     - 544
+     - 590
+     - 383
+     - 632
+     - 734
+   * - crossings and synchronizer first stages
+     - 470
+     - 0
+     - 8
+     - 0
+     - 0
+     - 22
+   * - other input ports (``scan_in`` among them)
+     - 371 (107)
+     - 413 (113)
+     - 436 (117)
+     - 397 (109)
+     - 410 (111)
+     - 533 (114)
+   * - output ports
+     - 127
+     - 294
+     - 139
+     - 353
+     - 65
+     - 37
+   * - register to register in one clock
+     - 322
+     - 259
+     - 387
+     - 291
+     - 350
+     - 575
+   * - total hold cells
+     - 5,157
+     - 2,527
+     - 2,736
+     - 2,517
+     - 2,519
+     - 2,920
+
+h1 met the aim of half the cells of release 1.0 (at most 2,578). The
+table's clock root adds 209, so release 1.1 misses that aim by 158 cells
+(53% of release 1.0's count) and closes R12 instead.
+
+**Scan hops (2,838 to 544).** The tree, global-route and ECO stages each
+repaired hold to a 10 ps margin on parasitics that the next stage replaced.
+One repair on extracted wires, to the 5 ps that the flow's timer can be
+kinder than sign-off, leaves 544 cells on the same-leaf hops.
+
+**Crossings (470 to 0).** These were shift-mode paths into scan flops' data
+pins from another tree on the same shift clock. The SDFH cell's data checks
+are conditioned on ``!SE`` and follow the case, but one check has no
+condition. The shift constraints now disable it, and the flow checks prove
+``SE`` at 1 on all 9,239 flops so named.
+
+**Output ports (127 to 294).** With the reference register now the one that
+sign-off takes, the flow repairs ``pass_out`` hold to sign-off's figure
+rather than to a kinder one. Lowering the ``pass_out`` leaves (h3) took the
+class to 65, but scan hops and register paths into those leaves, with the
+``pass_in`` class, took about 220 cells back, so it was dropped.
+
+**Table root (1.1).** The tree builder balances the rest of group 2 to the
+table's flops, which now sit two buffers further down, so group 2 runs 7 to
+16 ps behind the other core roots at SS. Its ``pass_in`` registers lose most
+of the lead that the raised leaves give them (the class grows by 219, nearly
+all on the bits of group 2), and register paths from other roots into
+group 2 gain 128. The table's inputs need no cell, and the output class
+falls by 155. Raising the late ``pass_in`` leaves a second level (hc) took
+that class back to 1,019, but made other inputs, hops and register paths
+worse, 2,920 in all, so it was dropped.
+
+**pass_in registers (961 to 957 in h1).** What remains is the budget itself. With
+no minimum delay at the mean arrival, hold compares the early clock of the
+reference register with the late clock of the ``pass_in`` register, and a
+port path gets no common-path credit, so 5% OCV on both clock paths (about
+17 ps at FF), the 8 ps uncertainty and the 5.5 ps hold time stand against
+the input buffer and wire. The raised leaves already clock these registers
+about 18 ps ahead of the mean at SS, within the 44 ps of port skew. The timer
+also takes the root multiplexer's early edge through its select term and the
+late edge through its consensus term, which tree leaves of different delay
+drive. Putting both pins on one net (h2) did not reduce the class (1,024), so
+it was dropped. The repair inserts a cell of the largest delay for area and
+leaves a median of 23.5 ps of hold slack at these registers at FF.
