@@ -1,16 +1,16 @@
 name,figure,value
 alcor_dstx,bench_pass_latency_cycles,2
 alcor_dstx,bench_underrun_blocks,0
-alcor_dstx,cell_area_um2,7558.16
+alcor_dstx,cell_area_um2,7449.77
 alcor_dstx,core_area_um2,24319.4
 alcor_dstx,die_area_um2,24319.4
 alcor_dstx,excepted_endpoints,3158
-alcor_dstx,exceptions,35
-alcor_dstx,hold_slack_ns,0.008066
+alcor_dstx,exceptions,36
+alcor_dstx,hold_slack_ns,0.007722
 alcor_dstx,max_delays_ns,7.22223
 alcor_dstx,period_ns,0.88889
-alcor_dstx,power_mw,48.432
-alcor_dstx,setup_slack_ns,0.08409
+alcor_dstx,power_mw,48.359
+alcor_dstx,setup_slack_ns,0.108514
 alcor_dstx,synth_cells,44521
-alcor_dstx,timed_endpoints,58127
-alcor_dstx,wire_length_um,436089
+alcor_dstx,timed_endpoints,49604
+alcor_dstx,wire_length_um,433774

@@ -55,9 +55,8 @@ In shift, 27 of the table's driving flops hang on the roots of groups 1 and
 3 and run a quarter of the shift period away from the macros' clock, so
 their lead in that mode bears no relation to hold; every driver on the
 group-2 tree leads by at least 52.6 ps there too. Drop percentages are of
-the supply named: sign-off and our IR check
-measure at TT, 0.7 V, and the drop is also given against the slow corner's
-0.63 V. The GHASH digit is 16 bits, the accepted width that came nearest
+the supply named: sign-off and our IR check measure at TT, 0.7 V, and the
+drop is also given against the slow corner's 0.63 V. The GHASH digit is 16 bits, the accepted width that came nearest
 49,000 instances after placement; the hold cells bring the placed count
 above it.
 
@@ -91,9 +90,14 @@ Hold cells by class, with their causes, are in runs/hold_classes.rst.
   runs/signoff_full4.rst.
 - The three SPEF files of the hand-off are one extraction, because the kit
   has one set of RC rules.
-- The hold-class report times the flow's own extraction one corner per
-  session; on `scan_out[0]` at FF it reads -0.05 ps, where sign-off reads
-  at least +7.7 ps. Sign-off decides.
+- Report sessions of the router on the final layout time some port paths
+  apart from sign-off: on `scan_out[0]` at FF, `make hold-classes` and
+  `make timer-difference` read -0.05 ps of hold slack where sign-off reads
+  +30.4 ps, and the flow's final stage reads +8.2 ps as its worst anywhere.
+  The port budgets count from the register that the sign-off helper finds
+  nearest the mean clock arrival when the constraints are read, and we
+  suspect that the sessions pick different registers; we have not traced
+  it. Sign-off decides, and it passes.
 
 ## Release notes
 
