@@ -190,6 +190,16 @@ and are estimates.
      - 0
      - 2,736 hold cells
 
+   * - release-1.1
+     - 16
+     - make signoff from a clean checkout at c62606b, then --release; SIGNOFF PASS both
+     - +108.5 (sign-off)
+     - 0
+     - +7.7 (sign-off, every mode)
+     -
+     - 0
+     - 50,703 placed cells, 2,736 hold cells, 24,319 um2
+
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
 signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst,

@@ -1,13 +1,41 @@
 Release 1.1
 ===========
 
-Release 1.1 is built, like release 1.0, by ``make signoff`` in a clean
-checkout with an empty build folder, followed by
-``signoff run signoff/alcor_dstx.toml --release`` on its result. The layout
-below is that of run release-1.1b, whose sign-off passed every check but the
-record of release 1.0's figures; a run with ``--record`` on it renewed
-runs/signoff.csv and gave SIGNOFF PASS (28 checks passed, the record not
-applicable).
+Release 1.1 is commit c62606b. We cloned it into an empty folder, with no
+build folder, ran ``make signoff`` there, and then
+``signoff run signoff/alcor_dstx.toml --release`` on its result. Both passed.
+Report lines are in release_1_1.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Duration (8 threads)
+     - Result
+   * - ``make signoff``: flow from synthesis to GDS and picture
+     - 6 min
+     - done
+   * - ``make signoff``: sign-off command
+     - 32 min
+     - SIGNOFF PASS, 29 checks passed, frozen, antenna, rebuilt, levels and
+       faults not applicable
+   * - ``make signoff``: own steps (floorplan, SLVT, pass bus, chains on the
+       placed and final layouts, scan simulation, four-state reset
+       simulation, key residue, IR at both phases and activities, hand-off
+       and its checks)
+     - 6 min
+     - every step passed
+   * - ``signoff run ... --release``
+     - 27 min
+     - SIGNOFF PASS, 29 checks passed, nothing open
+
+The whole ``make signoff`` took 44 minutes. Its layout equals that of runs
+hb and release-1.1b byte for byte. Before the release commit, the sign-off
+of release-1.1b passed every check but the record of release 1.0's figures,
+and a run with ``--record`` on it renewed runs/signoff.csv (SIGNOFF PASS, 28
+checks passed, the record not applicable). The sign-off command now takes
+32 minutes against 21 for release 1.0, most of it in the constraint audit of
+shift, which reads the 9,239 disabled data checks.
 
 Layout scripts on OpenROAD's commands
 -------------------------------------

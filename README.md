@@ -11,19 +11,21 @@ and staggered scan shift, and one of eight slices on the line card chip.
 
 ![Routed layout](runs/alcor_dstx.png)
 
-**Release 1.1** recovers about half of release 1.0's hold cells at their
-causes and closes design review R12 with a clock root of the table's own,
-on the frozen RTL and outline. From a clean checkout with an empty build
-folder, `make signoff` passes every step and the sign-off command gives
-**SIGNOFF PASS** in functional, shift and capture modes at SS, TT and FF;
-the record of the release run is runs/release_1_1.rst. **Release 1.0** is
+**Release 1.1** is commit c62606b. It recovers about half of release 1.0's
+hold cells at their causes and closes design review R12 with a clock root
+of the table's own, on the frozen RTL and outline. From a clean checkout
+with an empty build folder, `make signoff` passed every step, and the
+sign-off command gave **SIGNOFF PASS** (29 checks passed; frozen, antenna,
+rebuilt, levels and faults not applicable) in functional, shift and capture
+modes at SS, TT and FF, both in that run and with `--release` on its
+result. The record is runs/release_1_1.rst. **Release 1.0** is
 commit 8c1c524 (runs/release_1_0.rst) and still builds from its commit. The
 RTL is frozen at commit 0cc508c, and the outline at 162.00 x 150.12 um.
 
 ## Targets and results
 
-Figures come from the sign-off run of release 1.1 (run release-1.1b in
-runs/README.rst); records are in `runs/`. Figures through the SRAM macros
+Figures come from the release run at commit c62606b, whose layout equals
+that of runs hb and release-1.1b; records are in `runs/`. Figures through the SRAM macros
 rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | State |
