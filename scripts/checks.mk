@@ -1,5 +1,7 @@
 # SIGN-OFF CONFIGURATION
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# Modes, ports, macros, power sources, scan and crossings, shared by the release and the change configurations
+SIGNOFF_COMMON := signoff/$(TOP).common.toml
 SIGNOFF_CORES ?= 4
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
 PLACED_DEF := $(BUILD)/place/$(TOP).def
@@ -27,7 +29,7 @@ check-pass-bus:
 	@$(PYTHON) scripts/check_pass_bus.py $(LAYOUT_DEF)
 
 check-bumps:
-	@$(PYTHON) scripts/power_sources.py --settings flow/settings.tcl --def $(FLOORPLAN_DEF) --check $(SIGNOFF_CONFIG)
+	@$(PYTHON) scripts/power_sources.py --settings flow/settings.tcl --def $(FLOORPLAN_DEF) --check $(SIGNOFF_COMMON)
 
 own-checks: check-floorplan check-slvt check-pass-bus check-bumps
 

@@ -13,7 +13,7 @@ IR_INPUTS := $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).v $(BUILD)/final/$(
 
 ir_check = $(PYTHON) scripts/ir_check.py --settings flow/settings.tcl --def $(BUILD)/floorplan/$(TOP).def \
   --db $(BUILD)/final/$(TOP).odb --netlist $(BUILD)/final/$(TOP).v --spef $(BUILD)/final/$(TOP).spef \
-  --power $(IR_SIGNOFF_RUN)/power/instances.tsv --config signoff/$(TOP).toml \
+  --power $(IR_SIGNOFF_RUN)/power/instances.tsv --config signoff/$(TOP).common.toml \
   --vcd $(IR_SHIFT_VCD) --scope scan_sim_tb/dut --sdc constraints/shift.sdc --liberty $(IR_LIBERTY) \
   --tool "$(call layout,scripts/ir_check.tcl)" --out $(IR_DIR)
 

@@ -313,7 +313,7 @@ def main():
     parser.add_argument("--db", required=True, help="final database of the layout")
     parser.add_argument("--netlist", required=True, help="final netlist of the layout")
     parser.add_argument("--power", required=True, help="sign-off's power/instances.tsv of the same layout")
-    parser.add_argument("--config", default="signoff/alcor_dstx.toml")
+    parser.add_argument("--config", default="signoff/alcor_dstx.common.toml")
     parser.add_argument("--vcd", required=True, help="dump of the scan shift simulation")
     parser.add_argument("--scope", default="scan_sim_tb/dut")
     parser.add_argument("--sdc", default="constraints/shift.sdc")
