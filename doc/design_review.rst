@@ -264,3 +264,83 @@ the buffer that feeds the table root, drives the row's branch buffers. Eight
 variants were tried at the clock tree stage (runs, table clock root). The
 cost is about 209 hold cells, mostly at ``pass_in`` registers of group 2,
 which the tree builder balances a few ps later to match the table's flops.
+
+Packet number threshold ECO (release 1.2)
+-----------------------------------------
+
+The functional change of release 1.2 adds a register interface and a
+crossing to the frozen design, so the proposal was reviewed against the
+requirements, the interface specification and the proposed change alone,
+before the RTL patch was written into the release. The cases worked were the
+compare on the packet number's read and write-back path at 1.125 GHz, the
+threshold and index crossings under each reset alone, the meeting cases of
+the specification, scan of the new flops in their group, and where the new
+cells land in the placed design. The faults and their fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Shift group 2 holds about 2,310 flops and takes all 77 new AHB flops.
+       Placed beside the command crossing, right of the cut at x = 82.33 um,
+       the core's 32 threshold flops join it too, and with the event
+       crossing's flops the longest chain reaches 305 against a shortest of
+       288, 5.9% apart.
+     - medium
+     - The new core flops hang on the group-1 tree beside the scheduler,
+       where the compare reads them. The AHB flops are spread over the
+       group's chains, and the change stage stops if a chain passes 302.
+     - chain check on the change's final layout; scan shift simulation
+   * - E2
+     - The proposal held an event in the crossing only while a request was
+       out. An event in the return-to-zero phase (request low, acknowledge
+       still seen) would be dropped, and a second association would never set
+       bit 8 after software cleared it.
+     - medium
+     - An event that does not launch is held whenever it comes, and the
+       held index is loaded when nothing is held. The specification states
+       that no event is lost while both sides are out of reset.
+     - the change bench's back-to-back and clear-then-cross cases
+   * - E3
+     - A frame whose number was used and that a line reset then cuts counts
+       in CNT_LINE, not CNT_SENT, yet the draft compared only the frames of
+       CNT_SENT.
+     - medium
+     - The specification compares every frame whose packet number the core
+       takes, and names the line-reset case.
+     - the change bench's reset cases
+   * - E4
+     - The 4 plus 4 cycle bound fails where an earlier event has already
+       reached EVENTS but its handshake is still returning to rest.
+     - low
+     - The longer bound is stated by the time since the earlier event, as
+       seen at the registers.
+     - the change bench's back-to-back cases
+   * - E5
+     - An AHB reset that meets a CONFIG before PENDING falls can leave the
+       core with the new threshold although the command was withdrawn.
+     - low
+     - The specification says a CONFIG takes effect when the core accepts
+       it, that one meeting an AHB reset may or may not have, and that
+       software repeats it after an AHB reset.
+     - specification only; the order is free
+   * - E6
+     - The draft tied the compare to the cycle of the entry read, one cycle
+       ahead of the compare and the SCI load, so its take-cycle rule was off
+       by one.
+     - low
+     - The rule is given at the ports: a frame is compared with the threshold
+       of the same CONFIG as the SCI that it carries.
+     - the change bench's mid-frame CONFIG case
+
+No fault was shown in the compare values (P = T - 1, T and 0xFFFFFFFF, T = 0
+and 0xFFFFFFFF, P = 0), the compare's timing (about 370 ps of slack at SS
+with 175 um of wire), the latency figures, the write-1-clear meeting an
+event, a core reset during CONFIG, an access in the first cycle after either
+reset, or the flop count (77 AHB and 53 core flops).

@@ -647,3 +647,109 @@ period after the one before. ``scan_in[8g+c]`` and ``scan_out[8g+c]`` are
 chain *c* of group *g*, timed against ``clk_shift<g>``. ``test_mode`` = 1 and
 ``scan_en`` = 0 select scan capture with the functional clocks at 200 MHz. The
 tester stops ``clk_core`` low before it changes ``scan_en``.
+
+Packet number threshold
+-----------------------
+
+This section is the functional ECO of release 1.2. It is applied as a patch
+to a copy of the release 1.1 RTL (eco/) and as a scripted change of the
+release 1.1 routed database. The release 1.1 RTL, and the sections above as
+they apply to it, stay as they were. With the ECO, the rules below add to
+those above, and no port changes.
+
+Software rolls an association over to its next key before its packet numbers
+run out. The core warns it when a frame is sent with a packet number at or
+above a threshold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x02C
+     - EVENTS
+     - RW1C
+     - 0
+     - bit 8 PN_THRESHOLD, besides bits 0 to 7 above
+   * - 0x030
+     - IRQ_EN
+     - RW
+     - 0
+     - bit 8 enables EVENTS bit 8 into ``ahb_irq``
+   * - 0x034
+     - PN_THRESHOLD
+     - RW
+     - 0xC0000000
+     - packet number threshold, taken by the core with CONFIG
+   * - 0x038
+     - PN_INDEX
+     - RO
+     - 0
+     - bits 7:0 the association (``frm_sa``) of the first frame that set
+       EVENTS bit 8 since the bit was last 0
+
+Normal operation:
+
+- The core compares each frame whose packet number P it takes with its
+  threshold T. It takes P when it reads the frame's entry and finds it
+  usable. Where P >= T, unsigned, EVENTS bit 8 is set. This holds for a frame
+  that a line reset cuts later too, which counts in CNT_LINE rather than
+  CNT_SENT, because its number was used. Frames dropped on an unusable entry,
+  on a parity error or for their length are never compared, and P = 0 is
+  never usable.
+- So with T = 0 every frame sent sets the bit, and with T = 0xFFFFFFFF only a
+  frame sent with P = 0xFFFFFFFF does, the last number of its key. With the
+  reset value, a frame with P = 0xBFFFFFFF does not set it and one with
+  P = 0xC0000000 does.
+- CONFIG takes PN_THRESHOLD with CTRL, SCI_HI and SCI_LO, as it was when CMD
+  was written, and the core takes all of them in one cycle. Each frame is
+  compared with the threshold of the same CONFIG as the SCI that the frame
+  carries on the line. A CONFIG written in mid-frame therefore applies from
+  the first frame that carries its SCI.
+- A write of PN_THRESHOLD alone changes only the register. After a core
+  reset the core uses 0xC0000000 until the next CONFIG.
+- PN_INDEX takes the frame's ``frm_sa`` when the event sets bit 8 from 0, or
+  in the cycle of a write that clears bit 8 (the event then counts as the
+  first after the clear). While bit 8 stays 1, later events leave PN_INDEX
+  as it is. A write to PN_INDEX is ignored.
+- Bit 8 is set, with PN_INDEX, at most 4 ``clk_core`` cycles and then 4
+  ``clk_ahb`` cycles after the frame's entry is read. Where another event of
+  this kind came less than 10 ``clk_core`` and 12 ``clk_ahb`` cycles before,
+  it can take up to 10 ``clk_core`` and 12 ``clk_ahb`` cycles, while the
+  crossing returns to rest. The entry is read before the frame's start block
+  is sent, so a testbench can look for the bit 12 ``clk_ahb`` cycles after
+  that block leaves on ``tx_data``.
+- Events of this kind that meet in the crossing are merged and keep the first
+  one's index. Two frames on different associations that cross the threshold
+  back to back (frames on entries A then B) leave PN_INDEX at A, and one
+  interrupt. Once software clears bit 8, a later event on B sets it again
+  with PN_INDEX at B.
+
+Where requests meet:
+
+- An event and a write that clears bit 8 in one cycle leave bit 8 set, as
+  for the other bits, and PN_INDEX takes the event's index.
+- A write of PN_THRESHOLD in the transfer just before a CMD write with
+  CONFIG is taken by that CONFIG, and a write after it is not, since CONFIG
+  takes the register as it is in the data phase of the CMD write.
+- An event that comes while the crossing returns to rest after an earlier
+  one is held and sent once it is at rest, so no event is lost while both
+  sides are out of reset.
+
+Resets:
+
+- Core reset alone: the core's threshold returns to 0xC0000000, and an event
+  that has not reached EVENTS may be lost, as for the other bits.
+  PN_THRESHOLD, EVENTS and PN_INDEX keep their values.
+- AHB reset alone: PN_THRESHOLD returns to 0xC0000000, and EVENTS, IRQ_EN and
+  PN_INDEX to 0. The core keeps the threshold of the last CONFIG that it
+  took. A CONFIG takes effect when the core accepts it, and one that meets
+  an AHB reset while PENDING is 1 may or may not have taken effect, so
+  software repeats CONFIG after an AHB reset. An event
+  that had not reached EVENTS when ``rst_ahb_n`` was first sampled low is set
+  after the reset, with its index; one that had may be set once more.
+- The slave takes a transfer in the first cycle after ``rst_ahb_n`` rises,
+  and a read of PN_THRESHOLD or PN_INDEX then returns the reset value.
