@@ -103,6 +103,10 @@ eco: route
 # FILL, FINAL DATABASE, NETLIST AND PARASITICS
 FINAL := $(BUILD)/final
 
+# The chain order and scan simulation that the own checks read. The change's checks name their own.
+SCAN_ORDER := $(BUILD)/cts/scan_chains.tsv
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+
 finish: eco
 	@mkdir -p $(FINAL)
 	@ROUTED_DB=$(ECO_DB) STAGE_DIR=$(FINAL) \
@@ -145,6 +149,9 @@ include flow/handoff.mk
 # REPORTS ON THE FINAL LAYOUT
 include flow/reports.mk
 
+# FUNCTIONAL ECO OF RELEASE 1.2
+include flow/change.mk
+
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
 
@@ -158,7 +165,7 @@ model-test:
 	@cd model && $(PYTHON) -m pytest -q
 
 # CI
-CI_STEPS := ci-flow equivalence scan-chains model-test reset-random check-floorplan check-slvt check-pass-bus check-bumps \
+CI_STEPS := ci-flow equivalence scan-chains model-test change-model-test reset-random check-floorplan check-slvt check-pass-bus check-bumps \
   signoff-early
 
 .PHONY: ci model-test
@@ -175,14 +182,14 @@ scan-chains: place
 
 # The clock tree step reorders the chains, so the final layout is traced as well.
 scan-chains-final: finish
-	$(PYTHON) scripts/check_chains.py $(FINAL)/$(TOP).def --lef $(CELL_LEFS) --order $(BUILD)/cts/scan_chains.tsv \
+	$(PYTHON) scripts/check_chains.py $(FINAL)/$(TOP).def --lef $(CELL_LEFS) --order $(SCAN_ORDER) \
 	  --report $(FINAL)/chains.rpt
 
 scan-sim: finish
-	@mkdir -p $(BUILD)/scan_sim
-	$(PYTHON) scripts/scan_sim.py --netlist $(FINAL)/$(TOP).v --chains $(BUILD)/cts/scan_chains.tsv \
-	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(BUILD)/scan_sim
-	cd $(BUILD)/scan_sim && $(call simulate,files.f,scan_sim_tb)
+	@mkdir -p $(SCAN_SIM_DIR)
+	$(PYTHON) scripts/scan_sim.py --netlist $(FINAL)/$(TOP).v --chains $(SCAN_ORDER) \
+	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(SCAN_SIM_DIR)
+	cd $(SCAN_SIM_DIR) && $(call simulate,files.f,scan_sim_tb)
 
 # OWN IR CHECK
 include scripts/ir.mk
