@@ -26,6 +26,12 @@ proc repair_on_routes {setup_margin hold_margin extraction} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction
 }
 
+# REPAIR WITHOUT MOVES
+# Repair that sizes and buffers but leaves every placed cell where it stands, for a change on a frozen layout.
+proc repair_in_place {args} {
+    repair_timing {*}$args -skip_cell_moves
+}
+
 proc mend_routes {} {
     finish_route
 }
