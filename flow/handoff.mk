@@ -2,7 +2,7 @@ include tools/handoff.mk
 
 # HAND-OFF VIEWS
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_WORK = $(HANDOFF_DIR)_work
 IR_DIR ?= $(BUILD)/ir
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_HOLD_CORNERS := ss ff
@@ -17,13 +17,21 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DI
   $(foreach side,north south east west slice_above slice_below,$(HANDOFF_DIR)/pin_order_$(side).txt) \
   $(HANDOFF_HOLD) $(HANDOFF_DIR)/hold_summary.rpt $(HANDOFF_IR) $(HANDOFF_DIR)/scan_chains.tsv
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-release handoff-views handoff-check
 
-# The pin order is written from the final DEF, which gds has already brought up to date. The IR reports are those of
-# the last ir-check, which runs again only where the final layout or sign-off's power report is newer.
-handoff: gds $(IR_DIR)/ir_check.rpt
+# Release 1.2 hands off the change's layout. The views of the release 1.1 layout can still be made beside them.
+handoff: change-gds
+	@$(MAKE) --no-print-directory handoff-views $(CHANGE_LAYOUT_VARS)
+
+handoff-release: gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff_1_1
+
+# The pin order is written from the final DEF, which the layout's gds step has already brought up to date. The IR
+# reports are those of the last ir-check, which runs again only where the final layout or sign-off's power report is
+# newer.
+handoff-views: $(IR_DIR)/ir_check.rpt
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(BUILD)/cts/scan_chains.tsv $(HANDOFF_DIR)/
+	@cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SCAN_ORDER) $(HANDOFF_DIR)/
 	@echo "handoff: abstract"
 	@FINAL_DB=$(FINAL)/$(TOP).odb HANDOFF_DIR=$(HANDOFF_DIR) \
 	  $(call layout,flow/handoff_lef.tcl) > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }

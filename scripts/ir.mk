@@ -8,11 +8,11 @@ IR_SHIFT_VCD := $(IR_SHIFT_DIR)/shift.vcd
 IR_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_*))) \
               $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
 
-IR_INPUTS := $(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef \
+IR_INPUTS := $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef \
   $(IR_SIGNOFF_RUN)/power/instances.tsv scripts/ir_check.py scripts/ir_check.tcl
 
 ir_check = $(PYTHON) scripts/ir_check.py --settings flow/settings.tcl --def $(BUILD)/floorplan/$(TOP).def \
-  --db $(BUILD)/final/$(TOP).odb --netlist $(BUILD)/final/$(TOP).v --spef $(BUILD)/final/$(TOP).spef \
+  --db $(FINAL)/$(TOP).odb --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
   --power $(IR_SIGNOFF_RUN)/power/instances.tsv --config signoff/$(TOP).common.toml \
   --vcd $(IR_SHIFT_VCD) --scope scan_sim_tb/dut --sdc constraints/shift.sdc --liberty $(IR_LIBERTY) \
   --tool "$(call layout,scripts/ir_check.tcl)" --out $(IR_DIR)
@@ -20,18 +20,18 @@ ir_check = $(PYTHON) scripts/ir_check.py --settings flow/settings.tcl --def $(BU
 .PHONY: ir-check ir-shift-vcd
 
 # The scan shift bench with the dump window inside it.
-$(IR_SHIFT_VCD): $(BUILD)/scan_sim/scan_sim_tb.sv scripts/ir_check.sv
+$(IR_SHIFT_VCD): $(SCAN_SIM_DIR)/scan_sim_tb.sv scripts/ir_check.sv
 	@mkdir -p $(IR_SHIFT_DIR)
 	@$(PYTHON) -c "import sys; text = open(sys.argv[1]).read(); at = text.rstrip().rfind('endmodule'); \
 	  open(sys.argv[2], 'w').write(text[:at] + '  ir_shift_window window ();\n\nendmodule\n')" \
-	  $(BUILD)/scan_sim/scan_sim_tb.sv $(IR_SHIFT_DIR)/scan_sim_tb.sv
-	@grep -v scan_sim_tb.sv $(BUILD)/scan_sim/files.f > $(IR_SHIFT_DIR)/files.f
+	  $(SCAN_SIM_DIR)/scan_sim_tb.sv $(IR_SHIFT_DIR)/scan_sim_tb.sv
+	@grep -v scan_sim_tb.sv $(SCAN_SIM_DIR)/files.f > $(IR_SHIFT_DIR)/files.f
 	@echo $(CURDIR)/scripts/ir_check.sv >> $(IR_SHIFT_DIR)/files.f
 	@echo $(abspath $(IR_SHIFT_DIR))/scan_sim_tb.sv >> $(IR_SHIFT_DIR)/files.f
 	cd $(IR_SHIFT_DIR) && $(call simulate,files.f,scan_sim_tb) > sim.log 2>&1
 	@test -s $@
 
-$(BUILD)/scan_sim/scan_sim_tb.sv:
+$(SCAN_SIM_DIR)/scan_sim_tb.sv:
 	$(MAKE) scan-sim
 
 ir-shift-vcd: $(IR_SHIFT_VCD)

@@ -8,7 +8,7 @@ KEY_RESIDUE_NETLIST ?= $(FINAL)/$(TOP).v
 
 key-residue: finish
 	@rm -rf $(KEY_RESIDUE_DIR) && mkdir -p $(KEY_RESIDUE_DIR)
-	@$(PYTHON) scripts/scan_sim.py --key-residue --netlist $(KEY_RESIDUE_NETLIST) --chains $(BUILD)/cts/scan_chains.tsv \
+	@$(PYTHON) scripts/scan_sim.py --key-residue --netlist $(KEY_RESIDUE_NETLIST) --chains $(SCAN_ORDER) \
 	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(KEY_RESIDUE_DIR)
 	@cd $(KEY_RESIDUE_DIR) && $(call simulate,files.f,key_residue_tb) > sim.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|key residue|KEY RESIDUE)' sim.log | head -80; \

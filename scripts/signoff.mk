@@ -1,15 +1,22 @@
 # FULL SIGN-OFF
-# The layout is built to GDS, the sign-off command judges it, and the project's own scripts follow. Every step runs
-# after a failure, each against what the flow left, and the summary lists the failed ones. The sign-off command
-# exits 0 for OPEN (every failure pending), so its verdict line is printed beside the summary.
+# The release 1.1 layout is built to GDS, the functional change is made on it, and the sign-off command and the
+# project's own scripts judge both layouts. Every step runs after a failure, each against what the flow left, and
+# the summary lists the failed ones. The sign-off command exits 0 for OPEN (every failure pending), so each verdict
+# line is read beside the summary.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS := picture macro-liberty signoff-run own-checks-final scan-chains scan-chains-final scan-sim reset-sim \
-  key-residue ir-check handoff handoff-check
+  key-residue ir-check handoff-release \
+  change-picture change-signoff-run change-own-checks change-scan-chains change-scan-sim change-reset-sim \
+  change-key-residue change-ir-check handoff change-release
 
 # Steps after the build must not start the flow again where it failed, so its targets count as made.
-SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture
+SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture change-synth change change-finish change-gds \
+  change-picture
+
+# Verdicts that must read SIGNOFF PASS: the release layout's and the change's runs, and the change's release run
+SIGNOFF_VERDICTS := signoff-run change-signoff-run change-release
 
 .PHONY: signoff signoff-run own-checks-final
 
@@ -24,7 +31,7 @@ signoff:
 	failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  if [ $$step = picture ]; then keep=""; else keep="$(addprefix -o ,$(SIGNOFF_FLOW))"; fi; \
+	  if [ $$step = picture ] || [ $$step = change-picture ]; then keep=""; else keep="$(addprefix -o ,$(SIGNOFF_FLOW))"; fi; \
 	  start=$$(date +%s); \
 	  { $(MAKE) --no-print-directory $$keep $$step 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } \
 	    | tee $(SIGNOFF_LOGS)/$$step.log; \
@@ -35,7 +42,10 @@ signoff:
 	done; \
 	echo "=== summary"; \
 	cat $(SIGNOFF_LOGS)/summary.txt; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff-run.log 2>/dev/null | tail -1 | grep . || echo "no sign-off verdict"; \
+	for step in $(SIGNOFF_VERDICTS); do \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | tail -1); \
+	  echo "$$step: $${verdict:-no sign-off verdict}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failures="$$failures $$step(verdict)";; esac; \
+	done; \
 	if [ -n "$$failures" ]; then echo "signoff: failed steps:$$failures"; exit 1; fi; \
-	if ! grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/signoff-run.log; then echo "signoff: every step ran, but the verdict is not SIGNOFF PASS"; exit 1; fi; \
 	echo "signoff: every step passed"
