@@ -347,19 +347,50 @@ diff -ruN a/rtl/dstx_framer_sched.sv b/rtl/dstx_framer_sched.sv
  );
  
    localparam logic [1:0] STATE_IDLE    = 2'd0;
-@@ -61,10 +63,12 @@
+@@ -45,6 +47,10 @@
+   logic [1:0] state;
+   logic [7:0] crc8;
+   logic       response;
++  logic       accept_q;
++  logic       pn_high_above;   // P[31:16] > T[31:16]
++  logic       pn_high_equal;   // P[31:16] == T[31:16]
++  logic       pn_low_at;       // P[15:0] >= T[15:0]
+ 
+   assign response = (state == STATE_WAIT) && tbl_rsp_valid;
+   assign accept = response && tbl_rsp_usable && !tbl_rsp_parity_error;
+@@ -61,10 +67,14 @@
        ctx_valid <= 1'b0;
        ev_drop_unusable <= 1'b0;
        ev_drop_parity <= 1'b0;
++      accept_q <= 1'b0;
 +      ev_pn_threshold <= 1'b0;
      end else begin
        desc_ready <= 1'b0;
        ev_drop_unusable <= 1'b0;
        ev_drop_parity <= 1'b0;
-+      ev_pn_threshold <= accept && (tbl_rsp_pn >= cfg_pn_threshold);
++      accept_q <= accept;
++      ev_pn_threshold <= accept_q && (pn_high_above || (pn_high_equal && pn_low_at));
  
        case (state)
          STATE_IDLE: begin
+@@ -101,6 +111,17 @@
+     end
+   end
+ 
++  // THRESHOLD COMPARE
++  // The compare is split at bit 16 and ended a cycle after the accept. The
++  // table's read register sits on a later clock root than this unit, so a
++  // whole compare in the accept cycle leaves little slack. Both halves take
++  // the threshold of the accept cycle, as the SCI of the context does.
++  always_ff @(posedge clk) begin
++    pn_high_above <= tbl_rsp_pn[31:16] > cfg_pn_threshold[31:16];
++    pn_high_equal <= tbl_rsp_pn[31:16] == cfg_pn_threshold[31:16];
++    pn_low_at <= tbl_rsp_pn[15:0] >= cfg_pn_threshold[15:0];
++  end
++
+   // CONTEXT
+   dstx_crc8 u_crc8 (
+     .llid (desc_llid),
 diff -ruN a/rtl/dstx_pn_event_sync.sv b/rtl/dstx_pn_event_sync.sv
 --- a/rtl/dstx_pn_event_sync.sv
 +++ b/rtl/dstx_pn_event_sync.sv

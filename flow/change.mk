@@ -80,6 +80,7 @@ change-scan: change-place
 	  -- $(call layout,flow/change_scan.tcl)
 	@$(PYTHON) scripts/check_chains.py $(CHANGE_DIR)/3_scan.def --lef $(CELL_LEFS) --order $(CHANGE_DIR)/scan_chains.tsv \
 	  --report $(CHANGE_DIR)/chains.rpt
+	@$(PYTHON) flow/change_except.py --list $(CHANGE_LIST) --clocks $(CHANGE_DIR)/3_scan_clocks.tsv --check $(CHANGE_CONFIG)
 
 change-route: change-scan
 	@mkdir -p $(CHANGE_ROUTE)

@@ -64,7 +64,7 @@ proc is_buffer {inst} {
 
 proc loads {net} {
     set terms [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-    concat $terms [$net getBTerms]
+    concat $terms [lmap port [$net getBTerms] { expr {[$port getIoType] eq "OUTPUT" ? $port : [continue]} }]
 }
 
 proc driver {net} {
