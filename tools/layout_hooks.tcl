@@ -28,8 +28,13 @@ proc repair_on_routes {setup_margin hold_margin extraction} {
 
 # REPAIR WITHOUT MOVES
 # Repair that sizes and buffers but leaves every placed cell where it stands, for a change on a frozen layout.
-proc repair_in_place {args} {
-    repair_timing {*}$args -skip_cell_moves
+# Hold repair buffers only the ends that miss the margin, and pads none that meet it.
+proc repair_setup_in_place {margin} {
+    repair_timing -setup -setup_margin $margin -skip_cell_moves
+}
+
+proc repair_hold_in_place {margin} {
+    repair_timing -hold -hold_margin $margin -skip_cell_moves -hold_missed_only
 }
 
 proc mend_routes {} {
