@@ -39,7 +39,7 @@ CHANGE_DIR := $(BUILD)/change_scan
 CHANGE_ROUTE := $(BUILD)/change_route
 CHANGE_FINAL := $(BUILD)/change_final
 CHANGE_LIST := $(CHANGE_NETLIST_DIR)/1_cones.json
-CHANGE_COMMON = $(SETUP) flow/change_sites.tcl flow/change_records.py
+CHANGE_COMMON = $(SETUP) flow/change_sites.tcl flow/change_records.py flow/port_budgets.tcl
 CONE_LIBERTY = $(SCAN_LIBERTY) $(foreach m,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 .PHONY: change change-cones change-netlist change-place change-scan change-route change-finish change-gds \

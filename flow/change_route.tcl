@@ -68,14 +68,15 @@ puts "change route: $markers router markers after routing"
 write_db $out/4_route.odb
 
 # TIMING OF THE ROUTED CHANGE
-# The wires are extracted before the constraints are read, so that the port budgets take the reference register
-# that sign-off takes.
+# The extraction reaches the timer through its SPEF, which is read before the constraints, so that the port
+# budgets take the register that sign-off takes, and again after them, for the loads that they set.
 set extraction [list -ext_model_file $platform/rcx_patterns.rules]
 extract_parasitics {*}$extraction
 write_spef $out/4_route.spef
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
-read_scenes {func shift capture}
+source [file join [file dirname [info script]] port_budgets.tcl]
+read_scenes_on_wires {func shift capture} [list read_spef $out/4_route.spef]
 read_spef $out/4_route.spef
 report_scenes routed $summary
 
@@ -134,9 +135,9 @@ foreach name [dict keys $open_nets] {
     }
 }
 repair_design
-repair_in_place -setup -setup_margin $setup_margin
+repair_setup_in_place $setup_margin
 unset_dont_use $hold_cells
-repair_in_place -hold -hold_margin $hold_margin
+repair_hold_in_place $hold_margin
 set_dont_use $hold_cells
 
 foreach inst [$block getInsts] {

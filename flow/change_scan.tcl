@@ -181,8 +181,11 @@ close $places
 # tree's aim is taken out of the choice, and the plan is made again.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
-read_scenes {func}
-set_wire_rc -clock -layer $clock_wire_layer
+source [file join [file dirname [info script]] port_budgets.tcl]
+read_scenes_on_wires {func} {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+}
 
 proc leaf_slew {leaf} {
     set slew 0.0

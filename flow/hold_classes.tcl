@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] port_budgets.tcl]
 
 set_thread_count $threads
 set corner [string toupper $::env(CORNER)]
@@ -24,7 +25,7 @@ read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 set_mode $mode
 define_scene $scene -mode $mode -liberty $libraries
-read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]
+read_scene_constraints $scene [list read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set out [open $::env(HOLD_DATA).part w]

@@ -2,12 +2,13 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # DATABASE, PARASITICS AND MODES
 # The layout is timed as the ECO stage times it: every mode at SS and FF in one session, with the parasitics read
-# before the constraints, whose port budgets pick their reference register from the arrivals at hand.
+# before the constraints, whose port budgets pick their reference register from the arrivals at hand. They are
+# read again after the constraints, whose loads the first reading does not see.
 read_db $::env(FINAL_DB)
-read_spef $::env(FINAL_SPEF)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
-read_scenes {func shift capture}
+source [file join [file dirname [info script]] port_budgets.tcl]
+read_scenes_on_wires {func shift capture} [list read_spef $::env(FINAL_SPEF)]
 read_spef $::env(FINAL_SPEF)
 
 # HOLD SLACK OF EVERY ENDPOINT
