@@ -12,6 +12,28 @@ These notes give what the chip needs to place, power, connect and test the
 eight slices and to sign them off together. Ports and registers are specified
 in the interface specification and the implementation in the plan.
 
+Release 1.2
+-----------
+
+Release 1.2 is the release 1.1 layout with a functional ECO, the packet
+number threshold event (interface specification, Packet number threshold).
+At the boundary:
+
+- Nothing changes at the pins. The outline, the pins, their shapes and their
+  order on each edge are those of release 1.1, which the change's sign-off
+  holds in its [frozen] table, and the LEF and pin order files are written
+  again from the change's final DEF and checked against it.
+- Software sees two new registers, PN_THRESHOLD (0x034) and PN_INDEX (0x038),
+  and bit 8 of EVENTS and IRQ_EN. ``ahb_irq`` can now rise for bit 8.
+- The timing views, SPEF, SDC, hold reports and IR reports are made again
+  from the change's final layout, with the same 1,470 ports and the same
+  clocks. Hold at FF in the hand-off reports is +5.3 ps in func and capture
+  (+8.2 ps in release 1.1), and the drop at 1.25 times the workload is
+  16.03 mV (15.86 mV).
+- The chains of groups 1 and 2 are longer: 288 to 302 flops, with three more
+  lockup latches where group-2 chains enter the AHB tree. A load now takes
+  302 shift cycles. The chain order file comes from the change's scan step.
+
 Outline
 -------
 
@@ -426,8 +448,8 @@ ideal source.
 - The peak functional power is budgeted at 80 mW a slice at TT (60 to 90 mW
   estimated, of which the macros take 16.8 mW), or about 114 mA at 0.7 V over
   the eight VDD bumps. The sign-off workload, which is the peak load of the
-  requirements, measured 48.4 mW at TT in run release-1.1, so 1.25 times
-  that is 60.45 mW, or about 86 mA.
+  requirements, measured 48.6 mW at TT in run release-1.2, so 1.25 times
+  that is 60.79 mW, or about 87 mA.
 
 Drop budget
 ~~~~~~~~~~~
@@ -440,9 +462,9 @@ the chip's supply through the package, the bumps and the chip's own grid to
 those points must fit in what the chip's budget leaves after that 3%.
 
 Because the workload is the peak load, sign-off holds the drop at the
-workload itself to 2.4% of 0.7 V (3% divided by 1.25), and in run release-1.1
-it measured 13.67 mV on the worst rail (VDD), which is 1.95% of 0.7 V and
-2.17% of the slow corner's 0.63 V. Our own check of the same layout feeds both
+workload itself to 2.4% of 0.7 V (3% divided by 1.25), and in run release-1.2
+it measured 13.81 mV on the worst rail (VDD), which is 1.97% of 0.7 V and
+2.19% of the slow corner's 0.63 V. Our own check of the same layout feeds both
 activities from both bump phases. The drops are measured at 0.7 V (TT), and
 each is given as a percentage of 0.7 V and then of 0.63 V:
 
@@ -453,26 +475,26 @@ each is given as a percentage of 0.7 V and then of 0.63 V:
      - Bumps
      - VDD drop (% of 0.7 V, % of 0.63 V)
      - VSS drop (% of 0.7 V, % of 0.63 V)
-   * - 1.25 times the workload (60.45 mW)
+   * - 1.25 times the workload (60.79 mW)
      - as signed off
-     - 15.86 mV (2.27%, 2.52%)
-     - 14.62 mV (2.09%, 2.32%)
-   * - 1.25 times the workload (60.45 mW)
+     - 16.03 mV (2.29%, 2.54%)
+     - 14.64 mV (2.09%, 2.32%)
+   * - 1.25 times the workload (60.79 mW)
      - VDD and VSS swapped
-     - 15.14 mV (2.16%, 2.40%)
-     - 14.84 mV (2.12%, 2.36%)
+     - 15.30 mV (2.19%, 2.43%)
+     - 15.07 mV (2.15%, 2.39%)
    * - scan shift
      - as signed off
-     - 5.24 mV (0.75%, 0.83%)
-     - 5.67 mV (0.81%, 0.90%)
+     - 5.26 mV (0.75%, 0.84%)
+     - 5.68 mV (0.81%, 0.90%)
    * - scan shift
      - VDD and VSS swapped
-     - 5.24 mV (0.75%, 0.83%)
-     - 5.53 mV (0.79%, 0.88%)
+     - 5.26 mV (0.75%, 0.83%)
+     - 5.54 mV (0.79%, 0.88%)
 
-These figures are from run release-1.1. The slice therefore uses at most
-15.86 mV of its 21.0 mV, in either bump phase. That is 2.27% of 0.7 V, and
-2.52% of 0.63 V, which is also within 3%. The worst VDD drop lies under the
+These figures are from run release-1.2, the change's final layout. The slice
+therefore uses at most 16.03 mV of its 21.0 mV, in either bump phase. That is
+2.29% of 0.7 V, and 2.54% of 0.63 V, which is also within 3%. The worst VDD drop lies under the
 north edge at the clock roots near the ``clk_core`` pin. The worst VSS drop
 lies under the south edge near x 88 um, among the ``pass_out`` drivers, with
 the bumps as signed off, and under the north edge with them swapped. The
@@ -532,17 +554,19 @@ shifts with group 2 and the line tree with group 3.
   ``scan_en`` to 1 again.
 
 Chain *c* of group *g* runs from ``scan_in[8g+c]`` to ``scan_out[8g+c]``, and
-no chain leaves its group. In run release-1.1 the 32 chains hold 288 or 289
-flops each, and chains 21 and 31 each hold one lockup latch where they pass
-from one clock tree to another. One load therefore takes 289 shift cycles,
-1,156 test clock periods or 1.445 us. Each flop passes its inverted output to
+no chain leaves its group. In run release-1.2 the 32 chains hold 288 to 302
+flops each, and chains 17, 19, 20, 21 and 31 each hold one lockup latch where
+they pass from one clock tree to another. One load therefore takes 302 shift
+cycles, 1,208 test clock periods or 1.51 us. Each flop passes its inverted output to
 the next one, so a bit is inverted once for every flop that it passes. The
 flop *k*-th from ``scan_in`` holds the bit inverted *k* - 1 times, and
 ``scan_out`` shows it inverted *L* times after the *L* flops of its chain.
 
 The clock tree step reorders each chain so that the flops of one clock leaf
 follow each other between the chain's ports and lockup latches, and writes
-the final order to ``build/cts/scan_chains.tsv``, which the hand-off copies as
+the order to ``build/cts/scan_chains.tsv``. The change's scan step inserts its
+new flops by placement and writes the final order to
+``build/change_scan/scan_chains.tsv``, which the hand-off copies as
 ``scan_chains.tsv`` and checks against the final DEF. It holds a
 header line starting with ``#`` and one tab-separated line for each element
 of a chain, in order from ``scan_in`` to ``scan_out``: chain, group, kind
@@ -649,7 +673,7 @@ in them.
 Hold at hand-off
 ~~~~~~~~~~~~~~~~
 
-The hold reports of the release 1.1 layout sum up as follows, with slack in
+The hold reports of the release 1.2 layout sum up as follows, with slack in
 ps:
 
 .. list-table::
@@ -662,47 +686,48 @@ ps:
      - Failing endpoints
    * - func
      - SS
-     - +22.4
+     - +21.4
      - 0
      - 0
    * - func
      - FF
-     - +8.2
+     - +5.3
      - 0
      - 0
    * - shift
      - SS
-     - +22.3
+     - +18.6
      - 0
      - 0
    * - shift
      - FF
-     - +6.9
+     - +6.0
      - 0
      - 0
    * - capture
      - SS
-     - +22.4
+     - +21.4
      - 0
      - 0
    * - capture
      - FF
-     - +8.2
+     - +5.3
      - 0
      - 0
 
-Sign-off of the same layout found +21.5 ps at SS and +7.7 ps at FF in every
-mode. At both corners the binding path runs from ``u_framer.u_gcm.mask[122]``
-to the scan input of ``u_framer.u_build.cipher[48]``, which also binds the
-func and capture reports above. The shift reports are bound instead by a
-``scan_in`` pin at the first flop of its chain (``scan_in[23]`` at SS and
-``scan_in[6]`` at FF). Hold at the macro pins rests on the macros'
-typical-only views with a 10% derate, so its slack is an estimate. The shift
-reports time ``scan_out`` against the register that the handed-off SDC names
-as its reference, near the mean clock arrival of the group. The last flops of
-the chains that end on the AHB or line tree are clocked ahead of that mean,
-by up to 61 ps in group 2 and 68 ps in group 3 at SS in sign-off's port skew
-check, so those outputs carry delay cells to hold.
+Sign-off of the same layout found +19.8 ps at SS and +5.7 ps at FF in every
+mode. In func and capture at FF the binding path runs from ``ahb_hwdata[9]``
+to the new PN_THRESHOLD register, and at SS from the table's address register
+to the index crossing of the change. The shift reports are bound at SS by
+``scan_in[23]`` at the first flop of its chain, and at FF by a scan hop
+between two of the change's threshold flops in the core. Hold at the macro
+pins rests on the macros' typical-only views with a 10% derate, so its slack
+is an estimate. The shift reports time ``scan_out`` against the register that
+the handed-off SDC names as its reference, near the mean clock arrival of the
+group. The last flops of the chains that end on the AHB or line tree are
+clocked ahead of that mean, by up to 61 ps in group 2 and 68 ps in group 3 at
+SS in sign-off's port skew check of release 1.1, so those outputs carry delay
+cells to hold.
 
 Not done yet
 ------------
