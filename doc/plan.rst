@@ -432,3 +432,41 @@ workload is the peak load, so sign-off holds the drop at the workload to
 2.4%, 16.8 mV at TT and 0.7 V. Each 256x34 counts 1.2 mW and each 256x128
 3 mW, so power analysis reads run-time copies of the macro Liberty files with
 their own power set to zero.
+
+Functional change of release 1.2
+--------------------------------
+
+Release 1.2 adds the packet number threshold event (interface specification,
+Packet number threshold) to the frozen release 1.1 as an ECO. The RTL, bench,
+model and design list change only through the patches in eco/, which make
+applies to a copy in the build folder. The release's RTL, constraints and
+layout stages are untouched, so make still rebuilds the release 1.1
+database, and the change's stages start from it:
+
+- change-synth runs the release's synthesis script on the patched copy.
+- change-cones compares the release and patched netlists endpoint by
+  endpoint, registers matched by name, by a structural hash of each fan-in
+  cone and, where the structure differs, by random simulation of both cones.
+  change-netlist copies the changed endpoints' cones into the release's
+  final database, taking an input port behind its port buffer, and sweeps
+  the gates left without loads.
+- change-place puts each new cell at the mean of the pins it connects to and
+  legalizes it with every start cell held. The new core flops aim west of
+  the group-1 cut (design review E1), because shift group 2 takes all the
+  new AHB flops.
+- change-scan swaps the new flops to scan flops, hangs each on the nearest
+  existing leaf of its tree with room (at most the tree builder's cluster
+  size plus four sinks, slew within the tree's aim), and inserts it into a
+  chain of its group where it adds the least wire, with a lockup latch where
+  a chain enters another tree. It stops if a chain passes 302 flops, 5%
+  above the shortest.
+- change-route routes the changed nets incrementally, repairs setup and hold
+  with every start cell and untouched net dont_touch, on the missed ends
+  only, and routes again. Its timing takes the port budgets as sign-off
+  does (runs, port timing).
+- change-finish and change-gds are the release's fill, final views and GDS.
+
+The compare of the change is split over two cycles, because the table's read
+register is clocked 56 ps after the scheduler on the table's own root and
+synthesis maps a 32-bit compare as a ripple of 20 gates. The figures and
+trials are in the change's run record.

@@ -199,12 +199,60 @@ and are estimates.
      -
      - 0
      - 50,703 placed cells, 2,736 hold cells, 24,319 um2
+   * - change-1
+     - 16
+     - change stages on the release 1.1 database to GDS, first build
+     - +24.2
+     - 0
+     - +8.2 (every mode)
+     -
+     - 0
+     - 1,293 cells added, 209 removed
+   * - change-2
+     - 16
+     - change-1 with port loads behind the port buffers
+     - +7.3
+     - 0
+     - +6.8 (FF)
+     -
+     - 0
+     - 1,192 cells added
+   * - change-3
+     - 16
+     - change-2 with the compare split (RTL patch); sign-off without the
+       bench
+     - +109.0 (sign-off)
+     - 0
+     - +6.1 (sign-off, FF)
+     -
+     - 0
+     - 1,199 cells added
+   * - change-4
+     - 16
+     - change-3 with port budgets timed as in sign-off
+     - +103.1
+     - 0
+     - +4.8 (FF)
+     -
+     - 0
+     - 1,563 cells added, 620 hold cells
+   * - change-5
+     - 16
+     - change-4 with hold repair on missed ends only (released layout)
+     - +108.9 (sign-off)
+     - 0
+     - +5.7 (sign-off, FF)
+     -
+     - 0
+     - 950 cells added, 7 hold cells, 51,444 placed cells
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
 signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst,
 hold_margin.rst (the flow's timer against sign-off, and the shift data
-checks), r12_table_root.rst and release_1_1.rst. A second full run
+checks), r12_table_root.rst, release_1_1.rst, port_timing.rst (the flow's
+port budgets against sign-off) and change_1_2.rst (the functional change of
+release 1.2, change-1 to change-5). A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and
