@@ -709,8 +709,10 @@ Normal operation:
   compared with the threshold of the same CONFIG as the SCI that the frame
   carries on the line. A CONFIG written in mid-frame therefore applies from
   the first frame that carries its SCI.
-- A write of PN_THRESHOLD alone changes only the register. After a core
-  reset the core uses 0xC0000000 until the next CONFIG.
+- A write of PN_THRESHOLD alone changes only the register. It is taken
+  while PENDING is 1 as well, with no CMD_ERROR, and a CONFIG then pending
+  keeps the value of its own CMD write. After a core reset the core uses
+  0xC0000000 until the next CONFIG.
 - PN_INDEX takes the frame's ``frm_sa`` when the event sets bit 8 from 0, or
   in the cycle of a write that clears bit 8 (the event then counts as the
   first after the clear). While bit 8 stays 1, later events leave PN_INDEX
@@ -722,11 +724,14 @@ Normal operation:
   crossing returns to rest. The entry is read before the frame's start block
   is sent, so a testbench can look for the bit 12 ``clk_ahb`` cycles after
   that block leaves on ``tx_data``.
-- Events of this kind that meet in the crossing are merged and keep the first
-  one's index. Two frames on different associations that cross the threshold
-  back to back (frames on entries A then B) leave PN_INDEX at A, and one
-  interrupt. Once software clears bit 8, a later event on B sets it again
-  with PN_INDEX at B.
+- An event that comes while an earlier one is still crossing is held, with
+  its index, and sent once the crossing is at rest. Further events that come
+  while one is held are merged into it. Two frames on different associations
+  that cross the threshold back to back (frames on entries A then B) leave
+  PN_INDEX at A, and ``ahb_irq`` rises once. Where software clears bit 8
+  before B's held event arrives, that event sets the bit again with PN_INDEX
+  at B, and so does a later event on B.
+- A write that clears bit 8 leaves PN_INDEX as it is.
 
 Where requests meet:
 
