@@ -14,3 +14,18 @@ alcor_dstx,setup_slack_ns,0.108514
 alcor_dstx,synth_cells,44521
 alcor_dstx,timed_endpoints,49604
 alcor_dstx,wire_length_um,433774
+alcor_dstx_eco,bench_pass_latency_cycles,2
+alcor_dstx_eco,bench_underrun_blocks,0
+alcor_dstx_eco,cell_area_um2,7547.15
+alcor_dstx_eco,core_area_um2,24319.4
+alcor_dstx_eco,die_area_um2,24319.4
+alcor_dstx_eco,excepted_endpoints,3338
+alcor_dstx_eco,exceptions,36
+alcor_dstx_eco,hold_slack_ns,0.005721
+alcor_dstx_eco,max_delays_ns,7.22223
+alcor_dstx_eco,period_ns,0.88889
+alcor_dstx_eco,power_mw,48.6293
+alcor_dstx_eco,setup_slack_ns,0.108868
+alcor_dstx_eco,synth_cells,45115
+alcor_dstx_eco,timed_endpoints,50283
+alcor_dstx_eco,wire_length_um,445001

@@ -11,97 +11,115 @@ and staggered scan shift, and one of eight slices on the line card chip.
 
 ![Routed layout](runs/alcor_dstx.png)
 
-**Release 1.1** is commit c62606b. It recovers about half of release 1.0's
-hold cells at their causes and closes design review R12 with a clock root
-of the table's own, on the frozen RTL and outline. From a clean checkout
-with an empty build folder, `make signoff` passed every step, and the
-sign-off command gave **SIGNOFF PASS** (29 checks passed; frozen, antenna,
-rebuilt, levels and faults not applicable) in functional, shift and capture
-modes at SS, TT and FF, both in that run and with `--release` on its
-result. The record is runs/release_1_1.rst. **Release 1.0** is
-commit 8c1c524 (runs/release_1_0.rst) and still builds from its commit. The
-RTL is frozen at commit 0cc508c, and the outline at 162.00 x 150.12 um.
+**Release 1.2** adds a packet number threshold event (PN_THRESHOLD and
+PN_INDEX, EVENTS and IRQ_EN bit 8) to the frozen release 1.1 as a
+functional ECO: the RTL, bench and model changes are patches in `eco/`, and
+the layout change is a set of scripted stages on the release 1.1 final
+database, judged by its own configuration (`signoff/alcor_dstx_eco.toml`)
+against a [frozen] table of the release 1.1 layout. Sign-off of the change's
+layout gave **SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels,
+faults and record not applicable) in functional, shift and capture modes at
+SS, TT and FF, run change-5; the run from a clean checkout is recorded in
+runs/change_1_2.rst. **Release 1.1** is commit c62606b (runs/release_1_1.rst)
+and **release 1.0** commit 8c1c524 (runs/release_1_0.rst); each still builds
+from its own commit. The RTL of release 1.1 is frozen at commit 0cc508c, and
+the outline at 162.00 x 150.12 um.
 
 ## Targets and results
 
-Figures come from the release run at commit c62606b, whose layout equals
-that of runs hb and release-1.1b; records are in `runs/`. Figures through the SRAM macros
-rest on typical-only views and are estimates.
+Figures come from the sign-off of the release 1.2 layout (run change-5,
+recorded in runs/signoff.csv); the release 1.1 figures are in
+runs/release_1_1.rst. Figures through the SRAM macros rest on typical-only
+views and are estimates.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Func setup at SS, 1.125 GHz | slack >= 0 | +108.5 ps | met |
-| Shift and capture setup at SS | slack >= 0 | +745.2 ps, +2,264.7 ps | met |
-| Hold in every mode at SS and TT | slack >= 0 | +21.5 ps, +11.9 ps | met |
-| Hold in every mode at FF | slack >= 0 | +7.7 ps | met |
-| SLVT share | at most 28% of instances | 2.8% of 50,703 (own check) | met |
-| Static IR at the workload (sign-off) | 2.4% per rail | 1.95% of 0.7 V (13.7 mV), 2.17% of 0.63 V | met |
-| Static IR at 1.25 times peak, both bump phases (own check) | 3% per rail | 15.86 mV worst: 2.27% of 0.7 V, 2.52% of 0.63 V | met |
-| Static IR at shift activity, both bump phases (own check) | 3% per rail | 5.67 mV worst: 0.81% of 0.7 V, 0.90% of 0.63 V | met |
+| Func setup at SS, 1.125 GHz | slack >= 0 | +108.9 ps | met |
+| Shift and capture setup at SS | slack >= 0 | +743.4 ps, +2,247.0 ps | met |
+| Hold in every mode at SS and TT | slack >= 0 | +19.8 ps, +11.5 ps | met |
+| Hold in every mode at FF | slack >= 0 | +5.7 ps | met |
+| SLVT share | at most 28% of instances | 2.9% of 51,444 (own check) | met |
+| Static IR at the workload (sign-off) | 2.4% per rail | 1.97% of 0.7 V (13.8 mV), 2.19% of 0.63 V | met |
+| Static IR at 1.25 times peak, both bump phases (own check) | 3% per rail | 16.03 mV worst: 2.29% of 0.7 V, 2.54% of 0.63 V | met |
+| Static IR at shift activity, both bump phases (own check) | 3% per rail | 5.68 mV worst: 0.81% of 0.7 V, 0.90% of 0.63 V | met |
 | Passing bus latency, registered at both edges | at most 4 cycles | 2 cycles | met |
 | `underrun_blocks` | 0 | 0 | met |
 | Outline (locked goal) | at most 24,320 um2 | 24,319 um2, aspect 1.08 | met |
-| Instances | about 49,000 | 44,521 synthesized; 50,703 placed, of which 2,736 hold cells (47,967 without) | see note |
-| Utilization at floorplan | 53% | 53.6% | met |
-| Scan chains | 32 in four groups, within 5% | 32, 288 to 289 flops, 2 lockups | met |
+| Instances | about 49,000 | 45,115 synthesized; 51,444 placed, of which 2,743 hold cells | see note |
+| Scan chains | 32 in four groups, within 5% | 32, 288 to 302 flops (4.9%), 5 lockups | met |
 | No key after zeroize or core reset (own scan unload) | 0 of 1,568 bits | 0 | met |
 | Router violations, DRC, LVS | none | 0, 0, pass | met |
-| Coverage | 90% of lines and branches | 99.3%, 99.0% | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% | met |
+| Coverage | 90% of lines and branches | 99.3%, 99.0% (patched RTL) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (patched RTL) | met |
 | Gate-level bench, synthesized and final netlists | every run | 24 of 24 | met |
-| Peak functional power | 80 mW budget at TT | 48.4 mW (16.8 mW macros), 0.075 mW leakage | met |
-| Macro clock lead over driving flops at FF (design review R12) | 45 ps | table 47.5 ps at the least driver, 56.7 to 78.0 ps mean; frame buffer 68.3 ps (func and capture; see note) | met |
-| Hold cells (release 1.1 aim) | at most 2,578, half of release 1.0 | 2,736 | missed |
+| Peak functional power | 80 mW budget at TT | 48.6 mW (16.8 mW macros), 0.076 mW leakage | met |
+| Macro clock lead over driving flops at FF (design review R12) | 45 ps | unchanged from release 1.1: table 47.5 ps at the least driver | met |
+| Change: cells added, removed, resized, moved | goals 1,030, 209, 0, 0 | 950, 209, 0, 0 | met |
+| Change: nets rerouted | goal 2,200 | 1,858 | met |
 
-In shift, 27 of the table's driving flops hang on the roots of groups 1 and
-3 and run a quarter of the shift period away from the macros' clock, so
-their lead in that mode bears no relation to hold; every driver on the
-group-2 tree leads by at least 52.6 ps there too. Drop percentages are of
-the supply named: sign-off and our IR check measure at TT, 0.7 V, and the
-drop is also given against the slow corner's 0.63 V. The GHASH digit is 16 bits, the accepted width that came nearest
-49,000 instances after placement; the hold cells bring the placed count
-above it.
+The change's goals are derived in runs/change_1_2.rst. The GHASH digit is
+16 bits, the accepted width that came nearest 49,000 instances after
+placement; the hold cells bring the placed count above it. Drop percentages
+are of the supply named: sign-off and our IR check measure at TT, 0.7 V,
+and the drop is also given against the slow corner's 0.63 V.
 
-## Release 1.1 against release 1.0
+## Release 1.2 against release 1.1
 
-| Figure | Release 1.0 | Release 1.1 |
+| Figure | Release 1.1 | Release 1.2 |
 |---|---|---|
-| Hold cells | 5,157 | 2,736 |
-| Placed instances (sign-off's count), without hold cells | 53,111, 47,954 | 50,703, 47,967 |
-| Cell area | 7,558.2 um2 | 7,449.8 um2 |
-| Power at the workload, TT | 48.43 mW | 48.36 mW |
-| Leakage at TT | 72.2 uW | 74.7 uW |
-| Setup at SS: func, shift, capture | +84.1, +291.5, +2,272.4 ps | +108.5, +745.2, +2,264.7 ps |
-| Func setup at TT and FF | +205.7, +250.8 ps | +192.6, +239.3 ps |
-| Hold at SS, TT, FF, every mode | +27.3, +15.4, +8.1 ps | +21.5, +11.9, +7.7 ps |
-| Table macro lead at FF, least driver | 20.8 ps | 47.5 ps |
-
-Hold cells by class, with their causes, are in runs/hold_classes.rst.
+| Placed instances (sign-off's count) | 50,703 | 51,444 |
+| Hold cells | 2,736 | 2,743 |
+| Cell area | 7,449.8 um2 | 7,547.1 um2 |
+| Power at the workload, TT; leakage | 48.36 mW; 74.7 uW | 48.63 mW; 75.6 uW |
+| Setup at SS: func, shift, capture | +108.5, +745.2, +2,264.7 ps | +108.9, +743.4, +2,247.0 ps |
+| Func setup at TT and FF | +192.6, +239.3 ps | +192.4, +239.4 ps |
+| Hold at SS, TT, FF, every mode | +21.5, +11.9, +7.7 ps | +19.8, +11.5, +5.7 ps |
+| Sign-off drop at the workload | 13.67 mV | 13.81 mV |
+| Own drop at 1.25 times the workload, worst | 15.86 mV | 16.03 mV |
+| Chain lengths, lockups | 288 to 289, 2 | 288 to 302, 5 |
 
 ## Open items
 
-- The hold-cell aim of release 1.1 (half of release 1.0, 2,578) is missed
-  by 158. Without the table's clock root the flow keeps 2,527, but the tree
-  builder balances the rest of group 2 a few ps later to match the table's
-  flops, which costs about 209 cells, mostly at `pass_in` registers of
-  group 2. We kept the root, which closes R12.
-- Five mutants survive. Four are equivalent at the ports (a synchronizer
-  stage's reset value after any reset, a shift-only gate enable, the AES
-  round key cleared while idle, and a request field loaded every cycle) and
-  one, the counters' saturation, needs about 4.3e9 events. Reasons are in
+- The hold-cell aim of release 1.1 (half of release 1.0, 2,578) was missed
+  by 158, for the table's clock root that closes R12
+  (runs/release_1_1.rst). The change adds 7.
+- The change's chains reach 302 flops against a shortest of 288, a spread
+  of 4.9% against the 5% limit: shift group 2 takes all 77 new AHB flops.
+  A later change with more AHB flops must restitch group 2's chains.
+- Hold at FF fell from +7.7 ps to +5.7 ps. The change's hold repair aims at
+  the 5 ps margin and buffers only the ends under it.
+- Mutants of the patched RTL: 3 of 30 and 2 of 20 survive, within the
+  bars. The one in a changed file (the command crossing's request register
+  loading its parity-invert field every cycle) is release 1.1's survivor
+  too, and no port shows it, since the field changes only after the core
+  has read it. The release's survivors are listed in
   runs/signoff_full4.rst.
+- The port timing of the flow's report sessions and of the change's stages
+  now follows sign-off (runs/port_timing.rst). At FF in func every port
+  agrees within the 5 ps hold margin; four scan outputs in shift differ by
+  up to 6.0 ps and outputs at SS by up to 9.8 ps, from extraction, and
+  inputs in shift read up to 11.3 ps stricter, from the timer. The
+  release's own stages keep their reading so that release 1.1 rebuilds
+  unchanged.
 - The three SPEF files of the hand-off are one extraction, because the kit
   has one set of RC rules.
-- Report sessions of the router on the final layout time some port paths
-  apart from sign-off: on `scan_out[0]` at FF, `make hold-classes` and
-  `make timer-difference` read -0.05 ps of hold slack where sign-off reads
-  +30.4 ps, and the flow's final stage reads +8.2 ps as its worst anywhere.
-  The port budgets count from the register that the sign-off helper finds
-  nearest the mean clock arrival when the constraints are read, and we
-  suspect that the sessions pick different registers; we have not traced
-  it. Sign-off decides, and it passes.
 
 ## Release notes
+
+Release 1.2, since release 1.1:
+
+- The packet number threshold event: PN_THRESHOLD (0x034, taken by the
+  core with CONFIG), PN_INDEX (0x038), EVENTS and IRQ_EN bit 8, specified in
+  doc/interface.rst and reviewed before its RTL (design review, E1 to E6).
+  No port changes.
+- The change is an ECO on the release 1.1 database: `make change-gds` runs
+  the patched synthesis, copies the changed registers' cones into the
+  release's final database, sweeps the dead gates, places, scans and clocks
+  the new cells with every start cell held, routes the changed nets and
+  repairs only what the change touches. Its stages took about 4 minutes on
+  8 threads, against about 6 for the release's flow from synthesis to GDS.
+- `make signoff` judges both layouts, and `make handoff` hands off the
+  change's layout (`make handoff-release` makes release 1.1's views).
 
 Release 1.1, since release 1.0:
 
@@ -145,14 +163,19 @@ Known limits:
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout's Python module,
-Verilator and Python 3 with `cryptography` and `pytest`. The synthesis,
+Verilator, Tcl with tcllib, `patch`, and Python 3 with `cryptography` and
+`pytest`. The synthesis,
 layout, simulation and equivalence tools, and which step each runs, are in
 [tools/README.rst](tools/README.rst). Make `build/` a link to a folder
 outside the checkout if you want results kept apart.
 
+Release 1.2 builds with `make signoff` (or `make change-gds`) at its commit.
+Release 1.1 and release 1.0 build the same way at commits c62606b and
+8c1c524, in a checkout of their own with an empty build folder.
+
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: flow through placement with its checks, equivalence, scan chains, the model's tests, the reset runs from random starts, the own layout checks, `signoff run --early` on the placed DEF, and `signoff run --only lock,design,bench,coverage,mutants`; ends with `N passed, N failed` |
+| `make ci` | the test command: flow through placement with its checks, equivalence, scan chains, the model's tests and the patched model's, the reset runs from random starts, the own layout checks, `signoff run --early` on the placed DEF, `signoff run --only lock,design,bench,coverage,mutants`, and the patched bench with coverage and mutants on the patched RTL; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan, placement |
 | `make picture` | everything through routing, the GDS and the picture |
 | `make scan-sim` | scan shift simulation through every chain of the final netlist |
@@ -162,8 +185,9 @@ outside the checkout if you want results kept apart.
 | `make timer-difference` | the flow's hold slack at every endpoint against a sign-off run of the same layout |
 | `make pin-order` | pin order of each edge, for both neighbours |
 | `make model` | the Murphi models of the table protocol (needs the Debian package rumur; outside CI) |
-| `make signoff` | rebuilds to GDS, runs `signoff run signoff/alcor_dstx.toml` and every own check (chains, scan, reset, key residue, IR, hand-off); fails unless the verdict is SIGNOFF PASS |
-| `make handoff` | GDS, LEF, Liberty per mode and corner, netlist, SPEF, resolved SDC, pin order for each edge and each neighbour, chain order, hold reports at SS and FF and IR reports with drop maps, each checked |
+| `make change-gds` | the functional change of release 1.2 on the release 1.1 database, to GDS (`build/change_final`) |
+| `make signoff` | rebuilds release 1.1 to GDS and makes the change on it, runs `signoff run` on `signoff/alcor_dstx.toml` and `signoff/alcor_dstx_eco.toml` and every own check on both layouts (chains, scan, reset, key residue, IR, hand-off), then `--release` on the change; fails unless all three verdicts are SIGNOFF PASS |
+| `make handoff` | the change's hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, resolved SDC, pin order for each edge and each neighbour, chain order, hold reports at SS and FF and IR reports with drop maps, each checked (`make handoff-release` for release 1.1's layout) |
 
 ## Documents
 
