@@ -245,6 +245,16 @@ and are estimates.
      -
      - 0
      - 950 cells added, 7 hold cells, 51,444 placed cells
+   * - release-1.2
+     - 16
+     - make signoff from a clean checkout at b646bca, both configurations and
+       --release on the change; SIGNOFF PASS all three
+     - +108.9 (sign-off)
+     - 0
+     - +5.7 (sign-off, every mode)
+     -
+     - 0
+     - 51,444 placed cells, 2,743 hold cells, 24,319 um2
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and

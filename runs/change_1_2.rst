@@ -101,6 +101,50 @@ port budgets corrected, more ends lay just above the margin, and the padding
 grew to 620 cells for 8 ends that missed it. The change's hold repair now
 buffers only ends under the margin.
 
+Release run
+-----------
+
+Release 1.2 is commit b646bca. We cloned it into an empty folder with the
+lock folder beside it and an empty build folder, and ran ``make signoff``
+(101 minutes, 8 threads). Every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Duration
+     - Result
+   * - release 1.1 flow, synthesis to GDS and picture
+     - 5 min
+     - final DEF and netlist byte-identical to release 1.1's build
+   * - sign-off of release 1.1 (signoff/alcor_dstx.toml)
+     - 28 min
+     - SIGNOFF PASS, 29 checks passed
+   * - own steps on release 1.1 (floorplan, SLVT, pass bus, bumps, chains,
+       scan simulation, reset simulation, key residue, IR, hand-off)
+     - 3 min
+     - every step passed
+   * - change, patched synthesis to GDS and picture
+     - 4 min
+     - done
+   * - sign-off of the change (signoff/alcor_dstx_eco.toml)
+     - 30 min
+     - SIGNOFF PASS, 30 checks passed, the record among them
+   * - own steps on the change (the same list) and its hand-off
+     - 4 min
+     - every step passed
+   * - ``signoff run signoff/alcor_dstx_eco.toml --release``
+     - 25 min
+     - SIGNOFF PASS, 30 checks passed, nothing open
+
+The change's stages on the release database, from the cone comparison to the
+final database, took 3.6 minutes: 10 s to compare the netlists, 3 s to copy
+the cones, 4 s to place, 12 s to scan and clock, 2 min 20 s to route and
+repair, and 43 s to fill and write the final views. The release's flow from
+synthesis to its final database took 4.8 minutes, so the change saves a
+quarter of the time on this block; the incremental detailed route passes over
+the whole block and binds.
+
 Result
 ------
 

@@ -19,8 +19,11 @@ database, judged by its own configuration (`signoff/alcor_dstx_eco.toml`)
 against a [frozen] table of the release 1.1 layout. Sign-off of the change's
 layout gave **SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels,
 faults and record not applicable) in functional, shift and capture modes at
-SS, TT and FF, run change-5; the run from a clean checkout is recorded in
-runs/change_1_2.rst. **Release 1.1** is commit c62606b (runs/release_1_1.rst)
+SS, TT and FF, run change-5. **Release 1.2** is commit b646bca: from a clean
+checkout with an empty build folder, `make signoff` rebuilt release 1.1 to
+GDS byte for byte, made the change on it and passed every step in 101
+minutes, with SIGNOFF PASS for both configurations and for `--release` on
+the change (runs/change_1_2.rst). **Release 1.1** is commit c62606b (runs/release_1_1.rst)
 and **release 1.0** commit 8c1c524 (runs/release_1_0.rst); each still builds
 from its own commit. The RTL of release 1.1 is frozen at commit 0cc508c, and
 the outline at 162.00 x 150.12 um.
@@ -116,8 +119,9 @@ Release 1.2, since release 1.1:
   the patched synthesis, copies the changed registers' cones into the
   release's final database, sweeps the dead gates, places, scans and clocks
   the new cells with every start cell held, routes the changed nets and
-  repairs only what the change touches. Its stages took about 4 minutes on
-  8 threads, against about 6 for the release's flow from synthesis to GDS.
+  repairs only what the change touches. In the release run its stages took
+  3.6 minutes on 8 threads (2.3 of them in incremental routing), against 4.8
+  for the release's flow from synthesis to the final database.
 - `make signoff` judges both layouts, and `make handoff` hands off the
   change's layout (`make handoff-release` makes release 1.1's views).
 
