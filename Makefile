@@ -152,6 +152,9 @@ include flow/reports.mk
 # FUNCTIONAL ECO OF RELEASE 1.2
 include flow/change.mk
 
+# SPARE FIELD AND METAL-ONLY ECO OF RELEASE 1.3
+include flow/metal.mk
+
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
 

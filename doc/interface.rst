@@ -758,3 +758,40 @@ Resets:
   after the reset, with its index; one that had may be set once more.
 - The slave takes a transfer in the first cycle after ``rst_ahb_n`` rises,
   and a read of PN_THRESHOLD or PN_INDEX then returns the reset value.
+
+Threshold 0 turns the event off (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This rule is the metal-only ECO of release 1.3. It is applied as a second
+patch set on top of the release 1.2 patches (eco/metal/), and made in the
+layout by rewiring spare cells of the release 1.3 spare field, so that only
+metal and via masks change. No port, address, register, reset value or
+latency changes.
+
+- From release 1.3 a core threshold T = 0 turns the compare off: no frame
+  sets EVENTS bit 8 for it, and PN_INDEX is left as it is. Every other
+  threshold works as above, and the reset value stays 0xC0000000. In release
+  1.2, T = 0 made every frame set the bit.
+- The rule is decided per frame, with the threshold of the same CONFIG as
+  the frame's SCI, as the compare above is. The frame that carries the SCI of
+  a CONFIG is the first under that CONFIG's threshold, whether it turns the
+  compare off or on.
+
+Cases:
+
+- T = 0, frames at P = 1 and at P = 0xFFFFFFFF: neither sets bit 8, and
+  PN_INDEX keeps its value.
+- T = 1: every frame whose P is taken sets bit 8, since P = 0 is never
+  usable.
+- A CONFIG from T = 0 to a live threshold, written in mid-frame: the frame
+  then on the line and every frame before the first that carries the new SCI
+  set no bit; from that frame on, P >= T sets it.
+- A CONFIG from a live threshold to T = 0, written in mid-frame: frames up to
+  the last with the old SCI are still compared with the old threshold; from
+  the first frame with the new SCI on, none sets the bit.
+- A CONFIG to T = 0 while an earlier event is still crossing, or held: that
+  event still arrives, sets bit 8 and, where the bit was 0, PN_INDEX.
+- A core reset after a CONFIG with T = 0: the core uses 0xC0000000 again
+  until the next CONFIG, so a frame with P >= 0xC0000000 sets bit 8.
+- PN_THRESHOLD may be written with 0 at any time, as any other value; it
+  takes effect only with a CONFIG.

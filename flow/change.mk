@@ -8,14 +8,19 @@ CHANGE_NETLIST := $(BUILD)/change_synth/$(TOP).v
 
 .PHONY: change-source change-synth
 
-change-source:
-	@rm -rf $(CHANGE_SRC) && mkdir -p $(CHANGE_SRC)
-	@cp -r rtl tb model design.json $(CHANGE_SRC)/ && mkdir -p $(CHANGE_SRC)/tests && cp -r tests/cases $(CHANGE_SRC)/tests/
-	@for patch in $(CHANGE_PATCHES); do \
-	  patch -s -p1 -d $(CHANGE_SRC) < $$patch || { echo "change-source: $$patch does not apply"; exit 1; }; \
+# A copy of the release's sources with patches applied in order: $(1) is the folder, $(2) the patches.
+define patched_source
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp -r rtl tb model design.json $(1)/ && mkdir -p $(1)/tests && cp -r tests/cases $(1)/tests/
+	@for patch in $(2); do \
+	  patch -s -p1 -d $(1) < $$patch || { echo "$@: $$patch does not apply"; exit 1; }; \
 	done
-	@$(PYTHON) flow/change_design.py $(CHANGE_SRC)/design.json $(CHANGE_SRC)
-	@echo "change-source: $(words $(CHANGE_PATCHES)) patches applied in $(CHANGE_SRC)"
+	@$(PYTHON) flow/change_design.py $(1)/design.json $(1)
+	@echo "$@: $(words $(2)) patches applied in $(1)"
+endef
+
+change-source:
+	$(call patched_source,$(CHANGE_SRC),$(CHANGE_PATCHES))
 
 # The patched RTL goes through the release's synthesis script and settings unchanged.
 change-synth: change-source
