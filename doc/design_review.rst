@@ -344,3 +344,434 @@ and 0xFFFFFFFF, P = 0), the compare's timing (about 370 ps of slack at SS
 with 175 um of wire), the latency figures, the write-1-clear meeting an
 event, a core reset during CONFIG, an access in the first cycle after either
 reset, or the flop count (77 AHB and 53 core flops).
+
+Spare field and metal-only ECO (release 1.3)
+---------------------------------------------
+
+The release 1.3 base adds 44 spare modules of 14 cells on a 20 um lattice
+to the release 1.2 layout. The release 1.3 ECO then rewires 13 of those
+cells so that a core threshold of 0 turns the packet number event off, as
+the interface specification requires (section Packet number threshold,
+subsection Threshold 0 turns the event off). We worked both steps with the
+kit's cell data and the positions that the plan gives.
+
+Delays come from the ASAP7 NLDM tables for RVT cells, at SS (0.63 V,
+100 C) for setup and at FF for hold, with a clock slew of 40 ps at SS and
+20 ps at FF. The kit's LEF gives no wire RC, so we took 45 ohm/um and
+0.20 fF/um for M2 to M5 and repeated every figure at 90 ohm/um and
+0.25 fF/um. Routed length is taken as 1.2 times the Manhattan length, wire
+delay is Elmore, and a threshold flop's QN net is taken to carry 4 fF today.
+The release 1.2 netlist and routes were not read, so register polarity and
+the layers of existing routes are stated as conditions below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - No reference model or testbench change for T = 0
+     - high
+     - Patch the model and the bench with the subsection's cases
+     - Bench on RTL and ECO netlist, mutants
+   * - S2
+     - Mapping assumes register polarity and no load enable
+     - medium
+     - Read both from the netlist, script the edit on the database
+     - Equivalence of the ECO netlist, walking-one thresholds
+   * - S3
+     - Ten AND4 modules reach 48 to 61 um, QN slew up to 238 ps
+     - medium
+     - Shorter map, slew check on the 32 QN nets
+     - ECO timing at SS with slew report
+   * - S4
+     - Re-laid nets and base tie routes can change M6 and M7, V5 unnamed
+     - medium
+     - Keep existing shapes, bound tie routes, name every kept mask
+     - Frozen layer comparison of the ECO
+   * - S5
+     - A spare flop cannot be used without touching clock tree and chains
+     - medium
+     - Clock and stitch the spare flops in the base, or drop the claim
+     - Base sign-off hold, chain lengths, shift simulation
+   * - S6
+     - Mix lacks a second 4-input gate and a delay cell
+     - medium
+     - Add AND4x1 and HB4xp67 to each module
+     - Field measurement script
+   * - S7
+     - Threshold voltage of the spares is not set
+     - low
+     - RVT spares
+     - Leakage and SLVT share at base sign-off
+   * - S8
+     - Base goals say no cell removed while filler is replaced
+     - low
+     - State filler counts in the goals
+     - Base frozen comparison
+
+S1. Tests for the new rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity high. The plan patches the RTL and names no change to the
+reference model or the testbench. Release 1.2 specifies that T = 0 makes
+every frame set EVENTS bit 8, so a bench that checks this fails on the
+patched RTL. Where the bench has no T = 0 case, the mutant that drops
+``pn_threshold_on`` survives the mutant run.
+
+Fix. The eco/metal/ patch set carries the reference model and bench change
+with one test for each case of the subsection:
+
+- T = 0 with frames at P = 1 and P = 0xFFFFFFFF, PN_INDEX unchanged.
+- T = 1 with every usable frame setting bit 8.
+- a CONFIG from 0 to a live threshold and one from a live threshold to 0,
+  each accepted in every cycle from a frame's entry read to the last byte
+  of its SCI on ``tx_data``.
+- a CONFIG to 0 while an earlier event is crossing and while one is held.
+- a core reset of the minimum 64 cycles after a CONFIG with T = 0, then a
+  frame at P = 0xC0000000.
+- PN_THRESHOLD written with 0 and no CONFIG.
+- 32 walking-one thresholds T = 1 << k with a frame at P = T, so that each
+  input of the zero detect is seen alone.
+
+Covered by the bench on the patched RTL and on the netlist written from the
+ECO database, and by the mutant run.
+
+S2. Netlist mapping of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity medium. The mapping rests on three conditions that the plan does
+not show from the netlist.
+
+- Every threshold flop is taken to give QN = NOT T[i]. With QN-only flops,
+  synthesis can keep a bit inverted (its D driven with the complement).
+  For such a bit QN = T[i], and its AND4 term is wrong.
+- ``pn_high_above`` and ``pn_high_equal`` are taken to hold the true
+  compare. Where one is held inverted, the gate must be an OR. An AO22 with
+  A1 = A2 = the old driver and B1, B2 = the two second-level AND4 outputs
+  gives it with no extra cell.
+- Where these two registers load only with ``accept``, their D driver is a
+  hold mux. An AND after the mux gives
+  ``Q <= (accept ? compare : Q) & pn_threshold_on``, which differs from the
+  patched RTL in cycles without ``accept`` while T = 0. The event is the
+  same, but equivalence with matched registers fails.
+
+Fix. Read the polarity of all 34 registers and the structure of the two D
+cones from the release 1.2 netlist before the modules are chosen. Put the
+gate ahead of a hold mux, or write the RTL patch in the same form. The edit
+is a script on the spare base database that finds the spares by name
+(``spare_<column>_<row>_<function>``), since a netlist is not kept in the
+repository. Equivalence then takes the netlist written from the routed ECO
+database against the patched RTL, and the resynthesised netlist serves only
+as a check of the patch.
+
+Covered by equivalence of the written netlist and by the walking-one cases
+of S1 on that netlist.
+
+S3. Reach of the zero detect and the load on the threshold flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity medium. The detect needs ten AND4x1, and a module has one, so it
+takes ten modules. Measured from the centre of the flop area (79.3, 129.2),
+the modules lie at 10.1 and 11.6 um ((70, 130) and (90, 130)), six more
+at 28.4 to 31.6 um, and the ninth and tenth at 48.4 um ((50, 110) and
+(70, 90)). The farthest threshold flop is 61.4 um from those two, against
+the plan's 40 um. The best assignment we found has a worst chain from flop
+to ``pn_high`` D of 128 um Manhattan and adds about 1.3 mm of wire, three
+quarters of it on the 32 QN branches.
+
+A QN branch of 48 um (58 um routed) raises the QN load of an SDFHx1 from
+about 4 fF to 16 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDFHx1 QN at SS
+     - 4 fF
+     - 12.5 fF
+     - 16 fF
+   * - delay, RVT (ps)
+     - 112
+     - 169
+     - 192
+   * - slew, RVT (ps)
+     - 74
+     - 189
+     - 238
+   * - slew, LVT (ps)
+     - 60
+     - 154
+     - 194
+
+The delay and slew fall on every existing load of those bits as well (the
+compare and the scan input of the next flop). The kit's limit is 320 ps,
+and the project's own transition limit decides whether 238 ps passes.
+
+Setup still closes. The worst new path, with QN rising, is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - 45 ohm/um, 0.20 fF/um (ps)
+     - 90 ohm/um, 0.25 fF/um (ps)
+   * - CLK to QN, 16 fF
+     - 192.6
+     - 211.3
+   * - QN wire, 58 um
+     - 16.7
+     - 41.0
+   * - AND4x1, first level
+     - 118.7
+     - 133.9
+   * - AND4x1, second level, and wire
+     - 69.4
+     - 78.0
+   * - NAND2x1 and wire
+     - 46.5
+     - 57.9
+   * - AND2x2 and wire to D
+     - 62.0
+     - 73.8
+   * - arrival
+     - 506.1
+     - 596.1
+   * - slack (period 888.9, uncertainty 26.7, setup 19 to 21)
+     - +337.0
+     - +245.5
+
+On the compare path the AND2x2 costs 51 to 54 ps, the old driver's extra
+4.5 fF costs 20 to 29 ps, and the detour 6 to 15 ps. ``pn_high_above`` D
+goes from +208.6 ps to about +110 ps, and ``pn_high_equal`` D from
++391.7 ps to about +295 ps.
+
+Fix. Keep the long wires off the 32 QN nets. In the present mix the detect
+fits in six modules. Five modules each take six bits in their AND4 and
+AND2, joined by their NAND2, and the sixth takes the last two bits in its
+NAND2. Three NOR2 join the six results in pairs, and the sixth module's
+AND2 with an OAI22 used as NAND2 gives ``pn_threshold_on``. The gating ANDs
+are AO22 with B1 and B2 left on TIELO. That uses 23 cells, but every module
+lies within 30.1 um of the centre of the flop area. With the mix of S6 the
+change takes five modules. Either way, report the slew of the 32 QN nets at
+SS against the project's limit.
+
+Covered by the ECO's timing run at SS and FF, with the slew of the QN nets
+and of the new nets listed in the run record.
+
+S4. Masks and the routing plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity medium. Spare pins are on M1, so every new connection and every
+removed tie lands through V1 on M2. With routing held to M2 to M5, the ECO
+changes eight masks: V1, M2, V2, M3, V3, M4, V4 and M5. Three points break
+the plan's claim that the rest are kept.
+
+- The plan re-lays the changed nets, and these include the 32 QN nets and
+  the two old D nets of release 1.2. Any of their present shapes on M6 or
+  M7 (or V5 and V6) is removed when they are routed again on M2 to M5.
+- The release 1.3 base routes the 88 tie nets with no layer bound. A tie
+  route that climbs above M5 is cut by the ECO on that layer.
+- The kept list omits V5, M1, V9 and Pad. The grid's shapes on M2 to M5,
+  if the grid has followpins or straps there, cannot be named as kept
+  masks and are checked nowhere.
+
+Fix. Keep every existing shape of a changed net and route only the new
+branches. At the two D pins and at each released tie pin, cut only the
+dead stub. Route the base tie nets on M2 and M3 only. Name M1, V5, M6, V6,
+M7, V7, M8, V8, M9, V9 and Pad in ``layers``, and compare the supply nets'
+shapes on M1 to M5 as well. Run a trial route of the new nets before the
+edit is frozen, because M3 and M5 are the only vertical layers left to it
+and the runs to (50, 110) and (70, 90) are 20 to 40 um long.
+
+Covered by the ECO's frozen comparison of the layers against the spare
+base, with the supply shapes compared on the lower layers.
+
+S5. Spare flops against the clock trees and the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity medium. The mix offers an extra flop, but a metal-only change
+cannot use one within the plan's own rules.
+
+- Clock. The flop's CLK must join a leaf net of the core tree. A 20 to
+  40 um branch with the 0.45 fF pin adds 4.5 to 8.5 fF. Behind a BUFx4f
+  leaf driver (LVT) the other sinks of that leaf move by 2.7 to 5.0 ps at
+  FF and 5.8 to 10.9 ps at SS (1.0 to 2.0 ps at FF behind BUFx12f). The
+  worst FF hold today is +5.7 ps and no hold cell can be added. The ECO's
+  frozen table also keeps ``clock_tree``, so the change would fail it.
+- Scan. The chains hold 288 to 302 flops and the limit is 302.4, so the
+  longest chains cannot take one more. The flop must join a chain of its own
+  shift group, with its SE on the scan enable net and its SI and the next
+  flop's SI rewired, and shift hold checked at the new link. Left out of
+  the chains, it breaks full scan.
+- With CLK tied, the 44 spare flops must come out of timing as constant
+  registers. Reported as unclocked registers or as unconstrained endpoints,
+  they fail the checks that stop on an unconstrained endpoint.
+
+Fix. Either clock each spare flop from its nearest leaf in the base and
+stitch it, with D tied, into a chain of its group that holds 300 flops or
+fewer, so that a later use changes only the D and QN nets, or state that
+a flop fix is not metal-only and drop SDFHx1 from the module (1.35 um of its
+5.83 um).
+
+Covered by the base sign-off (FF hold and skew with the new sinks), the
+chain-length and group check, the shift simulation through every chain,
+and a timing report of the base with no unclocked register.
+
+S6. Spare mix against typical late fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity medium. One cell of each kind per module makes every wide fix
+take many modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Cells
+     - Modules
+     - Limited by
+   * - 32-bit zero detect (this change)
+     - 10 AND4x1, NAND2x1
+     - 10 (6 with S3's map)
+     - one AND4 per module
+   * - 16-bit equality of two registers
+     - 16 XOR2x1, 8 NOR2x1, 2 AND4x1, AND2x2
+     - 16
+     - one XOR2 per module
+   * - 8-bit 2:1 mux
+     - 8 AO22x1, 8 INVx1
+     - 8
+     - one AO22 per module
+   * - extra flop
+     - SDFHx1, INVx1 for a true output
+     - 1
+     - clock tree and chains (S5)
+   * - gated enable of one net
+     - AND2x2, NAND2x1 or NOR2x1
+     - 1
+     - nothing
+   * - hold fix of 20 to 50 ps
+     - BUFx2, 18 to 19 ps each at FF
+     - 1 to 3
+     - no delay cell
+
+The design carries 2,064 hold cells today, so a late hold fix is likely,
+and BUFx2 is also the strongest driver for a 40 um wire. No clock gate is
+in the mix, so a fix that needs a new gated clock cannot be made.
+
+Fix. Add an AND4x1 and an HB4xp67 (48 to 55 ps at FF) to each module. The
+module grows from 5.83 to 6.59 um, the field from 257 to 290 um of the
+26,500 um of filler. A 32-bit detect then takes five modules, all within
+30.1 um of the centre of the threshold flops. The new inputs go to TIEHI (16 inputs) and
+TIELO (20 inputs).
+
+Covered by the field measurement script, with a count per function.
+
+S7. Threshold voltage of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity low. The plan does not set the spares' threshold voltage. With
+the tie states of the plan, one module leaks as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module leakage
+     - RVT
+     - LVT
+     - SLVT
+   * - TT, per module (nW)
+     - 1.63
+     - 15.4
+     - 155.9
+   * - TT, field of 44 (uW)
+     - 0.07
+     - 0.68
+     - 6.86
+   * - SS 100 C, field of 44 (uW)
+     - 0.97
+     - 6.6
+     - 42.4
+
+SLVT spares add 9% to the block's 75.6 uW and 616 instances, 1.2 points,
+to the SLVT share that is limited to 28%. The timing of S3 is already
+worked with RVT.
+
+Fix. Place the field in RVT.
+
+Covered by the base sign-off's leakage and the SLVT share check.
+
+S8. Frozen goals of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Severity low. The base removes filler where the modules go and fills the
+rows again, about 257 um of row, while its goals say no cell is removed.
+Where the frozen comparison counts filler as cells, it fails.
+
+Fix. State in the goals whether filler is counted, and if so give the
+filler removed and added.
+
+Covered by the base's frozen comparison against the release 1.2 final DEF.
+
+Checked and found sound
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The lattice keeps 44 of 64 points (20 lie over macros or row-free
+  channels), and no row site lies more than 22.9 um from a module (east of
+  the table at x 137). A module is 5.83 um of row by the kit's LEF, and the
+  field is 616 cells, 69 um2 and 1% of the filler length.
+- The nearest spares to the event logic are at (70, 130), 5.7 um from
+  ``ev_pn_threshold``, and at (70, 110), 19.0 um from the ``pn_high``
+  flops.
+- Hold at FF needs no hold cell. The shortest new path is 103 ps (RVT) or
+  71 ps (SLVT) against a hold need of at most 15 ps with the 8 ps
+  uncertainty. The AND2 adds 15 to 23 ps of hold margin to the compare, and
+  the extra QN load only slows existing paths.
+- Tie loads are 19 inputs and 14.5 fF of pins at SS (17.1 fF at FF) on
+  TIELO, and 12 inputs and 8.9 fF on TIEHI. The kit's tie cells have no
+  capacitance limit or timing arc. Every tie holds its gate at the
+  non-controlling value, so a partly used spare keeps its spare inputs on
+  its own module's tie (AND4 as AND3, AO22 as AND2, OAI22 as NAND2). The
+  cells used by this change take no tie, and the tie cells stay.
+- The tie states cost 1.63 nW per module at TT against 1.15 nW for the
+  lowest-leakage states, and the new nets switch only with a CONFIG. The
+  static IR of 13.8 mV does not change.
+- The RTL change holds for every case of the subsection. It adds no
+  register, so latency is unchanged. The zero detect reads the same
+  register in the same cycle as the compare, so both mid-frame CONFIG cases
+  follow the frame's SCI. The gate sits ahead of ``ev_pn_threshold``, so an
+  event crossing or held is untouched, and a CONFIG taken between
+  ``accept`` and ``accept_q`` leaves that frame's event as it was. A core
+  reset returns the register to 0xC0000000, which turns the compare on.
+  T = 1 keeps every usable frame, since P = 0 is never usable.
+
+Resolution
+~~~~~~~~~~
+
+- S1: the bench and model patches of eco/metal/ check every case of the
+  subsection on the patched RTL and on the ECO's final netlist.
+- S2: the edit is a script on the spare base's database (eco/metal/), and
+  sign-off's equivalence compares the ECO's final netlist with the
+  resynthesised RTL. The registers are plain flops, not hold muxes. The RTL
+  patch gates ``pn_high_above`` and ``pn_low_at`` rather than
+  ``pn_high_equal``, because the old D net of ``pn_high_equal`` climbs to
+  M6 and would have to be laid again.
+- S3: taken with the mix of S6. The detect uses the two AND4 of five
+  modules and one of a sixth, every spare within 30 um of its flops.
+- S4: a changed net that only gains loads keeps its wires, and the router
+  adds its branches with every other net held. New wires keep to M2 to M5,
+  and the base's tie nets to M2 to M4. The masks that the ECO changes are
+  measured on the layouts and listed in the run record, and the sign-off
+  configuration names every other one.
+- S5: the scan flop stays in the mix. A change that uses it joins a clock
+  leaf and a chain, so it is not metal-only with the clock tree kept, and
+  the plan says so.
+- S6: taken, with one inverter fewer: the module is 15 cells with two AND4x1
+  and an HB4xp67.
+- S7: the spares are LVT, the flow's base threshold, since the flow does not
+  read the RVT library. The field adds about 0.7 uW at TT.
+- S8: fill is not a start cell for the frozen comparison. The goals count
+  the spares alone, and the record gives the filler removed and added.
