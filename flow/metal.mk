@@ -135,8 +135,10 @@ metal-gds: metal-finish
 metal-picture: metal-gds
 	@$(call layout_view,flow/picture.py) $(METAL_FINAL)/$(TOP).gds $(METAL_FINAL)/$(TOP).png
 
-# The field after the change: the spares it used are listed, and the rest must still meet the plan's distances
-# away from the change.
+# The field after the change: the spares it used are listed, and the rest keep the plan's distances except for the
+# functions that the change took around the threshold flops (plan, Spare field).
+METAL_FIELD_LIMITS := $(SPARE_FIELD_LIMITS) --max-distance and2=30 --max-distance and4a=45 --max-distance and4b=45
+
 metal-spare-field: metal-finish
 	$(PYTHON) flow/spare_field.py $(METAL_FINAL)/$(TOP).def --lef $(CELL_LEFS) $(METAL_FIELD_LIMITS) \
 	  --report $(METAL_FINAL)/spare_field.txt
