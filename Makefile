@@ -167,11 +167,14 @@ include scripts/signoff.mk
 model-test:
 	@cd model && $(PYTHON) -m pytest -q
 
+spare-field-test:
+	@$(PYTHON) -m pytest -q -p no:cacheprovider tests/spare_field
+
 # CI
-CI_STEPS := ci-flow equivalence scan-chains model-test change-model-test reset-random check-floorplan check-slvt check-pass-bus check-bumps \
+CI_STEPS := ci-flow equivalence scan-chains model-test change-model-test metal-model-test spare-field-test reset-random check-floorplan check-slvt check-pass-bus check-bumps \
   signoff-early
 
-.PHONY: ci model-test
+.PHONY: ci model-test spare-field-test
 ci: ci-checks
 
 # SCAN CHECKS

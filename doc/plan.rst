@@ -470,3 +470,107 @@ The compare of the change is split over two cycles, because the table's read
 register is clocked 56 ps after the scheduler on the table's own root and
 synthesis maps a 32-bit compare as a ripple of 20 gates. The figures and
 trials are in the change's run record.
+
+Spare field and metal-only change of release 1.3
+------------------------------------------------
+
+Release 1.3 adds a field of spare cells to the release 1.2 layout, as a
+change of the base layers that moves no cell, and then makes the threshold
+rule of the interface specification (Packet number threshold, Threshold 0
+turns the event off) as a metal-only ECO on it. Both are stages on the
+previous final database, and the release 1.1 and 1.2 databases still
+rebuild byte for byte on the way.
+
+The module mix follows the netlist's own histogram and the fixes that a
+late change of this block most likely needs (design review, Spare field and
+metal-only ECO, S6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Inputs tied
+     - Serves
+   * - inv
+     - INVx1
+     - low
+     - polarity, the mux's select (10,252 in the netlist)
+   * - buf, delay
+     - BUFx2, HB4xp67
+     - low
+     - drive of a long wire, hold (2,743 hold cells in the netlist)
+   * - nand2, nor2, and2
+     - NAND2x1, NOR2x1, AND2x2
+     - high, low, high
+     - gated enables
+   * - ao22
+     - AO22x1
+     - low
+     - a 2:1 mux with the inverter (synthesis maps muxes to AO cells)
+   * - aoi22, oai22
+     - AOI22x1, OAI22x1
+     - high, low
+     - complex gates, or a NAND2/NOR2 with two inputs left on the tie
+   * - and4a, and4b
+     - AND4x1
+     - high
+     - wide compares and zero detects
+   * - xor2
+     - XOR2x1
+     - low
+     - equality and parity
+   * - flop
+     - SDFHx1
+     - low, clock too
+     - an extra register, but see below
+   * - tiehi, tielo
+     - TIEHIx1, TIELOx1
+     - 
+     - the module's own ties, 16 and 19 inputs
+
+- A module is 15 cells and 6.4 um of row. Modules stand on a 20 um lattice
+  from (10, 10) um, one at each point that has rows under it, so none lies
+  over a macro or in the row-free channels that the passing bus and the
+  table's wiring use. That gives 44 modules and 660 cells, 1.27% of the
+  placed instances.
+- Each cell takes the free site nearest its point, widest first. Sites
+  under signal wires on M1, V1 and M2, and two sites beside their ends, count
+  as taken, because the ECOs route with every other wire held and a spare
+  there would have no way into its pins. The field is LVT, the flow's base
+  threshold, and every spare and tie net is dont_touch in later stages.
+- The plan's figures, which flow/spare_field.py measures on the final
+  layout: every standard-cell site lies within 25 um (Manhattan, site centre
+  to cell centre) of an unused spare of each function, one module stands in
+  every 20 um tile that is at least a quarter rows, and the field is 1.0 to
+  1.5% of the placed instances. After the release 1.3 change the AND2 and
+  AND4 spares near the threshold flops are taken, and those functions are
+  held to 30 and 45 um.
+- The spare flop has its clock tied low and stays outside every tree and
+  chain. A change that uses it must hang it on a clock leaf and stitch it
+  into a chain, so it changes the clock tree and is not metal-only with the
+  clock tree kept (design review, S5).
+
+Routing with held wires:
+
+- The router moves the neighbours of the nets that it routes, whatever
+  their wire type or dont_touch. The spare and ECO stages therefore route
+  in a scratch session read from the DEF, where every other net is a special
+  net with its shapes as special wires. Only the listed nets' wires are
+  taken from it and spliced into the stage's DEF, which then becomes the
+  stage's database (flow/held_route.tcl, flow/splice_routes.py).
+- The base's tie nets keep to M2 to M4. An ECO net that only gains loads
+  keeps its wires and gets branches, new wires keep to M2 to M5, and a net
+  that loses a pin is laid again.
+- The flow's timing of a database read back from its DEF is up to 1.1 ps
+  worse at FF hold than that of the database it was written from, with the
+  same wires. Sign-off reads the DEF, so the stage figures are compared with
+  the release 1.2 DEF read the same way.
+
+The metal-only ECO maps the RTL patch onto spares by a netlist edit
+(eco/metal/netlist_edit.tcl). Ten AND4 of six modules make the zero detect
+of the 32 threshold flops' QN outputs, a NAND2 gives ``pn_threshold_on``,
+and an AND2 and an AND4 with two inputs left on the tie go ahead of the
+``pn_high_above`` and ``pn_low_at`` registers. Every spare used lies within
+30 um of the flops that it reads. The edit adds, removes, resizes and moves
+no cell, and a miss of timing would be mended with other spares.

@@ -17,11 +17,15 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DI
   $(foreach side,north south east west slice_above slice_below,$(HANDOFF_DIR)/pin_order_$(side).txt) \
   $(HANDOFF_HOLD) $(HANDOFF_DIR)/hold_summary.rpt $(HANDOFF_IR) $(HANDOFF_DIR)/scan_chains.tsv
 
-.PHONY: handoff handoff-release handoff-views handoff-check
+.PHONY: handoff handoff-change handoff-release handoff-views handoff-check
 
-# Release 1.2 hands off the change's layout. The views of the release 1.1 layout can still be made beside them.
-handoff: change-gds
-	@$(MAKE) --no-print-directory handoff-views $(CHANGE_LAYOUT_VARS)
+# Release 1.3 hands off the metal ECO's layout. The views of the release 1.1 and 1.2 layouts can still be made
+# beside them.
+handoff: metal-gds
+	@$(MAKE) --no-print-directory handoff-views $(METAL_LAYOUT_VARS)
+
+handoff-change: change-gds
+	@$(MAKE) --no-print-directory handoff-views $(CHANGE_LAYOUT_VARS) HANDOFF_DIR=$(BUILD)/handoff_1_2
 
 handoff-release: gds
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff_1_1

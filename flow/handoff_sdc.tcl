@@ -1,20 +1,24 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $::env(FINAL_DB)
-read_spef $::env(FINAL_SPEF)
 set out $::env(HANDOFF_DIR)
 
 # RESOLVED CONSTRAINTS
 # The constraints of one mode are read behind the final tree with both corners loaded, as at sign-off, so that
-# each port budget is written against the register clock pin that at_mean_arrival picks there. Its scenes are made
-# first, because at_mean_arrival looks for register clock pins in the scenes that exist.
+# each port budget is written against the register clock pin that at_mean_arrival picks there. The scenes are made
+# and the wires loaded before the constraints, because at_mean_arrival looks for register clock pins in the scenes
+# that exist, and a scene made after the parasitics is timed without wires.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
 set mode $::env(MODE)
 set_mode $mode
 define_scene ${mode}_ss -mode $mode -liberty $corner_libraries(SS)
 define_scene ${mode}_ff -mode $mode -liberty $corner_libraries(FF)
-read_constraints $mode
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+read_spef $::env(FINAL_SPEF)
+read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
 set file $out/${design}_$mode.sdc
 write_mode_sdc $mode $file

@@ -142,3 +142,64 @@ METAL_FIELD_LIMITS := $(SPARE_FIELD_LIMITS) --max-distance and2=30 --max-distanc
 metal-spare-field: metal-finish
 	$(PYTHON) flow/spare_field.py $(METAL_FINAL)/$(TOP).def --lef $(CELL_LEFS) $(METAL_FIELD_LIMITS) \
 	  --report $(METAL_FINAL)/spare_field.txt
+
+# SIGN-OFF AND OWN CHECKS OF THE SPARE BASE AND THE METAL ECO
+# The release's own checks run on each layout in folders of their own. The chains are those of the change, since
+# neither stage touches them.
+SPARES_CONFIG := signoff/$(TOP)_spares.toml
+METAL_CONFIG := signoff/$(TOP)_metal.toml
+SPARES_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_spares
+METAL_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)_metal
+SPARES_CHECKS := $(BUILD)/spares_checks
+METAL_CHECKS := $(BUILD)/metal_checks
+SPARES_LAYOUT_VARS = FINAL=$(SPARES_FINAL) SCAN_ORDER=$(CHANGE_DIR)/scan_chains.tsv \
+  SCAN_SIM_DIR=$(SPARES_CHECKS)/scan_sim RESET_SIM_DIR=$(SPARES_CHECKS)/reset_sim \
+  KEY_RESIDUE_DIR=$(SPARES_CHECKS)/key_residue IR_DIR=$(SPARES_CHECKS)/ir IR_SIGNOFF_RUN=$(SPARES_SIGNOFF_OUT) \
+  HANDOFF_DIR=$(BUILD)/handoff_spares
+METAL_LAYOUT_VARS = FINAL=$(METAL_FINAL) SCAN_ORDER=$(CHANGE_DIR)/scan_chains.tsv \
+  SCAN_SIM_DIR=$(METAL_CHECKS)/scan_sim RESET_SIM_DIR=$(METAL_CHECKS)/reset_sim \
+  KEY_RESIDUE_DIR=$(METAL_CHECKS)/key_residue IR_DIR=$(METAL_CHECKS)/ir IR_SIGNOFF_RUN=$(METAL_SIGNOFF_OUT) \
+  HANDOFF_DIR=$(BUILD)/handoff
+METAL_KEEP := $(CHANGE_KEEP) $(addprefix -o ,spares-finish spares-gds metal-finish metal-gds)
+
+.PHONY: spares-signoff-run spares-own-checks spares-scan-chains spares-scan-sim spares-reset-sim spares-key-residue \
+  spares-ir-check spares-handoff metal-signoff-run metal-release metal-own-checks metal-scan-chains metal-scan-sim \
+  metal-reset-sim metal-key-residue metal-ir-check metal-design metal-model-test
+
+spares-signoff-run:
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARES_SIGNOFF_OUT)
+
+spares-own-checks:
+	@$(MAKE) --no-print-directory own-checks LAYOUT_DEF=$(SPARES_FINAL)/$(TOP).def
+
+spares-scan-chains:
+	@$(MAKE) --no-print-directory $(METAL_KEEP) scan-chains-final $(SPARES_LAYOUT_VARS)
+
+spares-scan-sim spares-reset-sim spares-key-residue spares-ir-check:
+	@$(MAKE) --no-print-directory $(METAL_KEEP) $(patsubst spares-%,%,$@) $(SPARES_LAYOUT_VARS)
+
+spares-handoff: spares-gds
+	@$(MAKE) --no-print-directory handoff-views $(SPARES_LAYOUT_VARS)
+
+metal-signoff-run:
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF_OUT)
+
+metal-release:
+	signoff run $(METAL_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP)_metal_release
+
+metal-own-checks:
+	@$(MAKE) --no-print-directory own-checks LAYOUT_DEF=$(METAL_FINAL)/$(TOP).def
+
+metal-scan-chains:
+	@$(MAKE) --no-print-directory $(METAL_KEEP) scan-chains-final $(METAL_LAYOUT_VARS)
+
+metal-scan-sim metal-reset-sim metal-key-residue metal-ir-check:
+	@$(MAKE) --no-print-directory $(METAL_KEEP) $(patsubst metal-%,%,$@) $(METAL_LAYOUT_VARS)
+
+# THE METAL ECO'S BENCH IN CI
+# The bench of both patch sets runs on the RTL with both, with coverage and mutants at the release's bars.
+metal-design: metal-source
+	signoff run $(METAL_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-metal-design
+
+metal-model-test: metal-source
+	@cd $(METAL_SRC)/model && $(PYTHON) -m pytest -q -p no:cacheprovider

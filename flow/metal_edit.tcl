@@ -82,7 +82,7 @@ proc use_spare {inst_name output net_name inputs} {
             if {$net ne "NULL"} {
                 error "metal edit: $inst_name is in use, [$mterm getName] drives [$net getName]"
             }
-        } elseif {$net eq "NULL" || ![string match ${module}_tie* [$net getName]]} {
+        } elseif {$net eq "NULL" || [$net getName] ni [list ${module}_high ${module}_low]} {
             error "metal edit: $inst_name is in use, [$mterm getName] is off its tie net"
         }
     }

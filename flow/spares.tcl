@@ -104,13 +104,15 @@ puts "spares: [llength $spare_names] cells, farthest [format %.2f [expr {double(
 puts "spares: [llength $::change_fillers_removed] fillers removed"
 
 # TIES
-# Every input of a spare is tied to its own module's tie cell of the given level, and outputs stay open.
+# Every input of a spare is tied to its own module's tie cell of the given level, and outputs stay open. The nets
+# are named apart from the tie cells, since a netlist cannot hold a net and a cell of one name.
+array set tie_net {hi high lo low}
 set tie_nets {}
 foreach point $points {
     lassign $point column row
     set prefix spare_x${column}_y${row}
     foreach level {hi lo} pin {H L} {
-        set net [odb::dbNet_create $block ${prefix}_tie$level]
+        set net [odb::dbNet_create $block ${prefix}_$tie_net($level)]
         [[$block findInst ${prefix}_tie$level] findITerm $pin] connect $net
         set tie($level) $net
         lappend tie_nets [$net getName]

@@ -44,7 +44,7 @@ The router's own commands and options (trials, repair on routed wires, route
 mending, per-net layers, the marker check, tap rows by height, three tree
 options, extraction with faults and the per-mode SDC writer) moved behind
 procs in tools/layout_hooks.tcl. We found them by comparing ``info commands``
-and each command's usage in ``openroad`` and ``laypnr``, and then searched
+and each command's usage in OpenROAD and in the router, and then searched
 every layout script and constraint file for the commands and for each option
 of every OpenROAD command they call; after the move only ``-filter`` of a
 nested ``get_pins`` was left, a false match of the search. We rebuilt once

@@ -43,7 +43,7 @@ signoff-early: macro-liberty
 # CI
 # Every step runs even when an earlier one failed, and the last line counts them. Steps in CI_BACKGROUND need no
 # layout, so they run beside the flow, and their output is printed once they end.
-CI_BACKGROUND ?= signoff-design change-design
+CI_BACKGROUND ?= signoff-design change-design metal-design
 CI_STEPS ?= check-floorplan check-slvt check-pass-bus check-bumps signoff-early
 CI_LOGS := $(BUILD)/ci
 

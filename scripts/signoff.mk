@@ -1,22 +1,32 @@
 # FULL SIGN-OFF
-# The release 1.1 layout is built to GDS, the functional change is made on it, and the sign-off command and the
-# project's own scripts judge both layouts. Every step runs after a failure, each against what the flow left, and
-# the summary lists the failed ones. The sign-off command exits 0 for OPEN (every failure pending), so each verdict
-# line is read beside the summary.
+# The release 1.1 layout is built to GDS and the release 1.2 change is made on it, and both must come out byte for
+# byte as released. The spare field and the metal ECO follow, and the sign-off command and the project's own
+# scripts judge both new layouts. Every step runs after a failure, each against what the flow left, and the summary
+# lists the failed ones. The sign-off command exits 0 for OPEN (every failure pending), so each verdict line is read
+# beside the summary. The release 1.1 and 1.2 layouts keep their own sign-off targets (signoff-run,
+# change-signoff-run, change-release).
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
-SIGNOFF_STEPS := picture macro-liberty signoff-run own-checks-final scan-chains scan-chains-final scan-sim reset-sim \
-  key-residue ir-check handoff-release \
-  change-picture change-signoff-run change-own-checks change-scan-chains change-scan-sim change-reset-sim \
-  change-key-residue change-ir-check handoff change-release
+SIGNOFF_STEPS := picture change-picture rebuilt-check macro-liberty metal-synth \
+  spares-picture spare-field spares-signoff-run spares-own-checks spares-scan-chains spares-scan-sim \
+  spares-reset-sim spares-key-residue spares-ir-check spares-handoff \
+  metal-picture metal-spare-field metal-signoff-run metal-own-checks metal-scan-chains metal-scan-sim \
+  metal-reset-sim metal-key-residue metal-ir-check handoff metal-release
 
 # Steps after the build must not start the flow again where it failed, so its targets count as made.
 SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture change-synth change change-finish change-gds \
-  change-picture
+  change-picture metal-synth spares-place spares-route spares-finish spares-gds spares-picture metal-edit \
+  metal-route metal-finish metal-gds metal-picture
+SIGNOFF_BUILDS := picture change-picture metal-synth spares-picture metal-picture
 
-# Verdicts that must read SIGNOFF PASS: the release layout's and the change's runs, and the change's release run
-SIGNOFF_VERDICTS := signoff-run change-signoff-run change-release
+# Verdicts that must read SIGNOFF PASS: the spare base's and the metal ECO's runs, and the metal ECO's release run
+SIGNOFF_VERDICTS := spares-signoff-run metal-signoff-run metal-release
+
+# Release 1.1's final database and release 1.2's, as they were released
+.PHONY: rebuilt-check
+rebuilt-check:
+	md5sum -c runs/rebuilt.md5
 
 .PHONY: signoff signoff-run own-checks-final
 
@@ -31,7 +41,7 @@ signoff:
 	failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  if [ $$step = picture ] || [ $$step = change-picture ]; then keep=""; else keep="$(addprefix -o ,$(SIGNOFF_FLOW))"; fi; \
+	  case " $(SIGNOFF_BUILDS) " in *" $$step "*) keep="";; *) keep="$(addprefix -o ,$(SIGNOFF_FLOW))";; esac; \
 	  start=$$(date +%s); \
 	  { $(MAKE) --no-print-directory $$keep $$step 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } \
 	    | tee $(SIGNOFF_LOGS)/$$step.log; \
