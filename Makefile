@@ -189,7 +189,7 @@ scan-chains: place
 # The clock tree step reorders the chains, so the final layout is traced as well.
 scan-chains-final: finish
 	$(PYTHON) scripts/check_chains.py $(FINAL)/$(TOP).def --lef $(CELL_LEFS) --order $(SCAN_ORDER) \
-	  --report $(FINAL)/chains.rpt
+	  --report $(FINAL)/chains.rpt $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
 
 scan-sim: finish
 	@mkdir -p $(SCAN_SIM_DIR)

@@ -84,6 +84,7 @@ handoff-check:
 	done; \
 	$(PYTHON) flow/handoff_check_lef.py $(HANDOFF_DIR)/$(TOP).lef $(FINAL)/$(TOP).def || failed=1; \
 	$(PYTHON) scripts/check_chains.py $(FINAL)/$(TOP).def --lef $(CELL_LEFS) --order $(HANDOFF_DIR)/scan_chains.tsv \
+	  $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)') \
 	  > $(HANDOFF_WORK)/chains.log || { tail -5 $(HANDOFF_WORK)/chains.log; failed=1; }; \
 	$(PYTHON) scripts/pin_order.py $(FINAL)/$(TOP).def --ports rtl/$(TOP).sv --settings flow/settings.tcl \
 	  --out $(HANDOFF_DIR) --check || failed=1; \

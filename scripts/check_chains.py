@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -227,6 +228,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--report", help="chain table to write")
     parser.add_argument("--order", help="chain list of the flow (chain, group, kind, instance, tree) to compare")
+    parser.add_argument("--spares", help="name pattern of spare flops, which stay off the chains with every input "
+                        "on a tie-low cell")
     arguments = parser.parse_args()
 
     design = Design(arguments.def_file, arguments.lef)
@@ -348,8 +351,26 @@ def main():
         trees = ", ".join(sorted({root_of[name] or "none" for name in flops}))
         rows.append(f"{number}\t{group}\t{len(flops)}\t{lockups}\t{trees}")
 
+    # SPARE FLOPS
+    # A spare flop is off every chain and tree until a change takes it, so each of its inputs must be tied low.
+    spares = set()
+    if arguments.spares:
+        spares = {instance for instance, master in design.master.items()
+                  if master.startswith("SDF") and fnmatch.fnmatchcase(instance, arguments.spares)}
+        if not spares:
+            fault(f"no spare flop matches {arguments.spares}")
+        untied = []
+        for instance in sorted(spares):
+            for pin in ("CLK", "D", "SE", "SI"):
+                driver = design.driver(design.net_of.get((instance, pin)))
+                if driver is None or driver[0] == "PIN" or not design.master[driver[0]].startswith("TIELO"):
+                    untied.append(f"{instance}/{pin}")
+        if untied:
+            fault(f"{len(untied)} spare flop inputs not on a tie-low cell, such as {untied[0]}")
+
     # SCAN FLOPS AND SCAN ENABLE
-    scan_flops = [instance for instance, master in design.master.items() if master.startswith("SDF")]
+    scan_flops = [instance for instance, master in design.master.items()
+                  if master.startswith("SDF") and instance not in spares]
     left_out = [instance for instance in scan_flops if not visited[instance]]
     if left_out:
         fault(f"{len(left_out)} scan flops on no chain, such as {left_out[0]}")
