@@ -30,6 +30,14 @@ SPARES_FINAL := $(BUILD)/spares
 SPARE_ROUTE_LAYERS := M2-M4
 HELD_ROUTE = flow/held_route.tcl flow/splice_routes.py flow/held_database.tcl
 
+# The routed nets of the held session replace their entries in the stage's DEF ($(1)), and the result is read back
+# as the stage's database in folder $(2). $(3) lists the nets, and $(4) holds further options of the splice.
+define held_splice
+	@$(PYTHON) flow/splice_routes.py $(1) $(2)/held_route.def $(3) $(2)/2_routed.def $(4)
+	@LAYOUT_DEF=$(2)/2_routed.def LAYOUT_DB=$(2)/2_routed.odb $(call layout,flow/held_database.tcl) \
+	  > $(2)/held_database.log 2>&1 || { tail -20 $(2)/held_database.log; exit 1; }
+endef
+
 .PHONY: spares spares-place spares-route spares-finish spares-gds spares-picture spare-field
 
 spares-place: change-finish
@@ -51,11 +59,7 @@ spares-route: spares-place
 	  $(HELD_ROUTE) --outputs $(SPARES_ROUTE)/held_route.def \
 	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(SPARE_ROUTE_LAYERS)" \
 	  -- $(call layout,flow/held_route.tcl)
-	@$(PYTHON) flow/splice_routes.py $(SPARES_PLACE)/1_spares.def $(SPARES_ROUTE)/held_route.def \
-	  $(SPARES_PLACE)/spare_nets.txt $(SPARES_ROUTE)/2_routed.def
-	@LAYOUT_DEF=$(SPARES_ROUTE)/2_routed.def LAYOUT_DB=$(SPARES_ROUTE)/2_routed.odb \
-	  $(call layout,flow/held_database.tcl) > $(SPARES_ROUTE)/held_database.log 2>&1 \
-	  || { tail -20 $(SPARES_ROUTE)/held_database.log; exit 1; }
+	$(call held_splice,$(SPARES_PLACE)/1_spares.def,$(SPARES_ROUTE),$(SPARES_PLACE)/spare_nets.txt)
 
 spares-finish: spares-route
 	@mkdir -p $(SPARES_FINAL)
@@ -112,11 +116,8 @@ metal-route: metal-edit
 	  $(METAL_EDIT)/metal_extended.txt $(SETUP) $(HELD_ROUTE) --outputs $(METAL_ROUTE)/held_route.def \
 	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(METAL_ROUTE_LAYERS)" "$(METAL_NET_LAYERS)" \
 	  -- $(call layout,flow/held_route.tcl)
-	@$(PYTHON) flow/splice_routes.py $(METAL_EDIT)/1_edit.def $(METAL_ROUTE)/held_route.def \
-	  $(METAL_EDIT)/metal_nets.txt $(METAL_ROUTE)/2_routed.def --extended $(METAL_EDIT)/metal_extended.txt
-	@LAYOUT_DEF=$(METAL_ROUTE)/2_routed.def LAYOUT_DB=$(METAL_ROUTE)/2_routed.odb \
-	  $(call layout,flow/held_database.tcl) > $(METAL_ROUTE)/held_database.log 2>&1 \
-	  || { tail -20 $(METAL_ROUTE)/held_database.log; exit 1; }
+	$(call held_splice,$(METAL_EDIT)/1_edit.def,$(METAL_ROUTE),$(METAL_EDIT)/metal_nets.txt,\
+	  --extended $(METAL_EDIT)/metal_extended.txt)
 
 metal-finish: metal-route
 	@mkdir -p $(METAL_FINAL)
