@@ -12,6 +12,52 @@ These notes give what the chip needs to place, power, connect and test the
 eight slices and to sign them off together. Ports and registers are specified
 in the interface specification and the implementation in the plan.
 
+Release 1.3
+-----------
+
+Release 1.3 is the release 1.2 layout with a field of spare cells in its base
+layers, and one metal-only change made with them: a core threshold of 0 now
+turns the packet number threshold event off (interface specification,
+Packet number threshold, Threshold 0 turns the event off). At the boundary:
+
+- Nothing changes at the pins. Outline, pins, their shapes and their order
+  are those of release 1.2, which both sign-off configurations hold in their
+  [frozen] tables, and the LEF and pin order files are written again from the
+  metal ECO's final DEF and checked against it.
+- Software sees one new rule: PN_THRESHOLD = 0, taken with CONFIG, sets no
+  EVENTS bit 8. No address, field or reset value changes.
+- The timing views, SPEF, SDC, hold and IR reports are made again from the
+  metal ECO's final layout, with the same 1,470 ports and clocks.
+- The chains and their order file are those of release 1.2.
+
+Spare field
+~~~~~~~~~~~
+
+The base layers of release 1.3 carry 44 spare modules, one at each point of a
+20 um lattice from (10, 10) um that has rows under it, so none lies over a
+macro or in the channels between the table's columns or the frame buffers.
+Each module holds INVx1, BUFx2, HB4xp67, NAND2x1, NOR2x1, AND2x2, AO22x1,
+AOI22x1, OAI22x1, two AND4x1, XOR2x1, SDFHx1, TIEHIx1 and TIELOx1, all LVT,
+named ``spare_x<C>_y<R>_<function>`` with the lattice column and row (x =
+10 + 20 C, y = 10 + 20 R um). Every standard-cell site lies within 25 um of
+a free spare of each function, except near the threshold flops, where the
+release 1.3 change took the AND2 and AND4 spares (up to 45 um there).
+
+To use a spare in a later metal-only change:
+
+- Take a spare whose inputs are all on its module's tie nets
+  (``spare_x<C>_y<R>_high`` and ``_low``) and whose output is open, move the
+  inputs that it needs off the tie, and leave the rest tied. An AND4 with two
+  inputs tied serves as an AND2, an AO22 with an inverter on the select as a
+  mux, and an OAI22 with one input of each pair tied low as a NAND2.
+- Write the edit as eco/metal/netlist_edit.tcl is written, and route only
+  the changed nets with the others held, as the metal ECO's stages do.
+- The spare flop has every input, its clock among them, on the tie-low net,
+  and stands outside every tree and chain. Using it means a clock leaf and a
+  chain position, so such a change is not metal-only with the clock tree kept.
+- The field adds 660 cells (1.27% of the instances) and about 0.7 uW of
+  leakage at TT.
+
 Release 1.2
 -----------
 

@@ -573,4 +573,6 @@ of the 32 threshold flops' QN outputs, a NAND2 gives ``pn_threshold_on``,
 and an AND2 and an AND4 with two inputs left on the tie go ahead of the
 ``pn_high_above`` and ``pn_low_at`` registers. Every spare used lies within
 30 um of the flops that it reads. The edit adds, removes, resizes and moves
-no cell, and a miss of timing would be mended with other spares.
+no cell, and a miss of timing would be mended with other spares. Its wires
+keep to M1 to M5, so M6 to M9 and V5 to V8 keep every shape, which the
+sign-off configuration holds.

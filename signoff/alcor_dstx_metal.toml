@@ -46,9 +46,9 @@ figure = "nets_rerouted"
 max = 53
 
 # FROZEN SPARE BASE
-# The ECO changes the masks from M1 to M6 and V1 to V5 (run record of the metal ECO). Every other mask is kept.
+# The ECO changes the masks from M1 to M5 and V1 to V4 (run record of the metal ECO). Every other mask is kept.
 [frozen]
 start = "build/spares/alcor_dstx.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only change: spares are rewired, and no cell is added, moved or resized"

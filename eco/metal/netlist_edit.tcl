@@ -1,20 +1,21 @@
 # FIRST LEVEL OF THE ZERO DETECT
 # The threshold flops give QN, so each AND4 is 1 where its four threshold bits are 0. Each bit goes to the nearest
-# free AND4 of the five modules around the flops, and one of the sixth.
+# free AND4 of the five modules around the flops, and one of the sixth. Bits 19 and 28 go west instead: their wires
+# climb to M6 eastward, and a branch to an east module taps them there, which would change the M6 and V5 masks.
 use_spare spare_x3_y6_and4a Y pn_zero_group0 [list \
-    A [threshold_bit 6] B [threshold_bit 9] C [threshold_bit 14] D [threshold_bit 24]]
+    A [threshold_bit 6] B [threshold_bit 9] C [threshold_bit 14] D [threshold_bit 28]]
 use_spare spare_x3_y5_and4a Y pn_zero_group1 [list \
-    A [threshold_bit 18] B [threshold_bit 21] C [threshold_bit 22] D [threshold_bit 23]]
+    A [threshold_bit 18] B [threshold_bit 19] C [threshold_bit 22] D [threshold_bit 23]]
 use_spare spare_x3_y5_and4b Y pn_zero_group2 [list \
     A [threshold_bit 7] B [threshold_bit 26] C [threshold_bit 29] D [threshold_bit 31]]
 use_spare spare_x2_y6_and4b Y pn_zero_group3 [list \
     A [threshold_bit 3] B [threshold_bit 16] C [threshold_bit 17] D [threshold_bit 25]]
 use_spare spare_x4_y7_and4a Y pn_zero_group4 [list \
-    A [threshold_bit 0] B [threshold_bit 5] C [threshold_bit 15] D [threshold_bit 28]]
+    A [threshold_bit 0] B [threshold_bit 5] C [threshold_bit 15] D [threshold_bit 24]]
 use_spare spare_x4_y7_and4b Y pn_zero_group5 [list \
     A [threshold_bit 1] B [threshold_bit 2] C [threshold_bit 4] D [threshold_bit 27]]
 use_spare spare_x4_y5_and4a Y pn_zero_group6 [list \
-    A [threshold_bit 10] B [threshold_bit 11] C [threshold_bit 19] D [threshold_bit 20]]
+    A [threshold_bit 10] B [threshold_bit 11] C [threshold_bit 20] D [threshold_bit 21]]
 use_spare spare_x4_y5_and4b Y pn_zero_group7 [list \
     A [threshold_bit 8] B [threshold_bit 12] C [threshold_bit 13] D [threshold_bit 30]]
 
