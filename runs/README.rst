@@ -255,6 +255,26 @@ and are estimates.
      -
      - 0
      - 51,444 placed cells, 2,743 hold cells, 24,319 um2
+   * - spares-1
+     - 16
+     - spare field on the release 1.2 database, sign-off with --record;
+       SIGNOFF PASS
+     - +109.2 (sign-off)
+     - 0
+     - +5.8 (sign-off, every mode)
+     -
+     - 0
+     - 660 spare cells added, 52,104 placed cells
+   * - metal-1
+     - 16
+     - metal-only ECO on the spare base, sign-off with --record; every check
+       but lvs and drc passed, which read a GDS streamed before the last edit
+     - +109.0 (sign-off)
+     - 0
+     - +5.7 (sign-off, every mode)
+     -
+     - 0
+     - 13 spares used, no cell added, 53 nets rerouted
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
@@ -262,10 +282,12 @@ signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst,
 hold_margin.rst (the flow's timer against sign-off, and the shift data
 checks), r12_table_root.rst, release_1_1.rst, port_timing.rst (the flow's
 port budgets against sign-off) and change_1_2.rst (the functional change of
-release 1.2, change-1 to change-5). A second full run
+release 1.2, change-1 to change-5), spares_1_3.rst (the spare field of
+release 1.3, spares-1) and metal_1_3.rst (its metal-only ECO, metal-1 and
+metal-2). A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and
-by make hold-classes. The layout picture is alcor_dstx.png, and the hand-off
+by make hold-classes. The layout picture is alcor_dstx.png, of the metal ECO's layout, and the hand-off
 excerpts with the four drop maps are handoff_excerpts.txt and
 handoff_ir_*.png, from signoff-full4.

@@ -11,75 +11,79 @@ and staggered scan shift, and one of eight slices on the line card chip.
 
 ![Routed layout](runs/alcor_dstx.png)
 
-**Release 1.2** adds a packet number threshold event (PN_THRESHOLD and
-PN_INDEX, EVENTS and IRQ_EN bit 8) to the frozen release 1.1 as a
-functional ECO: the RTL, bench and model changes are patches in `eco/`, and
-the layout change is a set of scripted stages on the release 1.1 final
-database, judged by its own configuration (`signoff/alcor_dstx_eco.toml`)
-against a [frozen] table of the release 1.1 layout. Sign-off of the change's
-layout gave **SIGNOFF PASS** (29 checks passed; antenna, rebuilt, levels,
-faults and record not applicable) in functional, shift and capture modes at
-SS, TT and FF, run change-5. **Release 1.2** is commit b646bca: from a clean
-checkout with an empty build folder, `make signoff` rebuilt release 1.1 to
-GDS byte for byte, made the change on it and passed every step in 101
-minutes, with SIGNOFF PASS for both configurations and for `--release` on
-the change (runs/change_1_2.rst). **Release 1.1** is commit c62606b (runs/release_1_1.rst)
-and **release 1.0** commit 8c1c524 (runs/release_1_0.rst); each still builds
-from its own commit. The RTL of release 1.1 is frozen at commit 0cc508c, and
-the outline at 162.00 x 150.12 um.
+**Release 1.3** adds a field of spare cells to the release 1.2 layout and
+makes one functional change with them as a metal-only ECO: a core packet
+number threshold of 0 now turns the threshold event off. The spare field
+(44 modules of 15 cells on a 20 um lattice, 660 cells, 1.27% of the
+instances) is a base-layer stage on the release 1.2 final database that
+moves no cell, judged by `signoff/alcor_dstx_spares.toml`; the change maps
+its patched RTL onto 13 spares by a netlist edit and routes only the 53
+changed nets, judged by `signoff/alcor_dstx_metal.toml` with a [frozen]
+table that keeps the base layers and every mask from V5 and M6 up. Both gave
+**SIGNOFF PASS** (runs spares-1 and metal-1; runs/spares_1_3.rst,
+runs/metal_1_3.rst).
+
+**Release 1.2** (commit b646bca) added the packet number threshold event as
+a functional ECO on release 1.1 (runs/change_1_2.rst), **release 1.1** is
+commit c62606b (runs/release_1_1.rst) and **release 1.0** commit 8c1c524
+(runs/release_1_0.rst); each still builds from its own commit, and this one
+rebuilds the release 1.1 and 1.2 databases byte for byte on the way to
+release 1.3. The RTL of release 1.1 is frozen at commit 0cc508c, and the
+outline at 162.00 x 150.12 um.
 
 ## Targets and results
 
-Figures come from the sign-off of the release 1.2 layout (run change-5,
-recorded in runs/signoff.csv); the release 1.1 figures are in
-runs/release_1_1.rst. Figures through the SRAM macros rest on typical-only
-views and are estimates.
+Figures come from the sign-off of the release 1.3 layout (run metal-1,
+recorded in runs/signoff.csv); the release 1.2 and 1.1 figures are in
+runs/change_1_2.rst and runs/release_1_1.rst. Figures through the SRAM macros
+rest on typical-only views and are estimates.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Func setup at SS, 1.125 GHz | slack >= 0 | +108.9 ps | met |
-| Shift and capture setup at SS | slack >= 0 | +743.4 ps, +2,247.0 ps | met |
+| Func setup at SS, 1.125 GHz | slack >= 0 | +109.0 ps | met |
+| Shift and capture setup at SS | slack >= 0 | +743.4 ps, +2,246.9 ps | met |
 | Hold in every mode at SS and TT | slack >= 0 | +19.8 ps, +11.5 ps | met |
 | Hold in every mode at FF | slack >= 0 | +5.7 ps | met |
-| SLVT share | at most 28% of instances | 2.9% of 51,444 (own check) | met |
+| SLVT share | at most 28% of instances | 2.8% of 52,104 (own check) | met |
 | Static IR at the workload (sign-off) | 2.4% per rail | 1.97% of 0.7 V (13.8 mV), 2.19% of 0.63 V | met |
 | Static IR at 1.25 times peak, both bump phases (own check) | 3% per rail | 16.03 mV worst: 2.29% of 0.7 V, 2.54% of 0.63 V | met |
 | Static IR at shift activity, both bump phases (own check) | 3% per rail | 5.68 mV worst: 0.81% of 0.7 V, 0.90% of 0.63 V | met |
 | Passing bus latency, registered at both edges | at most 4 cycles | 2 cycles | met |
 | `underrun_blocks` | 0 | 0 | met |
 | Outline (locked goal) | at most 24,320 um2 | 24,319 um2, aspect 1.08 | met |
-| Instances | about 49,000 | 45,115 synthesized; 51,444 placed, of which 2,743 hold cells | see note |
+| Instances | about 49,000 | 45,124 synthesized; 52,104 placed, of which 2,743 hold cells and 660 spares | see note |
 | Scan chains | 32 in four groups, within 5% | 32, 288 to 302 flops (4.9%), 5 lockups | met |
 | No key after zeroize or core reset (own scan unload) | 0 of 1,568 bits | 0 | met |
-| Router violations, DRC, LVS | none | 0, 0, pass | met |
-| Coverage | 90% of lines and branches | 99.3%, 99.0% (patched RTL) | met |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (patched RTL) | met |
+| Router violations, DRC, LVS | none | 0, 0, pass (metal-2) | met |
+| Coverage | 90% of lines and branches | 99.3%, 99.0% (RTL with both patch sets) | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 90% (RTL with both patch sets) | met |
 | Gate-level bench, synthesized and final netlists | every run | 24 of 24 | met |
 | Peak functional power | 80 mW budget at TT | 48.6 mW (16.8 mW macros), 0.076 mW leakage | met |
 | Macro clock lead over driving flops at FF (design review R12) | 45 ps | unchanged from release 1.1: table 47.5 ps at the least driver | met |
-| Change: cells added, removed, resized, moved | goals 1,030, 209, 0, 0 | 950, 209, 0, 0 | met |
-| Change: nets rerouted | goal 2,200 | 1,858 | met |
+| Spare field: farthest site from a free spare of each function (own check) | 25 um | 24.3 um (spare base); 42 um for AND4 and 28 um for AND2 near the change, against 45 and 30 | met |
+| Spare base: cells added, removed, resized, moved; nets rerouted | goals 660, 0, 0, 0; 88 | 660, 0, 0, 0; 88 | met |
+| Metal ECO: cells added, removed, resized, moved; nets rerouted | goals 0, 0, 0, 0; 53 | 0, 0, 0, 0; 53 | met |
+| Metal ECO: masks kept | V5 to V8, M6 to M9, V9, Pad and the base layers | unchanged | met |
 
-The change's goals are derived in runs/change_1_2.rst. The GHASH digit is
-16 bits, the accepted width that came nearest 49,000 instances after
-placement; the hold cells bring the placed count above it. Drop percentages
-are of the supply named: sign-off and our IR check measure at TT, 0.7 V,
-and the drop is also given against the slow corner's 0.63 V.
+The goals of the spare base and the metal ECO are derived in their run
+records. The GHASH digit is 16 bits, the accepted width that came nearest
+49,000 instances after placement; the hold cells and the spares bring the
+placed count above it. Drop percentages are of the supply named: sign-off
+and our IR check measure at TT, 0.7 V, and the drop is also given against
+the slow corner's 0.63 V.
 
-## Release 1.2 against release 1.1
+## Release 1.3 against release 1.2
 
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Placed instances (sign-off's count) | 50,703 | 51,444 |
-| Hold cells | 2,736 | 2,743 |
-| Cell area | 7,449.8 um2 | 7,547.1 um2 |
-| Power at the workload, TT; leakage | 48.36 mW; 74.7 uW | 48.63 mW; 75.6 uW |
-| Setup at SS: func, shift, capture | +108.5, +745.2, +2,264.7 ps | +108.9, +743.4, +2,247.0 ps |
-| Func setup at TT and FF | +192.6, +239.3 ps | +192.4, +239.4 ps |
-| Hold at SS, TT, FF, every mode | +21.5, +11.9, +7.7 ps | +19.8, +11.5, +5.7 ps |
-| Sign-off drop at the workload | 13.67 mV | 13.81 mV |
-| Own drop at 1.25 times the workload, worst | 15.86 mV | 16.03 mV |
-| Chain lengths, lockups | 288 to 289, 2 | 288 to 302, 5 |
+| Figure | Release 1.2 (change-5) | Spare base (spares-1) | Release 1.3 (metal-1) |
+|---|---|---|---|
+| Placed instances (sign-off's count) | 51,444 | 52,104 | 52,104 |
+| Cell area | 7,547.1 um2 | 7,623.5 um2 | 7,623.5 um2 |
+| Power at the workload, TT; leakage | 48.63 mW; 75.6 uW | 48.63 mW; 76.4 uW | 48.64 mW; 76.4 uW |
+| Setup at SS: func, shift, capture | +108.9, +743.4, +2,247.0 ps | +109.2, +743.4, +2,247.0 ps | +109.0, +743.4, +2,246.9 ps |
+| Func setup at TT and FF | +192.4, +239.4 ps | +192.3, +239.1 ps | +192.3, +239.4 ps |
+| Hold at SS, TT, FF, every mode | +19.8, +11.5, +5.7 ps | +19.9, +11.5, +5.8 ps | +19.8, +11.5, +5.7 ps |
+| Sign-off drop at the workload | 13.81 mV | 13.81 mV | 13.81 mV |
+| Chain lengths, lockups | 288 to 302, 5 | unchanged | unchanged |
 
 ## Open items
 
@@ -106,8 +110,33 @@ and the drop is also given against the slow corner's 0.63 V.
   unchanged.
 - The three SPEF files of the hand-off are one extraction, because the kit
   has one set of RC rules.
+- The spare flops cannot be used by a metal-only change with the clock tree
+  kept: using one means a clock leaf and a chain position (design review,
+  S5). The field's other functions serve metal-only fixes.
+- The spare and metal stages read their database back from the DEF that
+  sign-off judges. The flow's timing of such a database is up to 1.1 ps
+  more pessimistic at FF hold than that of the database the DEF was written
+  from (plan, Spare field and metal-only change of release 1.3).
 
 ## Release notes
+
+Release 1.3, since release 1.2:
+
+- A spare field in the base layers (plan, Spare field and metal-only change
+  of release 1.3; design review, S1 to S8): `make spares-gds` places 44
+  modules in free sites of the release 1.2 database with every start cell
+  held, ties their inputs to each module's own tie cells and routes only
+  those tie nets, every other wire held. `make spare-field` measures it.
+- A core threshold of 0 turns the packet number threshold event off
+  (interface specification, Threshold 0 turns the event off). The RTL, bench
+  and model changes are a second patch set in `eco/metal/`; the layout
+  change is `make metal-gds`, a netlist edit onto spares with only the
+  changed nets routed. No cell is added, removed, resized or moved, and the
+  ECO changes only the masks M1 to M5 and V1 to V4.
+- `make handoff` hands off the metal ECO's layout; `make handoff-change`
+  and `make handoff-release` make release 1.2's and 1.1's views. The
+  hand-off constraints are now resolved with the wires loaded before the
+  constraints.
 
 Release 1.2, since release 1.1:
 
@@ -173,13 +202,15 @@ layout, simulation and equivalence tools, and which step each runs, are in
 [tools/README.rst](tools/README.rst). Make `build/` a link to a folder
 outside the checkout if you want results kept apart.
 
-Release 1.2 builds with `make signoff` (or `make change-gds`) at its commit.
-Release 1.1 and release 1.0 build the same way at commits c62606b and
-8c1c524, in a checkout of their own with an empty build folder.
+Release 1.3 builds with `make signoff` (or `make metal-gds`) at its commit;
+`make change-gds` and `make gds` at the same commit give the release 1.2 and
+1.1 layouts, byte for byte. Release 1.2, 1.1 and 1.0 build the same way at
+commits b646bca, c62606b and 8c1c524, in a checkout of their own with an
+empty build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: flow through placement with its checks, equivalence, scan chains, the model's tests and the patched model's, the reset runs from random starts, the own layout checks, `signoff run --early` on the placed DEF, `signoff run --only lock,design,bench,coverage,mutants`, and the patched bench with coverage and mutants on the patched RTL; ends with `N passed, N failed` |
+| `make ci` | the test command: flow through placement with its checks, equivalence, scan chains, the model's tests and the patched model's, the reset runs from random starts, the spare field check's test, the own layout checks, `signoff run --early` on the placed DEF, `signoff run --only lock,design,bench,coverage,mutants`, and the bench of each patch set (1.2, and 1.2 with 1.3) with coverage and mutants on its patched RTL; ends with `N passed, N failed` |
 | `make place` | synthesis, floorplan, scan, placement |
 | `make picture` | everything through routing, the GDS and the picture |
 | `make scan-sim` | scan shift simulation through every chain of the final netlist |
@@ -190,8 +221,11 @@ Release 1.1 and release 1.0 build the same way at commits c62606b and
 | `make pin-order` | pin order of each edge, for both neighbours |
 | `make model` | the Murphi models of the table protocol (needs the Debian package rumur; outside CI) |
 | `make change-gds` | the functional change of release 1.2 on the release 1.1 database, to GDS (`build/change_final`) |
-| `make signoff` | rebuilds release 1.1 to GDS and makes the change on it, runs `signoff run` on `signoff/alcor_dstx.toml` and `signoff/alcor_dstx_eco.toml` and every own check on both layouts (chains, scan, reset, key residue, IR, hand-off), then `--release` on the change; fails unless all three verdicts are SIGNOFF PASS |
-| `make handoff` | the change's hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, resolved SDC, pin order for each edge and each neighbour, chain order, hold reports at SS and FF and IR reports with drop maps, each checked (`make handoff-release` for release 1.1's layout) |
+| `make spares-gds`, `make spare-field` | the spare field on the release 1.2 database, to GDS (`build/spares`), and its measurement |
+| `make metal-gds` | the metal-only ECO of release 1.3 on the spare base, to GDS (`build/metal`) |
+| `make signoff` | rebuilds release 1.1 and the release 1.2 change and checks both byte for byte (`runs/rebuilt.md5`), adds the spare field and makes the metal ECO, runs `signoff run` on `signoff/alcor_dstx_spares.toml` and `signoff/alcor_dstx_metal.toml` and every own check on both layouts (spare field, chains, scan, reset, key residue, IR, hand-off), then `--release` on the metal ECO; fails unless all three verdicts are SIGNOFF PASS |
+| `make signoff-run`, `make change-signoff-run` | sign-off of the release 1.1 and 1.2 layouts (`signoff/alcor_dstx.toml`, `signoff/alcor_dstx_eco.toml`) |
+| `make handoff` | the metal ECO's hand-off views: GDS, LEF, Liberty per mode and corner, netlist, SPEF, resolved SDC, pin order for each edge and each neighbour, chain order, hold reports at SS and FF and IR reports with drop maps, each checked (`make handoff-change` and `make handoff-release` for the release 1.2 and 1.1 layouts) |
 
 ## Documents
 
