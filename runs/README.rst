@@ -52,7 +52,7 @@ and are estimates.
      - +53.6
      - 0
      - +9.7 (every mode)
-     - 
+     -
      - 0
      - 54,047 placed cells, 24,319 um2
 
@@ -62,7 +62,7 @@ and are estimates.
      - +64.2
      - 0
      - +9.9 (every mode)
-     - 
+     -
      - 0
      - 53,948 placed cells, 24,319 um2
    * - trial-new
@@ -275,6 +275,15 @@ and are estimates.
      -
      - 0
      - 13 spares used, no cell added, 53 nets rerouted
+   * - metal-2
+     - 16
+     - lvs and drc of the metal ECO on the GDS streamed again; both passed
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and

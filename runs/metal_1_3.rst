@@ -142,7 +142,8 @@ views (hold at FF +5.5 ps in func and capture, +5.9 ps in shift) passed.
 Metal-1 failed ``lvs`` and ``drc`` on the GDS: it had been streamed before
 the last edit moved bits 19 and 28, so 217 of its shapes were those of the
 earlier wiring. Metal-2 ran those two groups on the GDS written again from
-the final DEF.
+the final DEF, and both passed (lvs 7 of 7 items, drc 3 of 3, no marker
+beyond the classes that stock blocks break).
 
 Run time
 --------
