@@ -284,6 +284,17 @@ and are estimates.
      -
      - 0
      -
+   * - release-1.3
+     - 16
+     - make signoff from a clean checkout at c38eae8: releases 1.1 and 1.2
+       rebuilt byte for byte, spare base and metal ECO signed off, --release
+       on the metal ECO; SIGNOFF PASS all three
+     - +109.0 (sign-off)
+     - 0
+     - +5.7 (sign-off, every mode)
+     -
+     - 0
+     - 52,104 placed cells, 660 spares, 13 used
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
@@ -299,4 +310,5 @@ rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and
 by make hold-classes. The layout picture is alcor_dstx.png, of the metal ECO's layout, and the hand-off
 excerpts with the four drop maps are handoff_excerpts.txt and
-handoff_ir_*.png, from signoff-full4.
+handoff_ir_*.png, from signoff-full4; the drop maps are now those of
+release-1.3.

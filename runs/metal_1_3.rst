@@ -134,16 +134,29 @@ resynthesised and the ECO's final netlists; coverage 99.3% of lines and
 99.0% of branches; mutants 27 of 30 and 18 of 20, with the five survivors of
 release 1.2 and none in the changed module. Equivalence proved the ECO's
 final netlist equal to the resynthesised RTL, register by register (9,381
-next states, 676 outputs). Own checks on the metal layout: chains, scan
-simulation, four-state reset simulation, key residue, IR at both activities
-(16.03 mV at 1.25 times the workload, 5.68 mV in shift) and the hand-off
-views (hold at FF +5.5 ps in func and capture, +5.9 ps in shift) passed.
+next states, 676 outputs). Own checks on the metal layout in the release run
+below: chains, scan simulation, four-state reset simulation, key residue, IR
+at both activities (16.03 mV at 1.25 times the workload, 5.68 mV in shift)
+and the hand-off views (hold at FF +5.6 ps in func and capture, +5.9 ps in
+shift) passed.
 
 Metal-1 failed ``lvs`` and ``drc`` on the GDS: it had been streamed before
 the last edit moved bits 19 and 28, so 217 of its shapes were those of the
 earlier wiring. Metal-2 ran those two groups on the GDS written again from
 the final DEF, and both passed (lvs 7 of 7 items, drc 3 of 3, no marker
 beyond the classes that stock blocks break).
+
+Release run
+-----------
+
+Run release-1.3 is ``make signoff`` from a clean checkout of commit c38eae8
+with an empty build folder, on 8 threads (excerpts in metal_1_3.txt and
+spares_1_3.txt). Every step passed in 123 minutes: release 1.1 and release
+1.2 rebuilt to the MD5s of runs/rebuilt.md5, the spare field and the metal
+ECO were made (their DEFs equal to those of spares-1 and metal-1), sign-off
+gave SIGNOFF PASS on both new configurations (30 checks each, the record
+check among them), every own check passed on both layouts, and
+``signoff run --release`` on the metal ECO's configuration gave SIGNOFF PASS.
 
 Run time
 --------

@@ -100,7 +100,8 @@ spares (0.7 uW) said. The worst paths are those of release 1.2: setup at SS
 is the ``pass_in[304]`` budget, and hold at FF the scan hop
 ``u_assoc_table.macro_addr[1]`` to ``u_pn_event_sync.pending_index[0]/SI``.
 
-Own checks on the spare base: chains (spare flops apart, each input on a
+Own checks on the spare base, again in the release run (runs,
+metal_1_3.rst, release run): chains (spare flops apart, each input on a
 tie-low cell), scan simulation through 32 chains, four-state reset
 simulation, key residue after a core reset, IR at both activities and both
 bump phases, and the hand-off views (hold at FF +5.5 ps in func and capture,

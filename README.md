@@ -19,9 +19,13 @@ instances) is a base-layer stage on the release 1.2 final database that
 moves no cell, judged by `signoff/alcor_dstx_spares.toml`; the change maps
 its patched RTL onto 13 spares by a netlist edit and routes only the 53
 changed nets, judged by `signoff/alcor_dstx_metal.toml` with a [frozen]
-table that keeps the base layers and every mask from V5 and M6 up. Both gave
-**SIGNOFF PASS** (runs spares-1 and metal-1; runs/spares_1_3.rst,
-runs/metal_1_3.rst).
+table that keeps the base layers and every mask from V5 and M6 up
+(runs/spares_1_3.rst, runs/metal_1_3.rst). **Release 1.3** is commit
+c38eae8: from a clean
+checkout with an empty build folder, `make signoff` rebuilt releases 1.1 and
+1.2 byte for byte, made both stages and passed every step in 123 minutes,
+with SIGNOFF PASS for both new configurations and for `--release` on the
+metal ECO (run release-1.3).
 
 **Release 1.2** (commit b646bca) added the packet number threshold event as
 a functional ECO on release 1.1 (runs/change_1_2.rst), **release 1.1** is
@@ -34,7 +38,7 @@ outline at 162.00 x 150.12 um.
 ## Targets and results
 
 Figures come from the sign-off of the release 1.3 layout (run metal-1,
-recorded in runs/signoff.csv); the release 1.2 and 1.1 figures are in
+recorded in runs/signoff.csv, and equal in run release-1.3); the release 1.2 and 1.1 figures are in
 runs/change_1_2.rst and runs/release_1_1.rst. Figures through the SRAM macros
 rest on typical-only views and are estimates.
 
