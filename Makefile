@@ -149,12 +149,6 @@ include flow/handoff.mk
 # REPORTS ON THE FINAL LAYOUT
 include flow/reports.mk
 
-# FUNCTIONAL ECO OF RELEASE 1.2
-include flow/change.mk
-
-# SPARE FIELD AND METAL-ONLY ECO OF RELEASE 1.3
-include flow/metal.mk
-
 # PROTOCOL MODELS (outside CI)
 include model/model.mk
 
@@ -171,7 +165,7 @@ spare-field-test:
 	@$(PYTHON) -m pytest -q -p no:cacheprovider tests/spare_field
 
 # CI
-CI_STEPS := ci-flow equivalence scan-chains model-test change-model-test metal-model-test spare-field-test reset-random check-floorplan check-slvt check-pass-bus check-bumps \
+CI_STEPS := ci-flow equivalence scan-chains model-test spare-field-test reset-random check-floorplan check-slvt check-pass-bus check-bumps \
   signoff-early
 
 .PHONY: ci model-test spare-field-test

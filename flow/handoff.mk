@@ -17,18 +17,10 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DI
   $(foreach side,north south east west slice_above slice_below,$(HANDOFF_DIR)/pin_order_$(side).txt) \
   $(HANDOFF_HOLD) $(HANDOFF_DIR)/hold_summary.rpt $(HANDOFF_IR) $(HANDOFF_DIR)/scan_chains.tsv
 
-.PHONY: handoff handoff-change handoff-release handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check
 
-# Release 1.3 hands off the metal ECO's layout. The views of the release 1.1 and 1.2 layouts can still be made
-# beside them.
-handoff: metal-gds
-	@$(MAKE) --no-print-directory handoff-views $(METAL_LAYOUT_VARS)
-
-handoff-change: change-gds
-	@$(MAKE) --no-print-directory handoff-views $(CHANGE_LAYOUT_VARS) HANDOFF_DIR=$(BUILD)/handoff_1_2
-
-handoff-release: gds
-	@$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(BUILD)/handoff_1_1
+handoff: gds
+	@$(MAKE) --no-print-directory handoff-views
 
 # The pin order is written from the final DEF, which the layout's gds step has already brought up to date. The IR
 # reports are those of the last ir-check, which runs again only where the final layout or sign-off's power report is

@@ -230,3 +230,151 @@ def test_core_reset_leaves_no_key():
     assert table.keys_held() == {key}
     table.core_reset()
     assert table.keys_held() == set()
+
+
+# PACKET NUMBER THRESHOLD
+def _frames(table, index, count):
+    return [table.frame(index) for _ in range(count)]
+
+
+def test_threshold_compare():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    threshold = 0x6A09E667
+    table.config(threshold)
+    table.load(2, key, threshold - 1)
+    _frames(table, 2, 1)
+    assert table.threshold_events == []
+    _frames(table, 2, 2)
+    assert table.threshold_events == [2, 2]
+    # unsigned: P above 0x80000000 against a threshold below it
+    table.load(3, key, 0xFFFFFFFF)
+    assert table.frame(3) == (key, 0xFFFFFFFF)
+    assert table.threshold_events == [2, 2, 3]
+
+
+def test_threshold_one_and_last():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    table.config(1)
+    table.load(4, key, 1)
+    table.frame(4)
+    assert table.threshold_events == [4]
+    table.config(0xFFFFFFFF)
+    table.load(5, key, 0xFFFFFFFE)
+    table.frame(4)
+    table.frame(5)
+    assert table.threshold_events == [4]
+    table.frame(5)
+    assert table.threshold_events == [4, 5]
+
+
+def test_threshold_reset_value():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    assert table.threshold == ref.PN_THRESHOLD_RESET == 0xC0000000
+    table.config(0x10)
+    table.core_reset()
+    table.load(6, key, 0xBFFFFFFF)
+    table.frame(6)
+    assert table.threshold_events == []
+    table.frame(6)
+    assert table.threshold_events == [6]
+
+
+def test_threshold_dropped_frames():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    table.config(1)
+    assert table.frame(7) is None
+    table.load(8, key, 0xFFFFFFFF)
+    table.frame(8)
+    assert table.frame(8) is None
+    assert table.threshold_events == [8]
+
+
+def test_threshold_zero_turns_off():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    table.config(0)
+    table.load(9, key, 1)
+    table.load(10, key, 0xFFFFFFFF)
+    assert table.frame(9) == (key, 1)
+    assert table.frame(10) == (key, 0xFFFFFFFF)
+    _frames(table, 9, 3)
+    assert table.threshold_events == []
+    assert table.frame(10) is None
+
+
+def test_threshold_one_every_frame():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    table.config(1)
+    table.load(11, key, 1)
+    table.load(12, key, 0xFFFFFFFE)
+    _frames(table, 11, 2)
+    _frames(table, 12, 3)
+    assert table.threshold_events == [11, 11, 12, 12]
+
+
+# A CONFIG counts from the first frame whose entry is read after it, in either direction.
+def test_threshold_config_to_and_from_zero():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    table.load(13, key, 0x100)
+    table.load(14, key, 0x100)
+    table.config(0)
+    _frames(table, 13, 2)
+    table.config(0x100)
+    table.frame(14)
+    table.frame(13)
+    assert table.threshold_events == [14, 13]
+    table.config(0)
+    _frames(table, 14, 2)
+    assert table.threshold_events == [14, 13]
+    table.config(0x104)
+    _frames(table, 13, 2)
+    assert table.threshold_events == [14, 13, 13]
+
+
+# An event raised before a CONFIG to 0 still reaches the register.
+def test_threshold_event_before_config_zero():
+    table = ref.AssociationTable()
+    event = ref.ThresholdEvent()
+    table.config(0x100)
+    table.load(15, bytes(range(16)), 0x100)
+    table.frame(15)
+    table.config(0)
+    table.frame(15)
+    assert table.threshold_events == [15]
+    event.cycle(table.threshold_events.pop(0))
+    assert (event.flag, event.index) == (True, 15)
+
+
+def test_threshold_core_reset_after_zero():
+    table = ref.AssociationTable()
+    key = bytes(range(16))
+    table.config(0)
+    table.core_reset()
+    assert table.threshold == ref.PN_THRESHOLD_RESET
+    table.load(16, key, 0xBFFFFFFF)
+    _frames(table, 16, 2)
+    assert table.threshold_events == [16]
+
+
+def test_threshold_event_register():
+    event = ref.ThresholdEvent()
+    assert (event.flag, event.index) == (False, 0)
+    event.cycle(0x11)
+    event.cycle(0x22)
+    assert (event.flag, event.index) == (True, 0x11)
+    event.cycle(clear=True)
+    event.cycle()
+    assert (event.flag, event.index) == (False, 0x11)
+    event.cycle(0x33)
+    assert (event.flag, event.index) == (True, 0x33)
+    # an event and a clear in one cycle
+    event.cycle(0x44, clear=True)
+    assert (event.flag, event.index) == (True, 0x44)
+    event.reset()
+    assert (event.flag, event.index) == (False, 0)

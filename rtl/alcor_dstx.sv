@@ -125,6 +125,7 @@ module alcor_dstx #(
   logic         xg_next;
   logic         cfg_fec_en;
   logic [47:0]  cfg_sci_mac;
+  logic [31:0]  cfg_pn_threshold;
 
   // EVENTS
 
@@ -136,6 +137,9 @@ module alcor_dstx #(
   logic         ev_load_done;
   logic         ev_zeroize_done;
   logic [5:0]   core_event;
+  logic         ev_pn_threshold;
+  logic         pn_event;
+  logic [7:0]   pn_event_index;
 
   // COMMANDS AND STATUS
 
@@ -157,6 +161,7 @@ module alcor_dstx #(
   logic         issue_parity_invert;
   logic         issue_fec_en;
   logic [47:0]  issue_sci_mac;
+  logic [31:0]  issue_pn_threshold;
   logic [127:0] stage_key;
   logic [31:0]  stage_pn;
   logic         pending;
@@ -267,6 +272,7 @@ module alcor_dstx #(
     .rst_n                (rst_core_g1_n),
     .line_down            (line_down),
     .cfg_sci_mac          (cfg_sci_mac),
+    .cfg_pn_threshold     (cfg_pn_threshold),
     .desc_valid           (desc_valid),
     .desc_ready           (desc_ready),
     .desc_first_line      (desc_first_line),
@@ -313,6 +319,7 @@ module alcor_dstx #(
     .ev_sent              (ev_sent),
     .ev_drop_unusable     (ev_drop_unusable),
     .ev_drop_parity       (ev_drop_parity),
+    .ev_pn_threshold      (ev_pn_threshold),
     .ev_drop_line         (ev_drop_line),
     .key_in_use           (key_in_use),
     .key_clear            (key_clear)
@@ -431,6 +438,7 @@ module alcor_dstx #(
     .snap_take             (snap_take),
     .cfg_fec_en            (cfg_fec_en),
     .cfg_sci_mac           (cfg_sci_mac),
+    .cfg_pn_threshold      (cfg_pn_threshold),
     .load_busy             (load_busy),
     .sweep_busy            (sweep_busy),
     .status_busy           (status_busy),
@@ -458,6 +466,17 @@ module alcor_dstx #(
     .dst_event (core_event)
   );
 
+  dstx_pn_event_sync u_pn_event_sync (
+    .src_clk   (clk_core_g2),
+    .src_rst_n (rst_core_g2_n),
+    .src_event (ev_pn_threshold),
+    .src_index (tbl_index),
+    .dst_clk   (clk_ahb_root),
+    .dst_rst_n (rst_ahb_q_n),
+    .dst_event (pn_event),
+    .dst_index (pn_event_index)
+  );
+
   // AHB DOMAIN
 
   dstx_ahb_regs u_ahb_regs (
@@ -481,12 +500,15 @@ module alcor_dstx #(
     .issue_parity_invert (issue_parity_invert),
     .issue_fec_en        (issue_fec_en),
     .issue_sci_mac       (issue_sci_mac),
+    .issue_pn_threshold  (issue_pn_threshold),
     .stage_key           (stage_key),
     .stage_pn            (stage_pn),
     .pending             (pending),
     .accepted            (accepted),
     .accepted_op         (accepted_op),
     .core_event          (core_event),
+    .pn_event            (pn_event),
+    .pn_event_index      (pn_event_index),
     .status_busy         (status_busy),
     .status_core_ready   (status_core_ready),
     .status_line_ready   (line_ready),
@@ -502,6 +524,7 @@ module alcor_dstx #(
     .issue_parity_invert   (issue_parity_invert),
     .issue_fec_en          (issue_fec_en),
     .issue_sci_mac         (issue_sci_mac),
+    .issue_pn_threshold    (issue_pn_threshold),
     .stage_key             (stage_key),
     .stage_pn              (stage_pn),
     .pending               (pending),

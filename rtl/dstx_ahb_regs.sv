@@ -22,12 +22,15 @@ module dstx_ahb_regs (
   output logic             issue_parity_invert,
   output logic             issue_fec_en,
   output logic [47:0]      issue_sci_mac,
+  output logic [31:0]      issue_pn_threshold,
   output logic [127:0]     stage_key,
   output logic [31:0]      stage_pn,
   input  logic             pending,
   input  logic             accepted,
   input  logic [2:0]       accepted_op,
   input  logic [5:0]       core_event,        // LOAD_DONE to DROP_LINE, one cycle each
+  input  logic             pn_event,          // PN_THRESHOLD, one cycle
+  input  logic [7:0]       pn_event_index,    // its association, valid with it
   input  logic             status_busy,       // asynchronous
   input  logic             status_core_ready, // asynchronous
   input  logic             status_line_ready, // asynchronous
@@ -47,6 +50,8 @@ module dstx_ahb_regs (
   localparam logic [9:0] WORD_STATUS = 10'h00A;
   localparam logic [9:0] WORD_EVENTS = 10'h00B;
   localparam logic [9:0] WORD_IRQ_EN = 10'h00C;
+  localparam logic [9:0] WORD_PN_THRESHOLD = 10'h00D;
+  localparam logic [9:0] WORD_PN_INDEX = 10'h00E;
   localparam logic [9:0] WORD_CNT_SENT = 10'h010;
   localparam logic [9:0] WORD_CNT_UNUSABLE = 10'h011;
   localparam logic [9:0] WORD_CNT_PARITY = 10'h012;
@@ -70,8 +75,10 @@ module dstx_ahb_regs (
   logic [47:0] sci_mac;
   logic [3:0][31:0] key_word;
   logic [31:0] pn_init;
-  logic [7:0]  events;
-  logic [7:0]  irq_en;
+  logic [31:0] pn_threshold;
+  logic [8:0]  events;
+  logic [8:0]  irq_en;
+  logic [7:0]  pn_index;
   logic [4:0][31:0] count;
   logic        write_key;
   logic        write_pn;
@@ -80,7 +87,7 @@ module dstx_ahb_regs (
   logic        cmd_error;
   logic        snapshot_done;
   logic        clear_stage;
-  logic [7:0]  events_clear;
+  logic [8:0]  events_clear;
 
   // ADDRESS PHASE
 
@@ -128,8 +135,10 @@ module dstx_ahb_regs (
       WORD_SCI_HI: read_value = sci_mac[47:16];
       WORD_SCI_LO: read_value = {16'd0, sci_mac[15:0]};
       WORD_STATUS: read_value = {28'd0, status};
-      WORD_EVENTS: read_value = {24'd0, events};
-      WORD_IRQ_EN: read_value = {24'd0, irq_en};
+      WORD_EVENTS: read_value = {23'd0, events};
+      WORD_IRQ_EN: read_value = {23'd0, irq_en};
+      WORD_PN_THRESHOLD: read_value = pn_threshold;
+      WORD_PN_INDEX: read_value = {24'd0, pn_index};
       WORD_CNT_SENT: read_value = count[0];
       WORD_CNT_UNUSABLE: read_value = count[1];
       WORD_CNT_PARITY: read_value = count[2];
@@ -152,6 +161,7 @@ module dstx_ahb_regs (
   assign issue_parity_invert = ahb_hwdata[16];
   assign issue_fec_en = fec_en;
   assign issue_sci_mac = sci_mac;
+  assign issue_pn_threshold = pn_threshold;
 
   assign cmd_error = (write_cmd & (pending | ~op_valid)) | ((write_key | write_pn) & pending);
   assign snapshot_done = accepted & (accepted_op == OP_SNAPSHOT);
@@ -164,12 +174,14 @@ module dstx_ahb_regs (
       fec_en <= 1'b1;
       sci_mac <= '0;
       irq_en <= '0;
+      pn_threshold <= 32'hC000_0000;
     end else if (write_valid) begin
       case (write_word)
         WORD_CTRL: fec_en <= ahb_hwdata[0];
         WORD_SCI_HI: sci_mac[47:16] <= ahb_hwdata;
         WORD_SCI_LO: sci_mac[15:0] <= ahb_hwdata[15:0];
-        WORD_IRQ_EN: irq_en <= ahb_hwdata[7:0];
+        WORD_IRQ_EN: irq_en <= ahb_hwdata[8:0];
+        WORD_PN_THRESHOLD: pn_threshold <= ahb_hwdata;
         default: ;
       endcase
     end
@@ -197,15 +209,27 @@ module dstx_ahb_regs (
 
   // EVENTS AND INTERRUPT
 
-  assign events_clear = (write_valid && write_word == WORD_EVENTS) ? ahb_hwdata[7:0] : 8'd0;
+  assign events_clear = (write_valid && write_word == WORD_EVENTS) ? ahb_hwdata[8:0] : 9'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       events <= '0;
       ahb_irq <= 1'b0;
     end else begin
-      events <= (events & ~events_clear) | {snapshot_done, cmd_error, core_event};
+      events <= (events & ~events_clear) | {pn_event, snapshot_done, cmd_error, core_event};
       ahb_irq <= |(events & irq_en);
+    end
+  end
+
+  // PACKET NUMBER INDEX
+
+  // An event in the cycle of a write that clears bit 8 counts as the first
+  // after the clear, so the index is taken then too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pn_index <= '0;
+    end else if (pn_event && (!events[8] || events_clear[8])) begin
+      pn_index <= pn_event_index;
     end
   end
 

@@ -8,6 +8,7 @@ module dstx_cmd_cdc_ahb (
   input  logic         issue_parity_invert,
   input  logic         issue_fec_en,
   input  logic [47:0]  issue_sci_mac,
+  input  logic [31:0]  issue_pn_threshold,
   input  logic [127:0] stage_key,
   input  logic [31:0]  stage_pn,
   output logic         pending,
@@ -25,6 +26,7 @@ module dstx_cmd_cdc_ahb (
 );
 
   localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [2:0] OP_CONFIG = 3'd3;
 
   // Resets during a handshake:
   // - AHB reset before the core has seen the request: the request drops, and
@@ -60,6 +62,7 @@ module dstx_cmd_cdc_ahb (
   logic       issued_parity_invert;
   logic       issued_fec_en;
   logic [47:0] issued_sci_mac;
+  logic [31:0] issued_pn_threshold;
   logic       raise;
 
   dstx_sync #(.WIDTH(2)) u_sync_state (
@@ -78,6 +81,7 @@ module dstx_cmd_cdc_ahb (
       issued_parity_invert <= issue_parity_invert;
       issued_fec_en <= issue_fec_en;
       issued_sci_mac <= issue_sci_mac;
+      issued_pn_threshold <= issue_pn_threshold;
     end
   end
 
@@ -121,7 +125,7 @@ module dstx_cmd_cdc_ahb (
     if (raise) begin
       request_op <= issued_op;
       request_index <= issued_index;
-      request_pn <= stage_pn;
+      request_pn <= (issued_op == OP_CONFIG) ? issued_pn_threshold : stage_pn;
       request_parity_invert <= issued_parity_invert;
       request_fec_en <= issued_fec_en;
       request_sci_mac <= issued_sci_mac;

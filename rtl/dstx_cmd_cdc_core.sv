@@ -25,6 +25,7 @@ module dstx_cmd_cdc_core (
   input  logic         snap_take,
   output logic         cfg_fec_en,
   output logic [47:0]  cfg_sci_mac,
+  output logic [31:0]  cfg_pn_threshold,
   input  logic         load_busy,
   input  logic         sweep_busy,
   output logic         status_busy,
@@ -124,13 +125,17 @@ module dstx_cmd_cdc_core (
 
   // CONFIGURATION SHADOW
 
+  // CONFIG sends the packet number threshold in the payload word that
+  // carries PN_INIT for LOAD.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_fec_en <= 1'b1;
       cfg_sci_mac <= '0;
+      cfg_pn_threshold <= 32'hC000_0000;
     end else if (cfg_take && ahb_up) begin
       cfg_fec_en <= request_fec_en;
       cfg_sci_mac <= request_sci_mac;
+      cfg_pn_threshold <= request_pn;
     end
   end
 

@@ -4,6 +4,7 @@ module dstx_framer (
   input  logic         rst_n,
   input  logic         line_down,
   input  logic [47:0]  cfg_sci_mac,
+  input  logic [31:0]  cfg_pn_threshold,
 
   // Descriptors
   input  logic         desc_valid,
@@ -66,6 +67,7 @@ module dstx_framer (
   output logic         ev_sent,
   output logic         ev_drop_unusable,
   output logic         ev_drop_parity,
+  output logic         ev_pn_threshold,
   output logic         ev_drop_line,
 
   // Key-load engine
@@ -129,6 +131,7 @@ module dstx_framer (
     .clk                  (clk),
     .rst_n                (rst_n),
     .cfg_sci_mac          (cfg_sci_mac),
+    .cfg_pn_threshold     (cfg_pn_threshold),
     .next_ok              (next_ok),
     .desc_valid           (desc_valid),
     .desc_ready           (desc_ready),
@@ -154,7 +157,8 @@ module dstx_framer (
     .ctx_length           (ctx_length),
     .ctx_crc8             (ctx_crc8),
     .ev_drop_unusable     (ev_drop_unusable),
-    .ev_drop_parity       (ev_drop_parity)
+    .ev_drop_parity       (ev_drop_parity),
+    .ev_pn_threshold      (ev_pn_threshold)
   );
 
   // BUFFER READ

@@ -3,6 +3,7 @@ module dstx_framer_sched (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [47:0]  cfg_sci_mac,
+  input  logic [31:0]  cfg_pn_threshold,
   input  logic         next_ok,         // the previous frame has left the GCM and the reader
 
   input  logic         desc_valid,
@@ -34,7 +35,8 @@ module dstx_framer_sched (
   output logic [7:0]   ctx_crc8,
 
   output logic         ev_drop_unusable,
-  output logic         ev_drop_parity
+  output logic         ev_drop_parity,
+  output logic         ev_pn_threshold  // sent with P at or above the threshold
 );
 
   localparam logic [1:0] STATE_IDLE    = 2'd0;
@@ -45,6 +47,11 @@ module dstx_framer_sched (
   logic [1:0] state;
   logic [7:0] crc8;
   logic       response;
+  logic       accept_q;
+  logic       pn_high_above;   // P[31:16] > T[31:16]
+  logic       pn_high_equal;   // P[31:16] == T[31:16]
+  logic       pn_low_at;       // P[15:0] >= T[15:0]
+  logic       pn_threshold_on; // T != 0
 
   assign response = (state == STATE_WAIT) && tbl_rsp_valid;
   assign accept = response && tbl_rsp_usable && !tbl_rsp_parity_error;
@@ -61,10 +68,14 @@ module dstx_framer_sched (
       ctx_valid <= 1'b0;
       ev_drop_unusable <= 1'b0;
       ev_drop_parity <= 1'b0;
+      accept_q <= 1'b0;
+      ev_pn_threshold <= 1'b0;
     end else begin
       desc_ready <= 1'b0;
       ev_drop_unusable <= 1'b0;
       ev_drop_parity <= 1'b0;
+      accept_q <= accept;
+      ev_pn_threshold <= accept_q && (pn_high_above || (pn_high_equal && pn_low_at));
 
       case (state)
         STATE_IDLE: begin
@@ -99,6 +110,21 @@ module dstx_framer_sched (
         ctx_valid <= 1'b0;
       end
     end
+  end
+
+  // THRESHOLD COMPARE
+  // The compare is split at bit 16 and ended a cycle after the accept. The
+  // table's read register sits on a later clock root than this unit, so a
+  // whole compare in the accept cycle leaves little slack. Both halves take
+  // the threshold of the accept cycle, as the SCI of the context does.
+  // A threshold of 0 turns the compare off. pn_high_above and pn_low_at
+  // are cleared for it, so that no frame can pass.
+  assign pn_threshold_on = |cfg_pn_threshold;
+
+  always_ff @(posedge clk) begin
+    pn_high_above <= pn_threshold_on && (tbl_rsp_pn[31:16] > cfg_pn_threshold[31:16]);
+    pn_high_equal <= tbl_rsp_pn[31:16] == cfg_pn_threshold[31:16];
+    pn_low_at <= pn_threshold_on && (tbl_rsp_pn[15:0] >= cfg_pn_threshold[15:0]);
   end
 
   // CONTEXT

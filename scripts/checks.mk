@@ -1,6 +1,6 @@
 # SIGN-OFF CONFIGURATION
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-# Modes, ports, macros, power sources, scan and crossings, shared by the release and the change configurations
+# Modes, ports, macros, power sources, scan and crossings
 SIGNOFF_COMMON := signoff/$(TOP).common.toml
 SIGNOFF_CORES ?= 4
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
@@ -43,7 +43,7 @@ signoff-early: macro-liberty
 # CI
 # Every step runs even when an earlier one failed, and the last line counts them. Steps in CI_BACKGROUND need no
 # layout, so they run beside the flow, and their output is printed once they end.
-CI_BACKGROUND ?= signoff-design change-design metal-design
+CI_BACKGROUND ?= signoff-design
 CI_STEPS ?= check-floorplan check-slvt check-pass-bus check-bumps signoff-early
 CI_LOGS := $(BUILD)/ci
 

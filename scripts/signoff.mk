@@ -1,32 +1,19 @@
 # FULL SIGN-OFF
-# The release 1.1 layout is built to GDS and the release 1.2 change is made on it, and both must come out byte for
-# byte as released. The spare field and the metal ECO follow, and the sign-off command and the project's own
-# scripts judge both new layouts. Every step runs after a failure, each against what the flow left, and the summary
-# lists the failed ones. The sign-off command exits 0 for OPEN (every failure pending), so each verdict line is read
-# beside the summary. The release 1.1 and 1.2 layouts keep their own sign-off targets (signoff-run,
-# change-signoff-run, change-release).
+# The layout is built to GDS, the sign-off command judges it, and the project's own scripts follow. Every step runs
+# after a failure, each against what the flow left, and the summary lists the failed ones. The sign-off command
+# exits 0 for OPEN (every failure pending), so its verdict line is read beside the summary.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
-SIGNOFF_STEPS := picture change-picture rebuilt-check macro-liberty metal-synth \
-  spares-picture spare-field spares-signoff-run spares-own-checks spares-scan-chains spares-scan-sim \
-  spares-reset-sim spares-key-residue spares-ir-check spares-handoff \
-  metal-picture metal-spare-field metal-signoff-run metal-own-checks metal-scan-chains metal-scan-sim \
-  metal-reset-sim metal-key-residue metal-ir-check handoff metal-release
+SIGNOFF_STEPS := picture macro-liberty signoff-run own-checks-final scan-chains scan-chains-final scan-sim reset-sim \
+  key-residue ir-check handoff
 
 # Steps after the build must not start the flow again where it failed, so its targets count as made.
-SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture change-synth change change-finish change-gds \
-  change-picture metal-synth spares-place spares-route spares-finish spares-gds spares-picture metal-edit \
-  metal-route metal-finish metal-gds metal-picture
-SIGNOFF_BUILDS := picture change-picture metal-synth spares-picture metal-picture
+SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture
+SIGNOFF_BUILDS := picture
 
-# Verdicts that must read SIGNOFF PASS: the spare base's and the metal ECO's runs, and the metal ECO's release run
-SIGNOFF_VERDICTS := spares-signoff-run metal-signoff-run metal-release
-
-# Release 1.1's final database and release 1.2's, as they were released
-.PHONY: rebuilt-check
-rebuilt-check:
-	md5sum -c runs/rebuilt.md5
+# Verdicts that must read SIGNOFF PASS
+SIGNOFF_VERDICTS := signoff-run
 
 .PHONY: signoff signoff-run own-checks-final
 

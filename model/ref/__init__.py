@@ -6,4 +6,4 @@ from .pcs import (
     data_block, start_block, terminate_block, idle_block, parity_block,
     gap_idles, frame_blocks, gearbox, ungearbox,
 )
-from .table import AssociationTable
+from .table import AssociationTable, ThresholdEvent, PN_THRESHOLD_RESET
