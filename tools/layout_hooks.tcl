@@ -26,17 +26,6 @@ proc repair_on_routes {setup_margin hold_margin extraction} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction
 }
 
-# REPAIR WITHOUT MOVES
-# Repair that sizes and buffers but leaves every placed cell where it stands, for a change on a frozen layout.
-# Hold repair buffers only the ends that miss the margin, and pads none that meet it.
-proc repair_setup_in_place {margin} {
-    repair_timing -setup -setup_margin $margin -skip_cell_moves
-}
-
-proc repair_hold_in_place {margin} {
-    repair_timing -hold -hold_margin $margin -skip_cell_moves -hold_missed_only
-}
-
 proc mend_routes {} {
     finish_route
 }
