@@ -28,7 +28,8 @@ step it carries the last flop of each chain in every mode.
      - in
      - 1
      -
-     - core clock, 1.125 GHz; the test clock in scan shift
+     - core clock, 1.25 GHz or 1.125 GHz (the two speed grades); the test
+       clock in scan shift
    * - ``rst_core_n``
      - in
      - 1

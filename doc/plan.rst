@@ -576,3 +576,156 @@ and an AND2 and an AND4 with two inputs left on the tie go ahead of the
 no cell, and a miss of timing would be mended with other spares. Its wires
 keep to M1 to M5, so M6 to M9 and V5 to V8 keep every shape, which the
 sign-off configuration holds.
+
+Speed grade 1.25 GHz (release 2.0)
+----------------------------------
+
+Release 2.0 is the block's next full-layer revision and a faster speed grade
+of it: ``clk_core`` at 0.8 ns (1.25 GHz) at SS, with a setup uncertainty of
+24 ps and 8 ps for hold. The line, AHB, test and capture clocks are as
+before. The slice keeps its site: the outline, the 11 macros, the pin order
+of every edge and the bump array are those of release 1.3. The function is
+release 1.3's: the patch sets of releases 1.2 and 1.3 are folded into the
+RTL, bench, model and design list, and the metal ECO's netlist edit is plain
+RTL there (the threshold-on term of the interface specification, Packet
+number threshold, Threshold 0 turns the event off). The change, spare-base
+and metal stages retire; releases 1.0 to 1.3 build from their own commits.
+The sections of releases 1.2 and 1.3 above describe those releases.
+
+The whole flow runs again from the folded RTL with the core at 0.8 ns, and
+one layout is signed off in both grades: ``signoff/alcor_dstx_1250.toml`` at
+1.25 GHz and ``signoff/alcor_dstx.toml`` at 1.125 GHz.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/grade.tcl`` sets the core period and what derives from it once
+per grade: the period, the setup uncertainty (3% of the period) and the
+bound of the reset and core crossing paths (one core period).
+``constraints/func.sdc`` sources it, and every port delay, the other clocks
+and the test modes stay in one copy. ``GRADE`` comes from the environment:
+the makefile exports 1250, the grade that the layout is built for, and each
+sign-off configuration sets it in its functional mode.
+
+Time left inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port delays are the neighbours' own paths and wires, so they stay as at
+1.125 GHz, and the faster clock takes its time from the block (design
+review, Speed grade 1.25 GHz, G1). After the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Outside
+     - Inside at 1.125 GHz
+     - Inside at 1.25 GHz
+   * - ``pass_in`` to the north registers
+     - 480 ps
+     - 382 ps
+     - 296 ps
+   * - south registers to ``pass_out``
+     - 445 ps
+     - 417 ps
+     - 331 ps
+   * - ``frm_*`` to the first register
+     - 355 ps
+     - 507 ps
+     - 421 ps
+   * - ``ahb_*``, ``tx_data``
+     - 600 ps, 2.8 ns
+     - on their own clocks
+     - unchanged
+
+Baseline: release 1.3 at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.3 final layout, built in a clean checkout of its commit, timed
+by the flow's timer with its own parasitics at SS in the 1.25 GHz functional
+mode (``make setup-classes`` with ``SETUP_DB`` and ``SETUP_SPEF`` on that
+layout; run record runs/grade_1250.rst, run baseline-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Under 0
+     - Under +25 ps
+     - Worst
+   * - passing bus inputs (``pass_in`` to the north registers)
+     - 0
+     - 87
+     - +15.9 ps, ``pass_in[304]``
+   * - AES round
+     - 0
+     - 5
+     - +21.1 ps, ``round_key[6]`` to ``state[15]``
+   * - bus outputs, frame inputs, counters, GHASH digit step, RS remainder,
+       rate loop, table read into the key schedule, crossings' launch
+       registers, others
+     - 0
+     - 0
+     - +31.7 ps or more
+
+No endpoint is under 0, and the worst is +15.9 ps, against +102.2 ps for the
+same timer at 1.125 GHz (sign-off read +109.0 ps): every core path loses
+86.2 ps, as the review's G4 derives. The worst bus input carries four hold
+cells (178 ps) and is captured by a north register whose leaf arrives 58 ps
+before the register that the port budget counts from, so that early leaf
+costs 58 ps of setup at ``pass_in``.
+
+Clock plan for the bus registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus registers stay in the first rows inside their edge. The input budget
+counts from the mean arrival over the core registers; a north register whose
+leaf is earlier than that mean loses the difference at ``pass_in`` setup and
+gains it at hold, and a later leaf does the opposite, so hold cells then
+take the gain back. The plan therefore keeps the north and south registers
+on leaves near the mean arrival and fixes setup at the bus only if the first
+layout misses there: first placement and clock (the register's leaf), then
+SLVT on the path, then RTL retiming with a reason from a report.
+
+Fix plan by class
+~~~~~~~~~~~~~~~~~
+
+1. Bus inputs and outputs: the registers' placement at the pins and their
+   leaves' arrival, as above; then SLVT input buffers.
+2. AES round and the other register-to-register classes: the flow's setup
+   repair after the tree and on global routes, which takes SLVT where a path
+   needs it. The SLVT share stays at most 28% of instances
+   (``check-slvt``; release 1.3 used 2.8%).
+3. RTL retiming only with a reason from a report; the three one-cycle loops
+   (GHASH digit step, RS remainder, rate loop) stay one cycle.
+
+Power and IR
+~~~~~~~~~~~~
+
+The macros count the same energy a read at the faster clock: 1.333 mW a
+256x34 and 3.333 mW a 256x128 (1.2 and 3.0 mW times 1.25 / 1.125), 18.67 mW
+for the 11, against 16.8 mW. Release 1.3 drew 48.64 mW at the workload, of
+which 31.8 mW in the cells: at 1.25 GHz the clocked part scales with the core
+clock to about 35.3 mW, so the workload comes to about 54 mW. Sign-off's drop
+was 13.81 mV at 48.64 mW, 0.284 mV a mW, which gives about 15.3 mV (2.19%)
+against 16.8 mV (2.4%), and our own check at 1.25 times the peak about 17.8
+mV (2.55%) against 21 mV. The workload is held under 57 mW (design review,
+Speed grade 1.25 GHz, G3), and the grid is strengthened on M5 and M6 only
+where the first drop map of the new layout calls for it.
+
+Spare field
+~~~~~~~~~~~
+
+The field of release 1.3 (mix, 20 um lattice and field check) is now part of
+the flow: the placement stage puts it in after legalization, before the
+trees, so that the trees, repairs and the router see it. Its cells and tie
+nets are dont_touch and FIRM. ``make spare-field`` checks it on the final
+layout (farthest site from a free spare of each function within 25 um,
+share 1.0 to 1.5% of the instances).
+
+Scan and hold
+~~~~~~~~~~~~~
+
+Scan, chains, lockups, resets, crossings and the hold margin are rebuilt on
+the new layout to the same rules (32 placement-ordered chains in four groups
+within 5%).

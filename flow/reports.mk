@@ -35,3 +35,25 @@ timer-difference: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).spef
 	  || { tail -20 $(TIMER_WORK)/hold_ends.log; echo "timer-difference: failed, see $(TIMER_WORK)/hold_ends.log"; exit 1; }
 	@grep '^hold ends:' $(TIMER_WORK)/hold_ends.log
 	@$(PYTHON) flow/timer_difference.py --flow $(TIMER_WORK) --signoff $(SIGNOFF_TIMING) --out $(REPORTS)/timer_difference.rpt
+
+# SETUP ENDPOINTS BY CLASS
+# The endpoints under SETUP_CLASS_LIMIT ps in functional mode at SS, for each grade, sorted into the plan's classes
+# of path. SETUP_DB and SETUP_SPEF name another layout, such as an earlier release's final database.
+SETUP_CLASS_WORK := $(REPORTS)/setup_classes
+SETUP_CLASS_LIMIT := 25
+SETUP_DB ?= $(FINAL)/$(TOP).odb
+SETUP_SPEF ?= $(FINAL)/$(TOP).spef
+
+.PHONY: setup-classes
+
+setup-classes: $(SETUP_DB) $(SETUP_SPEF)
+	@rm -rf $(SETUP_CLASS_WORK) && mkdir -p $(SETUP_CLASS_WORK)
+	@for grade in $(GRADES); do \
+	  log=$(SETUP_CLASS_WORK)/func_ss_$$grade.log; \
+	  GRADE=$$grade CORNER=ss SETUP_LIMIT=$(SETUP_CLASS_LIMIT) LAYOUT_DB=$(SETUP_DB) LAYOUT_SPEF=$(SETUP_SPEF) \
+	    REPORT=$(SETUP_CLASS_WORK)/func_ss_$$grade.tsv $(call layout,flow/setup_classes.tcl) > $$log 2>&1 \
+	    || { tail -20 $$log; echo "setup-classes: grade $$grade failed, see $$log"; exit 1; }; \
+	  grep '^setup classes:' $$log; \
+	  $(PYTHON) flow/setup_classes.py $(SETUP_CLASS_WORK)/func_ss_$$grade.tsv --limit $(SETUP_CLASS_LIMIT) \
+	    | tee $(SETUP_CLASS_WORK)/func_ss_$$grade.rpt || exit 1; \
+	done
