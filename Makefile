@@ -11,16 +11,20 @@ VTS := LVT SLVT
 THREADS := 8
 PYTHON := python3
 
+# The speed grade that the layout is built for, and the grades that sign-off judges it in (constraints/grade.tcl)
+GRADE := 1250
+GRADES := 1250 1125
+
 # Parameters of the top for trial builds, such as GHASH_DIGIT=16. Empty builds the RTL's defaults.
 SYNTH_PARAMETERS :=
 
 RTL := $(sort $(wildcard rtl/*.sv))
-FUNC_CONSTRAINTS := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+FUNC_CONSTRAINTS := constraints/func.sdc constraints/grade.tcl constraints/common.sdc /opt/signoff/sdc.tcl
 SETUP := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
-SCENES := flow/scenes.tcl $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+SCENES := flow/scenes.tcl $(wildcard constraints/*.sdc) constraints/grade.tcl /opt/signoff/sdc.tcl
 SCAN := $(filter-out flow/scan_reorder.tcl,$(sort $(wildcard flow/scan_*.tcl flow/scan_*.py)))
 
-export TOP PLATFORM_DIR MACROS VTS THREADS SYNTH_PARAMETERS
+export TOP PLATFORM_DIR MACROS VTS THREADS SYNTH_PARAMETERS GRADE
 export CONSTRAINTS_DIR := constraints
 export RTL_FILES := $(RTL)
 
@@ -37,7 +41,7 @@ synth:
 	@mkdir -p $(BUILD)/synth
 	@SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc \
 	$(call STAMP,synth) --inputs $(RTL) $(SYNTHESIS_SCRIPT) $(FUNC_CONSTRAINTS) \
-	  --outputs $(NETLIST) --settings "$(SYNTHESIS_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(SYNTH_PARAMETERS)" \
+	  --outputs $(NETLIST) --settings "$(SYNTHESIS_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(SYNTH_PARAMETERS)" "$(GRADE)" \
 	  -- $(synthesize)
 	@$(PYTHON) flow/cell_counts.py $(NETLIST) > $(BUILD)/synth/units.txt
 	@cat $(BUILD)/synth/units.txt
@@ -50,7 +54,7 @@ floorplan: synth
 	@NETLIST=$(NETLIST) STAGE_DIR=$(BUILD)/floorplan \
 	$(call STAMP,floorplan) --inputs $(NETLIST) $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl \
 	  $(FUNC_CONSTRAINTS) --outputs $(FLOORPLAN_DB) $(BUILD)/floorplan/$(TOP).def \
-	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(GRADE)" \
 	  -- $(call layout,flow/floorplan.tcl)
 
 # PLACEMENT
@@ -59,9 +63,9 @@ PLACE_DB := $(BUILD)/place/$(TOP).odb
 place: floorplan
 	@mkdir -p $(BUILD)/place
 	@FLOORPLAN_DB=$(FLOORPLAN_DB) STAGE_DIR=$(BUILD)/place \
-	$(call STAMP,place) --inputs $(FLOORPLAN_DB) $(SETUP) flow/place.tcl $(SCAN) $(FUNC_CONSTRAINTS) \
+	$(call STAMP,place) --inputs $(FLOORPLAN_DB) $(SETUP) flow/place.tcl flow/spares.tcl flow/free_sites.tcl $(SCAN) $(FUNC_CONSTRAINTS) \
 	  --outputs $(PLACE_DB) $(BUILD)/place/$(TOP).def \
-	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(GRADE)" \
 	  -- $(call layout,flow/place.tcl)
 
 # CLOCK TREES
@@ -72,7 +76,7 @@ cts: place
 	@PLACE_DB=$(PLACE_DB) STAGE_DIR=$(BUILD)/cts \
 	$(call STAMP,cts) --inputs $(PLACE_DB) $(BUILD)/place/scan_chains.tsv $(SETUP) $(SCENES) flow/cts.tcl \
 	  flow/scan_reorder.tcl --outputs $(CTS_DB) $(BUILD)/cts/$(TOP).def $(BUILD)/cts/scan_chains.tsv \
-	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(GRADE)" \
 	  -- $(call layout,flow/cts.tcl)
 	@cat $(BUILD)/cts/summary.rpt
 
@@ -84,7 +88,7 @@ route: cts
 	@CTS_DB=$(CTS_DB) STAGE_DIR=$(BUILD)/route \
 	$(call STAMP,route) --inputs $(CTS_DB) $(SETUP) $(SCENES) flow/route.tcl \
 	  --outputs $(ROUTE_DB) $(BUILD)/route/$(TOP).def \
-	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(GRADE)" \
 	  -- $(call layout,flow/route.tcl)
 	@cat $(BUILD)/route/summary.rpt
 
@@ -96,14 +100,14 @@ eco: route
 	@ROUTED_DB=$(ROUTE_DB) STAGE_DIR=$(BUILD)/eco \
 	$(call STAMP,eco) --inputs $(ROUTE_DB) $(SETUP) $(SCENES) flow/eco.tcl \
 	  --outputs $(ECO_DB) $(BUILD)/eco/$(TOP).def \
-	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(GRADE)" \
 	  -- $(call layout,flow/eco.tcl)
 	@cat $(BUILD)/eco/summary.rpt
 
 # FILL, FINAL DATABASE, NETLIST AND PARASITICS
 FINAL := $(BUILD)/final
 
-# The chain order and scan simulation that the own checks read. The change's checks name their own.
+# The chain order and scan simulation that the own checks read
 SCAN_ORDER := $(BUILD)/cts/scan_chains.tsv
 SCAN_SIM_DIR := $(BUILD)/scan_sim
 
@@ -112,7 +116,7 @@ finish: eco
 	@ROUTED_DB=$(ECO_DB) STAGE_DIR=$(FINAL) \
 	$(call STAMP,final) --inputs $(ECO_DB) $(SETUP) $(SCENES) flow/finish.tcl \
 	  --outputs $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef \
-	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" \
+	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(GRADE)" \
 	  -- $(call layout,flow/finish.tcl)
 	@cat $(FINAL)/summary.rpt
 
@@ -164,9 +168,25 @@ model-test:
 spare-field-test:
 	@$(PYTHON) -m pytest -q -p no:cacheprovider tests/spare_field
 
+# SPARE FIELD
+# The placement stage puts the field in (flow/spares.tcl). Its check measures the farthest standard-cell site from
+# an unused spare of each function, and the field's share of the placed instances (plan, Spare field), on the
+# placed database in CI and on the final one at sign-off.
+SCAN_SPARES := spare_x*_flop
+SPARE_FIELD_LIMITS := --max-distance 25 --share 1.0 1.5
+
+.PHONY: spare-field spare-field-placed
+spare-field: finish
+	$(PYTHON) flow/spare_field.py $(FINAL)/$(TOP).def --lef $(CELL_LEFS) $(SPARE_FIELD_LIMITS) \
+	  --report $(FINAL)/spare_field.txt
+
+spare-field-placed: place
+	$(PYTHON) flow/spare_field.py $(BUILD)/place/$(TOP).def --lef $(CELL_LEFS) $(SPARE_FIELD_LIMITS) \
+	  --report $(BUILD)/place/spare_field.txt
+
 # CI
-CI_STEPS := ci-flow equivalence scan-chains model-test spare-field-test reset-random check-floorplan check-slvt check-pass-bus check-bumps \
-  signoff-early
+CI_STEPS := ci-flow equivalence scan-chains spare-field-placed model-test spare-field-test reset-random check-floorplan \
+  check-slvt check-pass-bus check-bumps check-grade-design signoff-early
 
 .PHONY: ci model-test spare-field-test
 ci: ci-checks
@@ -178,12 +198,13 @@ SCAN_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM
 
 .PHONY: scan-chains scan-chains-final scan-sim
 scan-chains: place
-	$(PYTHON) scripts/check_chains.py $(BUILD)/place/$(TOP).def --lef $(CELL_LEFS) --report $(BUILD)/place/chains.rpt
+	$(PYTHON) scripts/check_chains.py $(BUILD)/place/$(TOP).def --lef $(CELL_LEFS) --report $(BUILD)/place/chains.rpt \
+	  --spares '$(SCAN_SPARES)'
 
 # The clock tree step reorders the chains, so the final layout is traced as well.
 scan-chains-final: finish
 	$(PYTHON) scripts/check_chains.py $(FINAL)/$(TOP).def --lef $(CELL_LEFS) --order $(SCAN_ORDER) \
-	  --report $(FINAL)/chains.rpt $(if $(SCAN_SPARES),--spares '$(SCAN_SPARES)')
+	  --report $(FINAL)/chains.rpt --spares '$(SCAN_SPARES)'
 
 scan-sim: finish
 	@mkdir -p $(SCAN_SIM_DIR)

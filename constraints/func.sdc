@@ -1,9 +1,11 @@
+source [file join [file dirname [info script]] grade.tcl]
+
 # CLOCKS
-create_clock -name clk_core -period 888.89 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_line -period 6206.2 [get_ports clk_line]
 create_clock -name clk_ahb -period 1333.34 [get_ports clk_ahb]
 
-set_clock_uncertainty -setup 26.67 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -setup 186.19 [get_clocks clk_line]
 set_clock_uncertainty -setup 40.0 [get_clocks clk_ahb]
 set_clock_uncertainty -hold 8.0 [all_clocks]
@@ -52,16 +54,16 @@ set_output_delay {*}$line_outside -min 0.0 [get_ports tx_*]
 # check.
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_line [get_ports rst_line_n]
-set_max_delay 888.89 -ignore_clock_latency -from [get_ports {rst_core_n rst_line_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_line_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_line_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # The three clocks are asynchronous. Every crossing goes through a synchronizer or a handshake that holds its data
 # stable, so each path is bounded by the shorter period of its two clocks and hold is not checked.
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_line]
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_core]
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
-set_max_delay 888.89 -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_line]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ahb]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ahb] -to [get_clocks clk_core]
 set_max_delay 1333.34 -ignore_clock_latency -from [get_clocks clk_line] -to [get_clocks clk_ahb]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_line clk_ahb}]
 set_false_path -hold -from [get_clocks {clk_line clk_ahb}] -to [get_clocks clk_core]

@@ -3,29 +3,33 @@ include tools/handoff.mk
 # HAND-OFF VIEWS
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)_work
-IR_DIR ?= $(BUILD)/ir
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_HOLD_CORNERS := ss ff
-HANDOFF_SDC = $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
-HANDOFF_HOLD = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_HOLD_CORNERS), \
-  $(HANDOFF_DIR)/hold_$(mode)_$(corner).rpt))
-HANDOFF_IR = $(foreach activity,functional shift,$(HANDOFF_DIR)/ir_$(activity).rpt \
-  $(foreach net,VDD VSS,$(HANDOFF_DIR)/ir_$(activity)_$(net).png))
+# A view is a mode at one speed grade. The functional mode differs between the grades; shift and capture don't,
+# and are written once. VIEW_SPLIT sets the shell's mode and grade from a view's name.
+HANDOFF_MODES := $(foreach grade,$(GRADES),func_$(grade)) shift capture
+VIEW_SPLIT = mode=$${view%%_*}; grade=$${view\#*_}; [ "$$grade" = "$$view" ] && grade=$(GRADE)
+HANDOFF_SDC = $(foreach view,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(view).sdc)
+HANDOFF_HOLD = $(foreach view,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_HOLD_CORNERS), \
+  $(HANDOFF_DIR)/hold_$(view)_$(corner).rpt))
+HANDOFF_IR = $(foreach grade,$(GRADES),$(foreach activity,functional shift,$(HANDOFF_DIR)/ir_$(grade)_$(activity).rpt \
+  $(foreach net,VDD VSS,$(HANDOFF_DIR)/ir_$(grade)_$(activity)_$(net).png)))
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDC) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef \
-    $(foreach mode,$(MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib)) \
+    $(foreach view,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(view)_$(corner).lib)) \
   $(foreach side,north south east west slice_above slice_below,$(HANDOFF_DIR)/pin_order_$(side).txt) \
   $(HANDOFF_HOLD) $(HANDOFF_DIR)/hold_summary.rpt $(HANDOFF_IR) $(HANDOFF_DIR)/scan_chains.tsv
 
 .PHONY: handoff handoff-views handoff-check
 
+# The views of the final layout, with the IR reports of each grade.
 handoff: gds
 	@$(MAKE) --no-print-directory handoff-views
 
 # The pin order is written from the final DEF, which the layout's gds step has already brought up to date. The IR
-# reports are those of the last ir-check, which runs again only where the final layout or sign-off's power report is
-# newer.
-handoff-views: $(IR_DIR)/ir_check.rpt
+# reports are those of each grade's last ir-check, which runs again only where the final layout or that grade's
+# sign-off power report is newer.
+handoff-views: $(foreach grade,$(GRADES),$(BUILD)/ir_$(grade)/ir_check.rpt)
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK) && mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(SCAN_ORDER) $(HANDOFF_DIR)/
 	@echo "handoff: abstract"
@@ -33,33 +37,43 @@ handoff-views: $(IR_DIR)/ir_check.rpt
 	  $(call layout,flow/handoff_lef.tcl) > $(HANDOFF_WORK)/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lef.log; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
 	  spef=$(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
-	  for mode in $(MODES); do \
-	    log=$(HANDOFF_WORK)/model_$${mode}_$$corner.log; \
-	    CORNER=$$corner MODE=$$mode SPEF_OUT=$$spef FINAL_DB=$(FINAL)/$(TOP).odb HANDOFF_DIR=$(HANDOFF_DIR) \
-	      WORK_DIR=$(HANDOFF_WORK)/$${mode}_$$corner $(call layout,flow/handoff_model.tcl) > $$log 2>&1 \
+	  for view in $(HANDOFF_MODES); do \
+	    $(VIEW_SPLIT); \
+	    log=$(HANDOFF_WORK)/model_$${view}_$$corner.log; \
+	    CORNER=$$corner MODE=$$mode VIEW=$$view GRADE=$$grade SPEF_OUT=$$spef FINAL_DB=$(FINAL)/$(TOP).odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	      WORK_DIR=$(HANDOFF_WORK)/$${view}_$$corner $(call layout,flow/handoff_model.tcl) > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
-	    grep -E '^[a-z]+_[a-z]+ +setup_wns' $$log | sed 's/^/handoff: timing model /'; \
+	    grep -E '^[a-z0-9_]+ +setup_wns' $$log | sed 's/^/handoff: timing model /'; \
 	    spef=; \
 	  done; \
 	done
-	@for mode in $(MODES); do \
-	  echo "handoff: constraints of $$mode"; \
-	  MODE=$$mode FINAL_DB=$(FINAL)/$(TOP).odb FINAL_SPEF=$(FINAL)/$(TOP).spef HANDOFF_DIR=$(HANDOFF_DIR) \
-	    $(call layout,flow/handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+	@for view in $(HANDOFF_MODES); do \
+	  $(VIEW_SPLIT); \
+	  echo "handoff: constraints of $$view"; \
+	  MODE=$$mode VIEW=$$view GRADE=$$grade FINAL_DB=$(FINAL)/$(TOP).odb FINAL_SPEF=$(FINAL)/$(TOP).spef HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call layout,flow/handoff_sdc.tcl) > $(HANDOFF_WORK)/sdc_$$view.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/sdc_$$view.log; exit 1; }; \
 	done
-	@for mode in $(MODES); do \
+	@for view in $(HANDOFF_MODES); do \
+	  $(VIEW_SPLIT); \
 	  for corner in $(HANDOFF_HOLD_CORNERS); do \
-	    log=$(HANDOFF_WORK)/hold_$${mode}_$$corner.log; \
-	    CORNER=$$corner MODE=$$mode SDC=$(HANDOFF_DIR)/$(TOP)_$$mode.sdc SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
-	      FINAL_DB=$(FINAL)/$(TOP).odb REPORT=$(HANDOFF_DIR)/hold_$${mode}_$$corner.rpt \
+	    log=$(HANDOFF_WORK)/hold_$${view}_$$corner.log; \
+	    CORNER=$$corner MODE=$$mode VIEW=$$view SDC=$(HANDOFF_DIR)/$(TOP)_$$view.sdc SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
+	      FINAL_DB=$(FINAL)/$(TOP).odb REPORT=$(HANDOFF_DIR)/hold_$${view}_$$corner.rpt \
 	      $(call layout,flow/handoff_hold.tcl) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	    grep '^summary' $$log | sed 's/^summary/handoff: hold/'; \
 	  done; \
 	done
 	@grep -h '^summary' $(HANDOFF_HOLD) > $(HANDOFF_DIR)/hold_summary.rpt
-	@echo "handoff: IR reports of $(IR_DIR)"
-	@cp $(addprefix $(IR_DIR)/,$(notdir $(HANDOFF_IR))) $(HANDOFF_DIR)/
+	@for grade in $(GRADES); do \
+	  echo "handoff: IR reports of $(BUILD)/ir_$$grade"; \
+	  for activity in functional shift; do \
+	    cp $(BUILD)/ir_$$grade/ir_$$activity.rpt $(HANDOFF_DIR)/ir_$${grade}_$$activity.rpt || exit 1; \
+	    for net in VDD VSS; do \
+	      cp $(BUILD)/ir_$$grade/ir_$${activity}_$$net.png $(HANDOFF_DIR)/ir_$${grade}_$${activity}_$$net.png || exit 1; \
+	    done; \
+	  done; \
+	done
 	@$(MAKE) --no-print-directory pin-order PIN_ORDER_STAGE= PIN_ORDER_DEF=$(FINAL)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR)
 	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
 
@@ -80,16 +94,16 @@ handoff-check:
 	  > $(HANDOFF_WORK)/chains.log || { tail -5 $(HANDOFF_WORK)/chains.log; failed=1; }; \
 	$(PYTHON) scripts/pin_order.py $(FINAL)/$(TOP).def --ports rtl/$(TOP).sv --settings flow/settings.tcl \
 	  --out $(HANDOFF_DIR) --check || failed=1; \
-	$(PYTHON) flow/handoff_check_views.py $(HANDOFF_DIR) --top $(TOP) --modes $(MODES) \
+	$(PYTHON) flow/handoff_check_views.py $(HANDOFF_DIR) --top $(TOP) --modes $(HANDOFF_MODES) --grades $(GRADES) \
 	  --model-corners $(HANDOFF_CORNERS) --hold-corners $(HANDOFF_HOLD_CORNERS) || failed=1; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  log=$(HANDOFF_WORK)/check_sdc_$$corner.log; \
 	  CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(TOP).v LIBERTY= SDC_FILES="$(HANDOFF_SDC)" \
 	    $(call view_timer,flow/handoff_check.tcl) > $$log 2>&1 || failed=1; \
 	  grep -E '^(CHECK sdc|FAULT)' $$log || { echo "CHECK $$log: no result"; failed=1; }; \
-	  for mode in $(MODES); do \
-	    log=$(HANDOFF_WORK)/check_$${mode}_$$corner.log; \
-	    CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(TOP).v LIBERTY=$(HANDOFF_DIR)/$(TOP)_$${mode}_$$corner.lib SDC_FILES= \
+	  for view in $(HANDOFF_MODES); do \
+	    log=$(HANDOFF_WORK)/check_$${view}_$$corner.log; \
+	    CORNER=$$corner NETLIST=$(HANDOFF_DIR)/$(TOP).v LIBERTY=$(HANDOFF_DIR)/$(TOP)_$${view}_$$corner.lib SDC_FILES= \
 	      $(call view_timer,flow/handoff_check.tcl) > $$log 2>&1 || failed=1; \
 	    grep -E '^(CHECK liberty|FAULT)' $$log || { echo "CHECK $$log: no result"; failed=1; }; \
 	  done; \

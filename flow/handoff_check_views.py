@@ -174,7 +174,7 @@ def read_png(path):
     return width, height, len(colours)
 
 
-def read_ir(folder, path, activity):
+def read_ir(folder, path, activity, grade):
     lines = path.read_text().splitlines()
     faults = []
     if not lines or not re.match(rf"\S+ static IR drop, {activity}: ", lines[0]):
@@ -243,9 +243,10 @@ def read_ir(folder, path, activity):
         if name not in pictures or pictures[name][0] != net:
             faults.append(f"{path.name}: MAPS does not list {name}")
             continue
-        picture = folder / name
+        # The hand-off names each map after its grade as well.
+        picture = folder / f"ir_{grade}_{activity}_{net}.png"
         if not picture.is_file():
-            faults.append(f"{name} is missing")
+            faults.append(f"{picture.name} is missing")
             continue
         try:
             width, height, colours = read_png(picture)
@@ -280,6 +281,7 @@ def main():
     parser.add_argument("--model-corners", nargs="+", required=True)
     parser.add_argument("--hold-corners", nargs="+", required=True)
     parser.add_argument("--activities", nargs="+", default=["functional", "shift"])
+    parser.add_argument("--grades", nargs="+", required=True, help="speed grades, each with its own IR reports")
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
     passed = True
@@ -306,11 +308,12 @@ def main():
         return faults, f"{len(found)} lines as in the reports"
     passed &= check("hold", "hold_summary.rpt", summary)
 
-    for activity in arguments.activities:
-        def ir(activity=activity):
-            faults, worst, limit = read_ir(folder, folder / f"ir_{activity}.rpt", activity)
-            return faults, f"both rails at both bump phases, worst {worst} mV, limit {limit}%, maps of VDD and VSS"
-        passed &= check("ir", f"ir_{activity}.rpt", ir)
+    for grade in arguments.grades:
+        for activity in arguments.activities:
+            def ir(activity=activity, grade=grade):
+                faults, worst, limit = read_ir(folder, folder / f"ir_{grade}_{activity}.rpt", activity, grade)
+                return faults, f"both rails at both bump phases, worst {worst} mV, limit {limit}%, maps of VDD and VSS"
+            passed &= check("ir", f"ir_{grade}_{activity}.rpt", ir)
     return 0 if passed else 1
 
 

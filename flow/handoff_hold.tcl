@@ -3,7 +3,10 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 set corner [string toupper $::env(CORNER)]
 set mode $::env(MODE)
-set scene ${mode}_[string tolower $corner]
+# A view is a mode at one speed grade (func_1250, func_1125) or a test mode, which both grades share. The grade
+# comes from GRADE, which constraints/grade.tcl reads.
+set view $::env(VIEW)
+set scene ${view}_[string tolower $corner]
 
 # LIBRARIES OF THE CORNER
 # One corner a session, because with a second corner loaded a divided clock takes the other corner's latency.
@@ -26,8 +29,8 @@ read_spef $::env(SPEF)
 # let at_mean_arrival pick that pin again in each session, and the pick changes with the corners loaded, so a
 # report from them would not match what the chip times. One mode a session, because a mode read after others kept
 # some of their settings.
-set_mode $mode
-define_scene $scene -mode $mode -liberty $libraries
+set_mode $view
+define_scene $scene -mode $view -liberty $libraries
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -47,7 +50,7 @@ set ends [lrange $ends 0 [expr {$worst - 1}]]
 
 set file $::env(REPORT)
 set stream [open $file w]
-puts $stream "$design hold, mode $mode at $corner, [file tail $::env(SDC)] on the final layout with\
+puts $stream "$design hold, view $view at $corner, [file tail $::env(SDC)] on the final layout with\
     [file tail $::env(SPEF)]"
 puts $stream $summary
 puts $stream "worst [llength $ends] paths, one for each endpoint"

@@ -4,7 +4,10 @@ source $::env(LAYOUT_HOOKS)
 set_thread_count $threads
 set corner [string toupper $::env(CORNER)]
 set mode $::env(MODE)
-set scene ${mode}_[string tolower $corner]
+# A view is a mode at one speed grade (func_1250, func_1125) or a test mode, which both grades share. The grade
+# comes from GRADE, which constraints/grade.tcl reads.
+set view $::env(VIEW)
+set scene ${view}_[string tolower $corner]
 set out $::env(HANDOFF_DIR)
 set work $::env(WORK_DIR)
 file mkdir $work
@@ -37,7 +40,7 @@ read_spef $spef
 # CONSTRAINTS WITHOUT INPUT DRIVERS
 # The views are written from copies of the constraints that drop set_driving_cell. A driver on the clock ports
 # adds its delay to every arc, and would show the chip more hold margin than the flat layout has.
-foreach source [glob [file join $::env(CONSTRAINTS_DIR) *.sdc]] {
+foreach source [glob [file join $::env(CONSTRAINTS_DIR) *.sdc] [file join $::env(CONSTRAINTS_DIR) *.tcl]] {
     set stream [open $source]
     set lines [split [read $stream] \n]
     close $stream
@@ -51,8 +54,8 @@ foreach source [glob [file join $::env(CONSTRAINTS_DIR) *.sdc]] {
 # Behind func and shift, capture showed 40 ps less hold slack than alone. The scene is made before the constraints
 # are read, because at_mean_arrival looks for register clock pins in the scenes that exist.
 set ::clock_tree_built 1
-set_mode $mode
-define_scene $scene -mode $mode -liberty $libraries
+set_mode $view
+define_scene $scene -mode $view -liberty $libraries
 read_sdc [file join $work $mode.sdc]
 set_propagated_clock [all_clocks]
 puts [format "%-10s setup_wns %8.1f hold_wns %8.1f" $scene [worst_slack -max -scene $scene] \

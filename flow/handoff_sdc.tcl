@@ -11,17 +11,20 @@ set out $::env(HANDOFF_DIR)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] scenes.tcl]
 set mode $::env(MODE)
-set_mode $mode
-define_scene ${mode}_ss -mode $mode -liberty $corner_libraries(SS)
-define_scene ${mode}_ff -mode $mode -liberty $corner_libraries(FF)
+# A view is a mode at one speed grade (func_1250, func_1125) or a test mode, which both grades share. The grade
+# comes from GRADE, which constraints/grade.tcl reads.
+set view $::env(VIEW)
+set_mode $view
+define_scene ${view}_ss -mode $view -liberty $corner_libraries(SS)
+define_scene ${view}_ff -mode $view -liberty $corner_libraries(FF)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 read_spef $::env(FINAL_SPEF)
 read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
-set file $out/${design}_$mode.sdc
-write_mode_sdc $mode $file
+set file $out/${design}_$view.sdc
+write_mode_sdc $view $file
 
 # The writer names the slow library in every set_driving_cell. That option is taken out, so that the file reads
 # at any corner and the driver comes from the libraries loaded there.

@@ -66,6 +66,9 @@ if {[file exists $flow_dir/scan_stitch.tcl]} {
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# SPARE FIELD
+source $flow_dir/spares.tcl
 check_placement -verbose
 
 # REPORTS

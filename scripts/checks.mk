@@ -1,13 +1,18 @@
-# SIGN-OFF CONFIGURATION
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-# Modes, ports, macros, power sources, scan and crossings
+# SIGN-OFF CONFIGURATIONS
+# One for each speed grade, on the same layout: alcor_dstx_1250.toml at 1.25 GHz, the grade that the layout is
+# built for, and alcor_dstx.toml at 1.125 GHz. grade_config and grade_signoff_out name a grade's file and run folder.
+grade_config = signoff/$(TOP)$(if $(filter 1250,$(1)),_1250).toml
+grade_signoff_out = $(BUILD)/signoff/$(TOP)$(if $(filter 1250,$(1)),_1250)
+SIGNOFF_CONFIG := $(call grade_config,$(GRADE))
+# Ports, macros, power sources, scan and crossings, shared by both grades
 SIGNOFF_COMMON := signoff/$(TOP).common.toml
 SIGNOFF_CORES ?= 4
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 LAYOUT_DEF ?= $(PLACED_DEF)
 
-.PHONY: macro-liberty check-floorplan check-slvt check-pass-bus check-bumps own-checks signoff-design signoff-early ci-checks
+.PHONY: macro-liberty check-floorplan check-slvt check-pass-bus check-bumps check-grade-design own-checks signoff-design \
+  signoff-early ci-checks
 
 # MACRO VIEWS FOR POWER
 # Copies of the kit's SRAM views with internal and leakage power at zero, for sign-off's power and IR checks.
@@ -31,7 +36,14 @@ check-pass-bus:
 check-bumps:
 	@$(PYTHON) scripts/power_sources.py --settings flow/settings.tcl --def $(FLOORPLAN_DEF) --check $(SIGNOFF_COMMON)
 
-own-checks: check-floorplan check-slvt check-pass-bus check-bumps
+# The 1.25 GHz grade's design description is made from design.json (make grade-design), and must match it.
+check-grade-design:
+	@$(PYTHON) scripts/grade_design.py design.json design_1250.json --check
+
+grade-design:
+	@$(PYTHON) scripts/grade_design.py design.json design_1250.json
+
+own-checks: check-floorplan check-slvt check-pass-bus check-bumps check-grade-design
 
 # SIGN-OFF COMMAND
 signoff-design:

@@ -1,19 +1,20 @@
 # STATIC IR DROP
-# Functional power comes from sign-off's power report of the same layout, so ir-check follows a sign-off run
-# (IR_SIGNOFF_RUN). Shift activity comes from a window of the scan shift simulation.
-IR_DIR ?= $(BUILD)/ir
-IR_SIGNOFF_RUN ?= $(BUILD)/signoff/$(TOP)
-IR_SHIFT_DIR := $(IR_DIR)/shift_sim
+# Each grade has its own check: functional power comes from the power report of that grade's sign-off run on the
+# same layout (IR_SIGNOFF_RUN), and the macros count at the grade's macro_mw. Shift activity comes from a window of
+# the scan shift simulation, which both grades share.
+IR_GRADE ?= $(GRADE)
+IR_CONFIG = $(call grade_config,$(IR_GRADE))
+IR_DIR ?= $(BUILD)/ir_$(IR_GRADE)
+IR_SIGNOFF_RUN ?= $(call grade_signoff_out,$(IR_GRADE))
+IR_SHIFT_DIR := $(BUILD)/ir_shift_sim
 IR_SHIFT_VCD := $(IR_SHIFT_DIR)/shift.vcd
 IR_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_*))) \
               $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
 
-IR_INPUTS := $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef \
-  $(IR_SIGNOFF_RUN)/power/instances.tsv scripts/ir_check.py scripts/ir_check.tcl
 
 ir_check = $(PYTHON) scripts/ir_check.py --settings flow/settings.tcl --def $(BUILD)/floorplan/$(TOP).def \
   --db $(FINAL)/$(TOP).odb --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
-  --power $(IR_SIGNOFF_RUN)/power/instances.tsv --config signoff/$(TOP).common.toml \
+  --power $(IR_SIGNOFF_RUN)/power/instances.tsv --config $(IR_CONFIG) \
   --vcd $(IR_SHIFT_VCD) --scope scan_sim_tb/dut --sdc constraints/shift.sdc --liberty $(IR_LIBERTY) \
   --tool "$(call layout,scripts/ir_check.tcl)" --out $(IR_DIR)
 
@@ -39,6 +40,15 @@ ir-shift-vcd: $(IR_SHIFT_VCD)
 ir-check: $(IR_SHIFT_VCD) $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
 	$(ir_check)
 
-# The hand-off takes the reports of the last run while they are newer than the layout and its power report.
-$(IR_DIR)/ir_check.rpt: $(IR_INPUTS) $(IR_SHIFT_VCD) $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
-	$(ir_check)
+ir-check-%:
+	@$(MAKE) --no-print-directory ir-check IR_GRADE=$*
+
+# The hand-off takes the reports of each grade's last run while they are newer than the layout and that grade's
+# power report.
+define ir_report_rule
+$(BUILD)/ir_$(1)/ir_check.rpt: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(call grade_config,$(1)) \
+  $(call grade_signoff_out,$(1))/power/instances.tsv scripts/ir_check.py scripts/ir_check.tcl $(IR_SHIFT_VCD) \
+  $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
+	@$$(MAKE) --no-print-directory ir-check IR_GRADE=$(1)
+endef
+$(foreach grade,$(GRADES),$(eval $(call ir_report_rule,$(grade))))

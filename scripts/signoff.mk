@@ -1,24 +1,30 @@
 # FULL SIGN-OFF
-# The layout is built to GDS, the sign-off command judges it, and the project's own scripts follow. Every step runs
-# after a failure, each against what the flow left, and the summary lists the failed ones. The sign-off command
-# exits 0 for OPEN (every failure pending), so its verdict line is read beside the summary.
-SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+# The release 2.0 layout is built to GDS and judged in both speed grades: the sign-off command on the 1.25 GHz
+# configuration and on the 1.125 GHz one, then the project's own scripts on the same layout, with an IR check for
+# each grade. Every step runs after a failure, each against what the flow left, and the summary lists the failed
+# ones. The sign-off command exits 0 for OPEN (every failure pending), so each verdict line is read beside the
+# summary, and both grades and the release run must read SIGNOFF PASS.
 SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
-SIGNOFF_STEPS := picture macro-liberty signoff-run own-checks-final scan-chains scan-chains-final scan-sim reset-sim \
-  key-residue ir-check handoff
+SIGNOFF_STEPS := picture macro-liberty signoff-run-1250 signoff-run-1125 own-checks-final spare-field scan-chains \
+  scan-chains-final scan-sim reset-sim key-residue ir-check-1250 ir-check-1125 setup-classes handoff release
 
 # Steps after the build must not start the flow again where it failed, so its targets count as made.
 SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture
 SIGNOFF_BUILDS := picture
 
-# Verdicts that must read SIGNOFF PASS
-SIGNOFF_VERDICTS := signoff-run
+# Verdicts that must read SIGNOFF PASS: each grade's run and the release run of the 1.25 GHz grade
+SIGNOFF_VERDICTS := signoff-run-1250 signoff-run-1125 release
 
-.PHONY: signoff signoff-run own-checks-final
+.PHONY: signoff signoff-run release own-checks-final
 
-signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+signoff-run-%:
+	signoff run $(call grade_config,$*) -j $(SIGNOFF_JOBS) --out $(call grade_signoff_out,$*)
+
+signoff-run: signoff-run-$(GRADE)
+
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(call grade_signoff_out,$(GRADE))_release
 
 own-checks-final:
 	@$(MAKE) --no-print-directory own-checks LAYOUT_DEF=$(FINAL)/$(TOP).def

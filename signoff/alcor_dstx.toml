@@ -1,3 +1,6 @@
+# THE 1.125 GHz GRADE
+# The release 2.0 layout, built at 1.25 GHz, judged at 1.125 GHz: its constraints (GRADE 1125), the bench with the
+# core at 0.889 ns, and the macros at the requirements' figures for a read every cycle.
 include = ["signoff/alcor_dstx.limits.toml", "signoff/alcor_dstx.common.toml"]
 design = "design.json"
 
@@ -8,3 +11,23 @@ patience = 2
 synth = "build/synth/alcor_dstx.v"
 def = "build/final/alcor_dstx.def"
 gds = "build/final/alcor_dstx.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "1125" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# POWER AND IR DROP
+[power]
+workload = "test=workload"
+mode = "func"
+macro_mw = { fakeram7_256x34 = 1.2, fakeram_256x128 = 3.0 }
