@@ -775,3 +775,129 @@ Resolution
   read the RVT library. The field adds about 0.7 uW at TT.
 - S8: fill is not a start cell for the frozen comparison. The goals count
   the spares alone, and the record gives the filler removed and added.
+
+Speed grade 1.25 GHz (release 2.0)
+----------------------------------
+
+The plan's speed-grade section was reviewed against the requirements and the
+interface specification alone, with concrete cases at 0.8 ns: the worst
+classes at SS with 5% OCV, hold at FF behind faster trees, the bus registers
+at 296 and 331 ps, IR at about 54 mW, the SLVT share, the spare field before
+the trees and the bench's core period. The plan's budget findings on the
+speed grade's limits come first (G1, G3, G4; G2 was not taken, since the cell
+ceiling is twice the planned size in both grades on purpose).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port delays scaled to the faster clock (``frm_*`` 320 ps, ``pass_in``
+       434 ps) would let a path use 456 ps inside the block and miss by 35
+       ps in the chip, since the queue manager's output does not speed up.
+     - high
+     - Every port delay stays as at 1.125 GHz, and the block takes the
+       shorter period from its own time: 296 ps from ``pass_in``, 331 ps to
+       ``pass_out``, 421 ps from ``frm_*``.
+     - sign-off port budgets in ``signoff/alcor_dstx_1250.toml``
+   * - G3
+     - The 80 mW budget does not fit the grid (22.7 mV at 0.284 mV a mW
+       against 16.8 mV), and macros at 1.2 and 3.0 mW are 1.9 mW short at
+       1.25 GHz.
+     - medium
+     - The workload is held under 57 mW, and the macros count 1.333 and
+       3.333 mW, the same energy a read.
+     - sign-off power and IR at the workload at 0.8 ns; own IR check at both
+       activities
+   * - G4
+     - The plan quoted release 1.0's +84 ps as the worst internal path.
+     - low
+     - Release 1.3's figures are quoted, and the baseline times its layout at
+       0.8 ns by class.
+     - baseline by class (runs, speed grade record)
+   * - G5
+     - ``pass_in[304]`` has 296 ps from the mean leaf; its leaf is 58 ps
+       early and four hold cells take 178 ps. Moving the north registers to
+       leaves near the mean, as the plan first said, gains 55.1 ps at SS but
+       costs 60.9 ps of hold at FF, and the hold cells that buy it back cost
+       67.3 ps at SS: the worst input falls from +15.9 to about +3.7 ps.
+       SLVT buffers and retiming cannot act on a path without logic.
+     - high
+     - The north registers keep the leaves that the tree builder gives them,
+       early or not, and no bus-input fix moves a leaf towards the mean. The
+       bus inputs are budgeted as a window, setup at SS and hold at FF with
+       the derates, and the record lists the worst bus inputs.
+     - sign-off port budgets and skew at the port registers, setup at SS and
+       hold at FF on every ``pass_in`` bit
+   * - G6
+     - The plan did not say whether the flow's timer and repairs apply the
+       0.95 and 1.05 derates. Without them the AES round worst (+21.1 ps)
+       would read about -16 ps in sign-off. The baseline's trees and hold
+       cells are replaced in the new layout, so its margins say little about
+       it.
+     - medium
+     - The flow reads the same derates from ``constraints/common.sdc`` in
+       every stage and in the baseline, and on release 1.3 it read 6.8 ps
+       more pessimistic than sign-off (+102.2 against +109.0 ps at
+       1.125 GHz). The grade is judged on the new layout's sign-off figures.
+     - sign-off timing at SS and FF on the release 2.0 layout
+   * - G7
+     - The 54 mW estimate adds no leakage for new SLVT cells. At 28% SLVT,
+       about 12,350 more than in release 1.3, 243 nW a cell uses up the 3 mW
+       left under 57 mW.
+     - medium
+     - Only the core clock's dynamic part scales with frequency. The SLVT
+       share is held by the power budget as well as by 28%, and measured on
+       the layout.
+     - ``check-slvt`` and sign-off power on the release 2.0 layout
+   * - G8
+     - 15.3 mV scales the drop by total power, but the worst point follows
+       the current within about 50 um of it. The margin is 9.6%, so a region
+       10% denser than in release 1.3 fails 2.4%. Straps on M5 and M6 added
+       after routing take signal tracks.
+     - medium
+     - A hot region gets, in this order, a cell-density limit there, denser
+       M8 and M9 straps, and M5 and M6 straps last. Any change is made at the
+       grid step, and the whole flow runs again.
+     - sign-off IR map at the workload; own IR check at 1.25 times the peak
+   * - G9
+     - 17.8 mV applies the factor 1.25 to the cells alone. Over the whole
+       peak it is 19.2 mV (2.74%), 1.8 mV under 21 mV.
+     - low
+     - The plan applies 1.25 to the whole workload, macros included.
+     - own IR check at 1.25 times the peak
+   * - G10
+     - With the grade read from the environment, a chip-level timer without
+       ``GRADE`` would fail or take a default, and the plan wrote hand-off
+       constraints for one grade.
+     - medium
+     - ``constraints/grade.tcl`` stops on an unset or unknown grade. The
+       hand-off writes the functional constraints and timing models for each
+       grade, resolved to numbers, so they need no ``GRADE``.
+     - hand-off checks, which read every constraint file in a fresh timer
+   * - G11
+     - The field is placed at 1.0 to 1.5% of the placed count, but trees and
+       repairs add cells later, so a field sized at 1.0% can fall under it.
+     - low
+     - The field keeps release 1.3's size (44 modules, 660 cells), which is
+       about 1.3% of the final count, and its check runs on the final layout
+       as well as on the placed one.
+     - ``make spare-field`` on the final layout
+   * - G12
+     - The AES round is a one-cycle loop too: retimed to two cycles it gives
+       one block per 16 ns, 1,000 MB/s against 1,089 MB/s that the line needs
+       with FEC on.
+     - low
+     - The AES round stays one cycle with the three loops named; retiming is
+       allowed only off the loops.
+     - bench workload at 0.8 ns (``underrun_blocks`` 0)
+
+The reviewer also checked the port times, the macro and power scaling, the
+drop per milliwatt, the path to ``pass_out`` and the bench's core period
+(the interface's rule is a lower bound on the core clock, which both grades
+meet), and found them right.

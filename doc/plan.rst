@@ -679,25 +679,32 @@ Clock plan for the bus registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bus registers stay in the first rows inside their edge. The input budget
-counts from the mean arrival over the core registers; a north register whose
-leaf is earlier than that mean loses the difference at ``pass_in`` setup and
-gains it at hold, and a later leaf does the opposite, so hold cells then
-take the gain back. The plan therefore keeps the north and south registers
-on leaves near the mean arrival and fixes setup at the bus only if the first
-layout misses there: first placement and clock (the register's leaf), then
-SLVT on the path, then RTL retiming with a reason from a report.
+counts from the mean arrival over the core registers, so a north register
+whose leaf is earlier than that mean loses the difference at ``pass_in``
+setup and gains it at hold. Moving such a leaf towards the mean would gain
+setup at SS and lose more to the hold cells that buy the hold back at FF
+(design review, Speed grade 1.25 GHz, G5), so the north registers keep the
+leaves that the tree builder gives them. Each bus input is budgeted as a
+window, setup at SS and hold at FF with the derates.
 
 Fix plan by class
 ~~~~~~~~~~~~~~~~~
 
-1. Bus inputs and outputs: the registers' placement at the pins and their
-   leaves' arrival, as above; then SLVT input buffers.
+1. Bus inputs and outputs: the registers' placement at the pins and the hold
+   cells on the inputs. SLVT buffers and retiming cannot act on a path
+   without logic.
 2. AES round and the other register-to-register classes: the flow's setup
    repair after the tree and on global routes, which takes SLVT where a path
    needs it. The SLVT share stays at most 28% of instances
-   (``check-slvt``; release 1.3 used 2.8%).
-3. RTL retiming only with a reason from a report; the three one-cycle loops
-   (GHASH digit step, RS remainder, rate loop) stay one cycle.
+   (``check-slvt``; release 1.3 used 2.8%) and within the power budget.
+3. RTL retiming only with a reason from a report, and only off the one-cycle
+   loops: the GHASH digit step, the RS remainder, the rate loop and the AES
+   round stay one cycle.
+
+The flow's timer reads the derates of ``constraints/common.sdc`` in every
+stage and in the baseline. On release 1.3 it read 6.8 ps more pessimistic
+than sign-off, and the grade is judged on the new layout's sign-off
+figures.
 
 Power and IR
 ~~~~~~~~~~~~
@@ -708,10 +715,13 @@ for the 11, against 16.8 mW. Release 1.3 drew 48.64 mW at the workload, of
 which 31.8 mW in the cells: at 1.25 GHz the clocked part scales with the core
 clock to about 35.3 mW, so the workload comes to about 54 mW. Sign-off's drop
 was 13.81 mV at 48.64 mW, 0.284 mV a mW, which gives about 15.3 mV (2.19%)
-against 16.8 mV (2.4%), and our own check at 1.25 times the peak about 17.8
-mV (2.55%) against 21 mV. The workload is held under 57 mW (design review,
-Speed grade 1.25 GHz, G3), and the grid is strengthened on M5 and M6 only
-where the first drop map of the new layout calls for it.
+against 16.8 mV (2.4%), and our own check at 1.25 times the whole workload
+about 19.2 mV (2.74%) against 21 mV. The workload is held under 57 mW (design
+review, Speed grade 1.25 GHz, G3). The worst drop follows the current near
+it, not the total, so the first drop map of the new layout decides the grid.
+A hot region gets, in this order, a cell-density limit there, denser M8 and
+M9 straps, and M5 and M6 straps last, each at the grid step with the whole
+flow run again (G8).
 
 Spare field
 ~~~~~~~~~~~
