@@ -52,7 +52,7 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 floorplan: synth
 	@mkdir -p $(BUILD)/floorplan
 	@NETLIST=$(NETLIST) STAGE_DIR=$(BUILD)/floorplan \
-	$(call STAMP,floorplan) --inputs $(NETLIST) $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/power_grid.tcl \
+	$(call STAMP,floorplan) --inputs $(NETLIST) $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pin_sites.tsv flow/power_grid.tcl \
 	  $(FUNC_CONSTRAINTS) --outputs $(FLOORPLAN_DB) $(BUILD)/floorplan/$(TOP).def \
 	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(GRADE)" \
 	  -- $(call layout,flow/floorplan.tcl)

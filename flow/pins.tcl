@@ -75,23 +75,6 @@ proc pin_track {edge layer want} {
     error "pins: no free $layer track near $want on the $edge edge"
 }
 
-# Stretches of an edge that place_pins must leave alone: the straps and the pins placed by hand.
-proc closed_stretches {edge layer} {
-    lassign [dict get $::pin_tracks $layer] offset pitch
-    set stretches [lmap span [dict get $::straps $layer] {
-        list [expr {[lindex $span 0] - $::pin_clearance}] [expr {[lindex $span 1] + $::pin_clearance}]
-    }]
-    if {[dict exists $::taken $edge,$layer]} {
-        set reach [expr {($::pin_spacing - 0.5) * $pitch}]
-        foreach at [dict get $::taken $edge,$layer] {
-            lappend stretches [list [expr {$at - $reach}] [expr {$at + $reach}]]
-        }
-    }
-    lmap stretch [lsort -real -index 0 $stretches] {
-        format "%s:%.3f-%.3f" $edge [expr {max(0.0, [lindex $stretch 0])}] [lindex $stretch 1]
-    }
-}
-
 # PASSING BUS
 # The bus spreads over the whole north edge on M5, and pass_out[i] leaves the south edge at the x of pass_in[i],
 # so that stacked slices join in straight wires. Both edges see the same straps, so one track serves both pins.
@@ -139,15 +122,29 @@ foreach name $frame_ports {
     set y [expr {$y + $frame_step}]
 }
 
-# SIDES
-# Line output on the east edge, and the AHB slave above the table field, where its register file lies.
-set_io_pin_constraint -pin_names [port_names tx_* clk_line rst_line_n] -region right:*
-lassign [macro_span $table_master] field_west - field_east
-set_io_pin_constraint -pin_names [port_names ahb_* clk_ahb rst_ahb_n] -region top:$field_west-$field_east
-set_io_pin_constraint -pin_names [port_names test_mode scan_en] -region top:*
-set closed {}
-foreach stretch [concat [closed_stretches top $top_pin_layer] [closed_stretches right $side_pin_layer]] {
-    lappend closed -exclude $stretch
+# LINE, AHB AND TEST PINS
+# The slice's site on the line card fixes these. They keep the places that the pin placer gave them in release 1.3,
+# listed in pin_sites.tsv, so that the neighbours see the same pin order at every edge.
+set sites [open [file join [file dirname [info script]] pin_sites.tsv]]
+set placed 0
+foreach line [split [read $sites] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign [split $line \t] name side layer at
+    switch -- $side {
+        north { set location [list $at $die_height] }
+        south { set location [list $at 0.0] }
+        east { set location [list $die_width $at] }
+        west { set location [list 0.0 $at] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr placed
 }
-place_pins -hor_layers $side_pin_layer -ver_layers $top_pin_layer -min_distance $pin_spacing -min_distance_in_tracks \
-    {*}$closed
+close $sites
+set unplaced [lmap port [get_ports *] {
+    if {[[$block findBTerm [get_name $port]] getFirstPinPlacementStatus] ne "NONE"} continue
+    get_name $port
+}]
+if {[llength $unplaced]} {
+    error "pins: [llength $unplaced] ports have no place, such as [lindex $unplaced 0]"
+}
+puts "pins: $placed placed from the site table"
