@@ -20,8 +20,17 @@ set unmatched [regexp -all -line {not found|does nothing|is empty} $sdc_log]
 verdict constraints $unmatched "$unmatched lines of the $mode constraints name no object or act on nothing"
 
 # UNCONSTRAINED ENDPOINTS
+# The spare flops have every input, the clock among them, on a tie-low cell until a change takes one, so their
+# clock pins are unclocked on purpose. A warning that lists only those pins is not a gap.
 tee -variable setup_log { check_setup -verbose }
-set gaps [regexp -all -line {^Warning: } $setup_log]
+set gaps 0
+foreach warning [lrange [split [regsub -all -line {^Warning: } $setup_log \x01] \x01] 1 end] {
+    set pins [lmap line [lrange [split [string trim $warning] \n] 1 end] { string trim $line }]
+    set others [lsearch -all -inline -not -glob $pins spare_x*_flop/CLK]
+    if {[llength $others] || ![llength $pins]} {
+        incr gaps
+    }
+}
 verdict timing $gaps "$gaps kinds of gap in the $mode constraints (unconstrained endpoints, missing delays or clocks)"
 
 # DISABLED DATA CHECKS

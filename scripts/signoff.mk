@@ -18,8 +18,11 @@ SIGNOFF_VERDICTS := signoff-run-1250 signoff-run-1125 release
 
 .PHONY: signoff signoff-run release own-checks-final
 
+# SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv, which the record check compares with.
+SIGNOFF_FLAGS :=
+
 signoff-run-%:
-	signoff run $(call grade_config,$*) -j $(SIGNOFF_JOBS) --out $(call grade_signoff_out,$*)
+	signoff run $(call grade_config,$*) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(call grade_signoff_out,$*)
 
 signoff-run: signoff-run-$(GRADE)
 
