@@ -12,10 +12,65 @@ These notes give what the chip needs to place, power, connect and test the
 eight slices and to sign them off together. Ports and registers are specified
 in the interface specification and the implementation in the plan.
 
+Release 2.0
+-----------
+
+Release 2.0 is a new full-layer layout of the block with release 1.3's
+function, and the block's 1.25 GHz speed grade. The same GDS serves both
+grades: the chip may clock ``clk_core`` at 1.25 GHz or at 1.125 GHz, and each
+grade has its own constraints and timing views. At the boundary:
+
+- Nothing changes at the pins. The outline, the macros, the bump array and
+  the pin order of every edge and for both neighbours equal release 1.3's.
+  The pin centres are those of release 1.3; the 157 line, AHB and test pins
+  are drawn 70 nm long across the edge, 1 nm more than in release 1.3.
+- The neighbours' port delays are those of 1.125 GHz in both grades (see
+  Port budgets): the faster clock takes its time from inside the slice, not
+  from the queue manager, the traffic manager or the slice above.
+- The hand-off holds the functional constraints, timing models and hold
+  reports of each grade (``alcor_dstx_func_1250``, ``alcor_dstx_func_1125``)
+  beside those of shift and capture, which both grades share, and IR
+  reports for each grade.
+- Power and IR differ by grade; see Power.
+- The chains are new: 32 chains of 292 to 293 flops with 2 lockup latches.
+  A load takes 293 shift cycles. The chain order file comes from the new
+  scan step.
+- The spare field is that of release 1.3 in mix, lattice and naming, placed
+  anew before the clock trees; every spare is free.
+
+Spare field
+~~~~~~~~~~~
+
+The base layers carry 44 spare modules, one at each point of a 20 um lattice
+from (10, 10) um that has rows under it, so none lies over a macro or in the
+channels between the table's columns or the frame buffers. Each module holds
+INVx1, BUFx2, HB4xp67, NAND2x1, NOR2x1, AND2x2, AO22x1, AOI22x1, OAI22x1, two
+AND4x1, XOR2x1, SDFHx1, TIEHIx1 and TIELOx1, all LVT, named
+``spare_x<C>_y<R>_<function>`` with the lattice column and row (x = 10 + 20 C,
+y = 10 + 20 R um). The placement stage puts them in before the clock trees,
+and every standard-cell site lies within 23.2 um of a free spare of each
+function.
+
+To use a spare in a later metal-only change:
+
+- Take a spare whose inputs are all on its module's tie nets
+  (``spare_x<C>_y<R>_high`` and ``_low``) and whose output is open, move the
+  inputs that it needs off the tie, and leave the rest tied. An AND4 with two
+  inputs tied serves as an AND2, an AO22 with an inverter on the select as a
+  mux, and an OAI22 with one input of each pair tied low as a NAND2.
+- Write the edit as a script on the final database and route only the
+  changed nets with every other net held, as release 1.3's metal ECO did
+  (commit c38eae8).
+- The spare flop has every input, its clock among them, on the tie-low net,
+  and stands outside every tree and chain. Using it means a clock leaf and a
+  chain position, so such a change is not metal-only with the clock tree kept.
+- The field adds 660 cells (1.26% of the instances) and about 0.7 uW of
+  leakage at TT.
+
 Release 1.3
 -----------
 
-Release 1.3 is the release 1.2 layout with a field of spare cells in its base
+Release 1.3 was the release 1.2 layout with a field of spare cells in its base
 layers, and one metal-only change made with them: a core threshold of 0 now
 turns the packet number threshold event off (interface specification,
 Packet number threshold, Threshold 0 turns the event off). At the boundary:
@@ -29,34 +84,6 @@ Packet number threshold, Threshold 0 turns the event off). At the boundary:
 - The timing views, SPEF, SDC, hold and IR reports are made again from the
   metal ECO's final layout, with the same 1,470 ports and clocks.
 - The chains and their order file are those of release 1.2.
-
-Spare field
-~~~~~~~~~~~
-
-The base layers of release 1.3 carry 44 spare modules, one at each point of a
-20 um lattice from (10, 10) um that has rows under it, so none lies over a
-macro or in the channels between the table's columns or the frame buffers.
-Each module holds INVx1, BUFx2, HB4xp67, NAND2x1, NOR2x1, AND2x2, AO22x1,
-AOI22x1, OAI22x1, two AND4x1, XOR2x1, SDFHx1, TIEHIx1 and TIELOx1, all LVT,
-named ``spare_x<C>_y<R>_<function>`` with the lattice column and row (x =
-10 + 20 C, y = 10 + 20 R um). Every standard-cell site lies within 25 um of
-a free spare of each function, except near the threshold flops, where the
-release 1.3 change took the AND2 and AND4 spares (up to 45 um there).
-
-To use a spare in a later metal-only change:
-
-- Take a spare whose inputs are all on its module's tie nets
-  (``spare_x<C>_y<R>_high`` and ``_low``) and whose output is open, move the
-  inputs that it needs off the tie, and leave the rest tied. An AND4 with two
-  inputs tied serves as an AND2, an AO22 with an inverter on the select as a
-  mux, and an OAI22 with one input of each pair tied low as a NAND2.
-- Write the edit as eco/metal/netlist_edit.tcl is written, and route only
-  the changed nets with the others held, as the metal ECO's stages do.
-- The spare flop has every input, its clock among them, on the tie-low net,
-  and stands outside every tree and chain. Using it means a clock leaf and a
-  chain position, so such a change is not metal-only with the clock tree kept.
-- The field adds 660 cells (1.27% of the instances) and about 0.7 uW of
-  leakage at TT.
 
 Release 1.2
 -----------
@@ -259,13 +286,16 @@ the top, sees a value 2(*n* - 1) cycles after the top slice, and the bottom
 slice passes it on 16 cycles after the top slice took it. The bottom slice's
 ``pass_out`` is timed like the others and may be left open.
 
-The timing across the channel follows from the budgets below. Of the
-862.22 ps of a core cycle after setup uncertainty, the slice above uses 417 ps
-from its clock to ``pass_out`` and the slice below 382 ps from ``pass_in`` to
-its register. That leaves 63 ps for the channel. From the platform's M5 values
-(19.3 ohm/um and 0.172 fF/um) the wire is 963 ohm and 8.6 fF, about 4 ps on
-its own. The rest, about 59 ps, must hold the skew between the register
-clocks of neighbouring slices and the extra delay of driving the wire.
+The timing across the channel follows from the budgets below. At 1.125 GHz,
+of the 862.22 ps of a core cycle after setup uncertainty, the slice above
+uses 417 ps from its clock to ``pass_out`` and the slice below 382 ps from
+``pass_in`` to its register, which leaves 63 ps for the channel. At 1.25 GHz
+the cycle is 776 ps after uncertainty and the slices use 331 and 296 ps, so
+the channel keeps 149 ps, because the port delays did not shrink with the
+period. From the platform's M5 values (19.3 ohm/um and 0.172 fF/um) the wire
+is 963 ohm and 8.6 fF, about 4 ps on its own. The rest must hold the skew
+between the register clocks of neighbouring slices and the extra delay of
+driving the wire.
 
 Hold across the channel has no margin of its own, because both minimum
 delays are 0. The slice below may be clocked later than the slice above only
@@ -291,8 +321,9 @@ timing run, and the chip's own timing of the channel decides:
   the pin of the slice above.
 
 The views leave far more room than the budgets, which bound any layout that
-meets them. The chip times the channel on these views with its own wire and
-clock.
+meets them. The chip times the channel on the views of the release that it
+takes, with its own wire and clock; this window was not estimated again on
+the release 2.0 views.
 
 Clocks and resets
 -----------------
@@ -301,6 +332,9 @@ The three functional clocks are asynchronous to each other. The chip
 balances ``clk_core`` between neighbouring slices as above. Port budgets count
 from the mean arrival of the clock at the slice's registers, and the chip must
 allow for the insertion delay inside the slice that the timing views give.
+In release 2.0 the mean arrival of ``clk_core`` at the registers is 278 ps
+at SS, 211 ps at TT and 173 ps at FF, and the port registers lie within
+33.2 ps of it at SS (sign-off's port skew, against 40 ps), in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +344,7 @@ allow for the insertion delay inside the slice that the timing views give.
      - Scan shift
      - Scan capture
    * - ``clk_core``
-     - 1.125 GHz
+     - 1.25 GHz or 1.125 GHz, by grade
      - 800 MHz test clock
      - 200 MHz
    * - ``clk_line``
@@ -376,7 +410,9 @@ Port budgets
 ------------
 
 The functional budgets count from the mean clock arrival at the registers,
-and every minimum input and output delay is 0.
+and every minimum input and output delay is 0. The delays outside the slice
+are the neighbours' own paths and wires, so they are the same in both
+grades, and the 1.25 GHz grade leaves less time inside the slice.
 
 .. list-table::
    :header-rows: 1
@@ -385,51 +421,61 @@ and every minimum input and output delay is 0.
      - Clock
      - Input delay
      - Output delay
-     - Left inside the slice
+     - Left inside at 1.25 GHz
+     - Left inside at 1.125 GHz
    * - ``frm_*`` inputs
      - ``clk_core``
      - 355 ps
      -
+     - 421 ps
      - 507 ps
    * - ``frm_ready``
      - ``clk_core``
      -
      - 445 ps, assumed
+     - 331 ps
      - 417 ps
    * - ``pass_in``
      - ``clk_core``
      - 480 ps
      -
+     - 296 ps
      - 382 ps
    * - ``pass_out``
      - ``clk_core``
      -
      - 445 ps
+     - 331 ps
      - 417 ps
    * - ``ahb_*`` inputs
      - ``clk_ahb``
      - 600 ps
      -
      - 693 ps
+     - 693 ps
    * - ``rst_ahb_n``
      - ``clk_ahb``
      - 600 ps, assumed
      -
+     - 693 ps
      - 693 ps
    * - ``ahb_*`` outputs
      - ``clk_ahb``
      -
      - 600 ps
      - 693 ps
+     - 693 ps
    * - ``tx_data``
      - ``clk_line``
      -
      - 2.8 ns
      - 3.22 ns
+     - 3.22 ns
    * - ``scan_out``
      - ``clk_core``
      -
      - 445 ps, assumed
+     - 331 ps
      - 417 ps
 
 The requirements leave three of these ports without a budget. We assume the
@@ -444,8 +490,8 @@ following for them:
   output register.
 
 ``rst_core_n`` and ``rst_line_n`` are asynchronous. Each has a zero input
-delay on its own clock and a bound of one core period (888.89 ps) from the
-pin to its synchronizers, with no hold check, so the chip need not time them
+delay on its own clock and a bound of one core period (800 ps or 888.89 ps by
+grade) from the pin to its synchronizers, with no hold check, so the chip need not time them
 against a clock. The views assume a BUFx4_ASAP7_75t_L driving every input and
 2 fF on every output.
 

@@ -652,11 +652,9 @@ tester stops ``clk_core`` low before it changes ``scan_en``.
 Packet number threshold
 -----------------------
 
-This section is the functional ECO of release 1.2. It is applied as a patch
-to a copy of the release 1.1 RTL (eco/) and as a scripted change of the
-release 1.1 routed database. The release 1.1 RTL, and the sections above as
-they apply to it, stay as they were. With the ECO, the rules below add to
-those above, and no port changes.
+This section was added in release 1.2, as a functional change of the
+release 1.1 layout, and is part of the RTL from release 2.0. The rules below
+add to those above, and no port changes.
 
 Software rolls an association over to its next key before its packet numbers
 run out. The core warns it when a frame is sent with a packet number at or
@@ -763,11 +761,9 @@ Resets:
 Threshold 0 turns the event off (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This rule is the metal-only ECO of release 1.3. It is applied as a second
-patch set on top of the release 1.2 patches (eco/metal/), and made in the
-layout by rewiring spare cells of the release 1.3 spare field, so that only
-metal and via masks change. No port, address, register, reset value or
-latency changes.
+This rule was added in release 1.3 as a metal-only change on spare cells,
+and is part of the RTL from release 2.0. No port, address, register, reset
+value or latency changes.
 
 - From release 1.3 a core threshold T = 0 turns the compare off: no frame
   sets EVENTS bit 8 for it, and PN_INDEX is left as it is. Every other

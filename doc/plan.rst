@@ -30,8 +30,8 @@ Clocks and modes
      - Source
    * - ``clk_core``
      - func
-     - 0.88889 ns (1.125 GHz)
-     - 26.67 ps
+     - 0.8 ns (1.25 GHz) or 0.88889 ns (1.125 GHz), by grade
+     - 24 ps or 26.67 ps
      - port, SS 0.63 V 100 C
    * - ``clk_line``
      - func
@@ -436,6 +436,10 @@ their own power set to zero.
 Functional change of release 1.2
 --------------------------------
 
+This section describes release 1.2 as it builds at its commit (b646bca).
+From release 2.0 the change is part of the RTL, and its stages and patches
+are retired.
+
 Release 1.2 adds the packet number threshold event (interface specification,
 Packet number threshold) to the frozen release 1.1 as an ECO. The RTL, bench,
 model and design list change only through the patches in eco/, which make
@@ -473,6 +477,10 @@ trials are in the change's run record.
 
 Spare field and metal-only change of release 1.3
 ------------------------------------------------
+
+This section describes release 1.3 as it builds at its commit (c38eae8).
+From release 2.0 the change is part of the RTL, and the spare field is
+placed by the placement stage (Speed grade 1.25 GHz, Spare field).
 
 Release 1.3 adds a field of spare cells to the release 1.2 layout, as a
 change of the base layers that moves no cell, and then makes the threshold
