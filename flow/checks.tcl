@@ -35,13 +35,16 @@ verdict timing $gaps "$gaps kinds of gap in the $mode constraints (unconstrained
 
 # DISABLED DATA CHECKS
 # A flop whose data check the constraints disable must have its scan select held at 1 by the mode's case analysis,
-# so that the data input is deselected in every cycle of the mode.
+# so that the data input is deselected in every cycle of the mode. A flop whose clock is held constant (the spare
+# flops, on a tie-low cell) takes no edge, so no check of it is lost.
 with_output_to_variable disabled_log { report_disabled_edges }
 set deselected [regexp -all -line -inline {^(\S+) CLK D(?: when: \S+)? constraint$} $disabled_log]
 set flops [lsort -unique [lmap {line flop} $deselected { set flop }]]
 set unproven [lmap flop $flops {
     set select [get_pins -quiet $flop/SE]
     if {[llength $select] && [sta::pin_sim_logic_value $select] eq "1"} continue
+    set clock [get_pins -quiet $flop/CLK]
+    if {[llength $clock] && [sta::pin_sim_logic_value $clock] in {0 1}} continue
     set flop
 }]
 verdict deselected_data [llength $unproven] \
