@@ -295,6 +295,54 @@ and are estimates.
      -
      - 0
      - 52,104 placed cells, 660 spares, 13 used
+   * - baseline-1
+     - 16
+     - release 1.3's final layout timed at 0.8 ns by the flow's timer (no
+       new layout)
+     - +15.9 (at 0.8 ns)
+     - 0
+     -
+     -
+     -
+     - 92 endpoints under +25 ps
+   * - layout-1
+     - 16
+     - folded RTL, whole flow at 0.8 ns; pin order of 157 pins differed from
+       release 1.3's; sign-off stopped after its timing groups passed
+     - +31.7 (at 0.8 ns)
+     - 0
+     - +5.2 (FF)
+     -
+     - 0
+     - 52,429 placed instances
+   * - layout-2
+     - 16
+     - layout-1 with the line, AHB and test pins from release 1.3's site
+       table; pin order equal to release 1.3's
+     - +32.8 (at 0.8 ns)
+     - 0
+     - +7.0 (FF)
+     -
+     - 0
+     - 52,329 placed instances
+   * - grade-1250
+     - 16
+     - sign-off of layout-2 at 1.25 GHz with --record; SIGNOFF PASS
+     - +43.1 (sign-off, at 0.8 ns)
+     - 0
+     - +5.0 (sign-off, FF)
+     -
+     - 0
+     - 52,318 placed cells, 24,319 um2
+   * - grade-1125
+     - 16
+     - sign-off of layout-2 at 1.125 GHz with --record; SIGNOFF PASS
+     - +129.3 (sign-off, at 0.889 ns)
+     - 0
+     - +5.0 (sign-off, FF)
+     -
+     - 0
+     - 52,318 placed cells, 24,319 um2
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
@@ -303,12 +351,13 @@ hold_margin.rst (the flow's timer against sign-off, and the shift data
 checks), r12_table_root.rst, release_1_1.rst, port_timing.rst (the flow's
 port budgets against sign-off) and change_1_2.rst (the functional change of
 release 1.2, change-1 to change-5), spares_1_3.rst (the spare field of
-release 1.3, spares-1) and metal_1_3.rst (its metal-only ECO, metal-1 and
-metal-2). A second full run
+release 1.3, spares-1), metal_1_3.rst (its metal-only ECO, metal-1 and
+metal-2) and release_2_0.rst (the 1.25 GHz speed grade, baseline-1 to
+grade-1125 and the release run). A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and
-by make hold-classes. The layout picture is alcor_dstx.png, of the metal ECO's layout, and the hand-off
-excerpts with the four drop maps are handoff_excerpts.txt and
-handoff_ir_*.png, from signoff-full4; the drop maps are now those of
-release-1.3.
+by make hold-classes. The layout picture is alcor_dstx.png, of the release
+2.0 layout, and the hand-off excerpts with the drop maps are
+handoff_excerpts.txt and handoff_ir_*.png, now those of the release 2.0
+layout at 1.25 GHz.
