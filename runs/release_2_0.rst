@@ -73,10 +73,12 @@ First layout (layout-1)
 -----------------------
 
 The whole flow from the folded RTL at 0.8 ns, with the spare field placed
-after legalization: synthesis 45,140 cells, placement 51,742 instances,
-setup after the tree -130.2 ps before repair and +33.6 ps after it, +32.5 ps
-on global routes, and the final layout +31.7 ps at SS and +5.2 ps hold at FF
-in the flow's own timing. Chains came out at 292 to 293 flops (0.3%), SLVT
+after legalization: synthesis 45,140 cells and placement 51,742 instances.
+At placement, with ideal clocks and no repair, the worst setup was -46.9 ps
+on the AES round (``state[61]`` to ``state[34]``, four endpoints under 0).
+After the tree it was -130.2 ps before repair and +33.6 ps after it, +32.5
+ps on global routes, and the final layout read +31.7 ps at SS and +5.2 ps
+hold at FF in the flow's own timing. Chains came out at 292 to 293 flops (0.3%), SLVT
 3.9%, and the spare field within 23.2 um of every site. The sign-off run on
 it passed every timing group (func setup +90.5 ps on its worst group at SS)
 before it was stopped.
@@ -96,6 +98,9 @@ With the site table, the pin order files of the new floorplan equal release
 the hand-off files of the release 1.3 run, the line that names the source
 DEF aside). Two builds of this layout, in two build folders, gave
 byte-identical final DEFs at 8 threads.
+
+At placement the worst setup was +12.1 ps with ideal clocks; after the tree
+-98.2 ps before repair and +38.9 ps after it, and +25.4 ps on global routes.
 
 ::
 
