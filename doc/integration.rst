@@ -537,11 +537,13 @@ ideal source.
 
 - The origin of every slice sits on a VDD bump. A column placed one bump pitch
   off in x puts it on a VSS bump and swaps the rails.
-- The peak functional power is budgeted at 80 mW a slice at TT (60 to 90 mW
-  estimated, of which the macros take 16.8 mW), or about 114 mA at 0.7 V over
-  the eight VDD bumps. The sign-off workload, which is the peak load of the
-  requirements, measured 48.6 mW at TT in run release-1.2, so 1.25 times
-  that is 60.79 mW, or about 87 mA.
+- The sign-off workload, which is the peak load of the requirements,
+  measured 53.49 mW at TT with the core at 1.25 GHz (18.67 mW of it in the
+  macros, counted at 1.333 and 3.333 mW each) and 48.61 mW at 1.125 GHz
+  (16.81 mW of macros, at 1.2 and 3.0 mW), in runs grade-1250 and
+  grade-1125 of release 2.0. At 1.25 GHz, 1.25 times the workload is 66.86
+  mW, or about 96 mA at 0.7 V over the eight VDD bumps. The 1.25 GHz grade
+  holds the workload under 57 mW.
 
 Drop budget
 ~~~~~~~~~~~
@@ -554,11 +556,12 @@ the chip's supply through the package, the bumps and the chip's own grid to
 those points must fit in what the chip's budget leaves after that 3%.
 
 Because the workload is the peak load, sign-off holds the drop at the
-workload itself to 2.4% of 0.7 V (3% divided by 1.25), and in run release-1.2
-it measured 13.81 mV on the worst rail (VDD), which is 1.97% of 0.7 V and
-2.19% of the slow corner's 0.63 V. Our own check of the same layout feeds both
-activities from both bump phases. The drops are measured at 0.7 V (TT), and
-each is given as a percentage of 0.7 V and then of 0.63 V:
+workload itself to 2.4% of 0.7 V (3% divided by 1.25). On the release 2.0
+layout it measured 15.50 mV (2.21%) at 1.25 GHz and 14.09 mV (2.01%) at
+1.125 GHz on the worst rail. Our own check of the same layout feeds both
+activities from both bump phases, at each grade's workload and macro power.
+The drops are measured at 0.7 V (TT), and each is given as a percentage of
+0.7 V and then of 0.63 V:
 
 .. list-table::
    :header-rows: 1
@@ -567,31 +570,37 @@ each is given as a percentage of 0.7 V and then of 0.63 V:
      - Bumps
      - VDD drop (% of 0.7 V, % of 0.63 V)
      - VSS drop (% of 0.7 V, % of 0.63 V)
-   * - 1.25 times the workload (60.79 mW)
+   * - 1.25 times the workload at 1.25 GHz (66.86 mW)
      - as signed off
-     - 16.03 mV (2.29%, 2.54%)
-     - 14.64 mV (2.09%, 2.32%)
-   * - 1.25 times the workload (60.79 mW)
+     - 17.85 mV (2.55%, 2.83%)
+     - 17.12 mV (2.45%, 2.72%)
+   * - 1.25 times the workload at 1.25 GHz (66.86 mW)
      - VDD and VSS swapped
-     - 15.30 mV (2.19%, 2.43%)
-     - 15.07 mV (2.15%, 2.39%)
+     - 17.38 mV (2.48%, 2.76%)
+     - 16.44 mV (2.35%, 2.61%)
+   * - 1.25 times the workload at 1.125 GHz (60.76 mW)
+     - as signed off
+     - 16.17 mV (2.31%, 2.57%)
+     - 15.55 mV (2.22%, 2.47%)
+   * - 1.25 times the workload at 1.125 GHz (60.76 mW)
+     - VDD and VSS swapped
+     - 15.79 mV (2.26%, 2.51%)
+     - 14.89 mV (2.13%, 2.36%)
    * - scan shift
      - as signed off
-     - 5.26 mV (0.75%, 0.84%)
-     - 5.68 mV (0.81%, 0.90%)
+     - 5.72 mV (0.82%, 0.91%)
+     - 6.20 mV (0.89%, 0.98%)
    * - scan shift
      - VDD and VSS swapped
-     - 5.26 mV (0.75%, 0.83%)
-     - 5.54 mV (0.79%, 0.88%)
+     - 5.73 mV (0.82%, 0.91%)
+     - 6.03 mV (0.86%, 0.96%)
 
-These figures are from run release-1.2, the change's final layout. The slice
-therefore uses at most 16.03 mV of its 21.0 mV, in either bump phase. That is
-2.29% of 0.7 V, and 2.54% of 0.63 V, which is also within 3%. The worst VDD drop lies under the
-north edge at the clock roots near the ``clk_core`` pin. The worst VSS drop
-lies under the south edge near x 88 um, among the ``pass_out`` drivers, with
-the bumps as signed off, and under the north edge with them swapped. The
-macros count at the specification's 1.2 mW for each 256x34 and 3 mW for each
-256x128, read every cycle, and not from their views.
+The shift rows count the macros at the 1.25 GHz grade's power, the higher
+of the two. The slice therefore uses at most 17.85 mV of its 21.0 mV at
+1.25 GHz and 16.17 mV at 1.125 GHz, in either bump phase, which is within 3%
+of 0.63 V as well. The worst drop lies under the north edge, at the clock
+root near the ``clk_core`` pin and among the north bus registers at the
+east end, in both phases. The shift drop peaks over the table macros.
 
 Test mode control
 -----------------
@@ -646,19 +655,17 @@ shifts with group 2 and the line tree with group 3.
   ``scan_en`` to 1 again.
 
 Chain *c* of group *g* runs from ``scan_in[8g+c]`` to ``scan_out[8g+c]``, and
-no chain leaves its group. In run release-1.2 the 32 chains hold 288 to 302
-flops each, and chains 17, 19, 20, 21 and 31 each hold one lockup latch where
-they pass from one clock tree to another. One load therefore takes 302 shift
-cycles, 1,208 test clock periods or 1.51 us. Each flop passes its inverted output to
+no chain leaves its group. In release 2.0 the 32 chains hold 292 to 293
+flops each, and chains 21 and 31 each hold one lockup latch where they pass
+from one clock tree to another. One load therefore takes 293 shift cycles,
+1,172 test clock periods or 1.47 us. Each flop passes its inverted output to
 the next one, so a bit is inverted once for every flop that it passes. The
 flop *k*-th from ``scan_in`` holds the bit inverted *k* - 1 times, and
 ``scan_out`` shows it inverted *L* times after the *L* flops of its chain.
 
 The clock tree step reorders each chain so that the flops of one clock leaf
 follow each other between the chain's ports and lockup latches, and writes
-the order to ``build/cts/scan_chains.tsv``. The change's scan step inserts its
-new flops by placement and writes the final order to
-``build/change_scan/scan_chains.tsv``, which the hand-off copies as
+the order to ``build/cts/scan_chains.tsv``, which the hand-off copies as
 ``scan_chains.tsv`` and checks against the final DEF. It holds a
 header line starting with ``#`` and one tab-separated line for each element
 of a chain, in order from ``scan_in`` to ``scan_out``: chain, group, kind
@@ -690,8 +697,9 @@ Hand-off views
      - size and every pin (name, direction, layer, shape) against the final
        DEF
    * - Liberty
-     - ``alcor_dstx_<mode>_<corner>.lib``
-     - one cell for each of func, shift and capture at SS, TT and FF, each
+     - ``alcor_dstx_<view>_<corner>.lib``
+     - one cell for each view (``func_1250``, ``func_1125``, ``shift``,
+       ``capture``) at SS, TT and FF, each
        written in a session of its own with only that corner's libraries,
        from the constraints without the input driving cells
      - ``handoff``
@@ -709,8 +717,9 @@ Hand-off views
      - ``handoff``
      - present
    * - SDC
-     - ``alcor_dstx_<mode>.sdc``
-     - the committed constraints of a mode in one file, with every port
+     - ``alcor_dstx_<view>.sdc``
+     - the committed constraints of a view in one file, the grade's core
+       period and its bounds written as numbers, with every port
        budget against the register clock pin that the mean arrival picks on
        the final tree, and the input drivers without a library name
      - ``handoff``
@@ -724,23 +733,26 @@ Hand-off views
      - the checks of ``pin-order``, and every line of the six files against
        the final DEF
    * - Hold reports
-     - ``hold_<mode>_<corner>.rpt``, ``hold_summary.rpt``
-     - hold of func, shift and capture at SS and FF, each timed in a session
-       of its own on the final layout with the handed-off SDC and SPEF of its
-       corner, with a summary line and the 20 worst paths, one for each
-       endpoint, and the six summary lines in one file
+     - ``hold_<view>_<corner>.rpt``, ``hold_summary.rpt``
+     - hold of each view at SS and FF, each timed in a session of its own on
+       the final layout with the handed-off SDC and SPEF of its corner, with
+       a summary line and the 20 worst paths, one for each endpoint, and the
+       eight summary lines in one file
      - ``handoff``
      - each report holds its summary and 20 hold paths with distinct
        endpoints, ordered by slack, agreeing with the summary, and the
        summary file matches the reports
    * - IR reports
-     - ``ir_functional.rpt``, ``ir_shift.rpt``, ``ir_<activity>_VDD.png``,
-       ``ir_<activity>_VSS.png``
-     - static drop at 1.25 times the workload's power and at the activity of
-       the shift simulation, each rail with the bumps as signed off and
-       swapped, the 20 worst cells of each, and a drop map of each rail
-     - ``handoff``, a copy of what ``ir-check`` writes, run again where the
-       final layout or the sign-off power report is newer
+     - ``ir_<grade>_functional.rpt``, ``ir_<grade>_shift.rpt``,
+       ``ir_<grade>_<activity>_VDD.png``, ``ir_<grade>_<activity>_VSS.png``
+       for grades 1250 and 1125
+     - static drop at 1.25 times the grade's workload power and at the
+       activity of the shift simulation, each rail with the bumps as signed
+       off and swapped, the 20 worst cells of each, and a drop map of each
+       rail
+     - ``handoff``, a copy of what ``ir-check-1250`` and ``ir-check-1125``
+       write, run again where the final layout or that grade's sign-off
+       power report is newer
      - both rails at both bump phases, each drop agreeing with its percentage
        and verdict, 20 cells ordered by drop, and every map listed, readable
        and of the size the report gives
@@ -752,7 +764,8 @@ sign-off setup at run time, and the chip needs a written copy in which the
 clock arrivals are resolved.
 
 ``alcor_dstx_shift.sdc`` disables the check from ``CLK`` to ``D`` on every
-scan flop, with one ``set_disable_timing`` line for each of the 9,239 flops.
+scan flop, with one ``set_disable_timing`` line for each of the 9,417 flops
+(the 44 spare flops among them).
 In shift ``scan_en`` holds the select pin of every scan flop at 1, so ``D`` is
 not loaded. The cell also has a data check at ``D`` with no condition on the
 select pin, which would time functional paths between the trees that share a
@@ -765,61 +778,57 @@ in them.
 Hold at hand-off
 ~~~~~~~~~~~~~~~~
 
-The hold reports of the release 1.2 layout sum up as follows, with slack in
-ps:
+The hold reports of the release 2.0 layout sum up as follows, with slack in
+ps. The functional views of both grades give the same figures, since hold
+does not depend on the period:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode
+   * - View
      - Corner
      - Worst slack
      - Total negative slack
      - Failing endpoints
-   * - func
+   * - func_1250, func_1125
      - SS
-     - +21.4
+     - +22.4
      - 0
      - 0
-   * - func
+   * - func_1250, func_1125
      - FF
-     - +5.3
+     - +3.8
      - 0
      - 0
    * - shift
      - SS
-     - +18.6
+     - +22.4
      - 0
      - 0
    * - shift
      - FF
-     - +6.0
+     - +7.0
      - 0
      - 0
    * - capture
      - SS
-     - +21.4
+     - +22.4
      - 0
      - 0
    * - capture
      - FF
-     - +5.3
+     - +3.8
      - 0
      - 0
 
-Sign-off of the same layout found +19.8 ps at SS and +5.7 ps at FF in every
-mode. In func and capture at FF the binding path runs from ``ahb_hwdata[9]``
-to the new PN_THRESHOLD register, and at SS from the table's address register
-to the index crossing of the change. The shift reports are bound at SS by
-``scan_in[23]`` at the first flop of its chain, and at FF by a scan hop
-between two of the change's threshold flops in the core. Hold at the macro
-pins rests on the macros' typical-only views with a 10% derate, so its slack
-is an estimate. The shift reports time ``scan_out`` against the register that
-the handed-off SDC names as its reference, near the mean clock arrival of the
-group. The last flops of the chains that end on the AHB or line tree are
-clocked ahead of that mean, by up to 61 ps in group 2 and 68 ps in group 3 at
-SS in sign-off's port skew check of release 1.1, so those outputs carry delay
-cells to hold.
+Sign-off of the same layout found +21.1 ps at SS and +5.0 ps at FF. In func
+and capture at FF the binding path runs from ``pass_in[197]`` to its north
+register, and at SS, as in shift at both corners, a scan hop between two
+key-load registers (``u_key_load.key[18]`` to ``key[30]``). The handed-off
+constraints fix the port budgets' reference register, which at FF gives the
+bus input 1.2 ps less than sign-off's own pick. Hold at the macro pins rests
+on the macros' typical-only views with a 10% derate, so its slack is an
+estimate.
 
 Not done yet
 ------------
@@ -839,5 +848,5 @@ Not done yet
 - The outputs are constrained with 2 fF, but a ``pass_out`` bit drives about
   8.6 fF of channel wire, and the chip's wires to the other pins are longer
   still.
-- The drop was measured at 1.25 times the sign-off workload (60.45 mW), not at
-  1.25 times the 80 mW that the chip budgets for a slice.
+- The drop was measured at 1.25 times the sign-off workload of each grade
+  (66.86 and 60.76 mW), not at 1.25 times a chip budget for a slice.
