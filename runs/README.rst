@@ -343,6 +343,16 @@ and are estimates.
      -
      - 0
      - 52,318 placed cells, 24,319 um2
+   * - release-2.0
+     - 16
+     - make signoff from a clean checkout at 2e3969d: both grades and
+       --release on the 1.25 GHz configuration; SIGNOFF PASS all three
+     - +43.1 (sign-off, at 0.8 ns)
+     - 0
+     - +5.0 (sign-off, every mode)
+     -
+     - 0
+     - 52,318 placed cells, 2,913 hold cells, 660 spares
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
@@ -353,7 +363,7 @@ port budgets against sign-off) and change_1_2.rst (the functional change of
 release 1.2, change-1 to change-5), spares_1_3.rst (the spare field of
 release 1.3, spares-1), metal_1_3.rst (its metal-only ECO, metal-1 and
 metal-2) and release_2_0.rst (the 1.25 GHz speed grade, baseline-1 to
-grade-1125 and the release run). A second full run
+release-2.0). A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and

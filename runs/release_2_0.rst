@@ -1,5 +1,5 @@
-Release 2.0: the 1.25 GHz speed grade (runs baseline-1 to grade-1125)
-======================================================================
+Release 2.0: the 1.25 GHz speed grade (runs baseline-1 to release-2.0)
+=======================================================================
 
 Release 2.0 builds the block again from the folded RTL with ``clk_core`` at
 0.8 ns, and signs off the one layout in both grades. This record gives the
@@ -273,4 +273,24 @@ Release run (release-2.0)
 -------------------------
 
 ``make signoff`` from a clean checkout of commit 2e3969d with an empty build
-folder.
+folder and the lock folder beside it, on 8 threads: every step passed in 137
+minutes. The final DEF was byte-identical to that of layout-2, and the
+sign-off figures equal those of grade-1250 and grade-1125 (the record check
+passed, 17 of 17 figures).
+
+::
+
+    picture            passed                8 min
+    signoff-run-1250   passed               36 min
+    signoff-run-1125   passed               44 min
+    handoff            passed                4 min
+    release            passed               43 min
+    signoff-run-1250: SIGNOFF PASS alcor_dstx_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-run-1125: SIGNOFF PASS alcor_dstx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release: SIGNOFF PASS alcor_dstx_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: every step passed
+
+The own steps (floorplan, SLVT share, passing bus, spare field, chains on
+the placed and final layouts, scan shift simulation, reset simulation, key
+residue, IR in both grades, setup classes and the hand-off checks) passed
+with the figures above.

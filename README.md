@@ -22,16 +22,22 @@ before the clock trees. The one final layout is signed off in both grades:
 `signoff/alcor_dstx_1250.toml` at 1.25 GHz and `signoff/alcor_dstx.toml` at
 1.125 GHz, both SIGNOFF PASS (runs grade-1250 and grade-1125, on the layout
 built at commit 797a5e3, whose layout inputs the later commits keep;
-runs/release_2_0.rst).
+runs/release_2_0.rst). **Release 2.0** is commit 2e3969d: from a clean
+checkout with an empty build folder, `make signoff` built the layout (its
+final DEF byte-identical to that of grade-1250), passed every step in 137
+minutes on 8 threads, and gave SIGNOFF PASS in both grades and for
+`--release` on the 1.25 GHz configuration (run release-2.0). Later commits
+touch only the integration notes, runs/ and this README.
 
 Releases 1.0 to 1.3 build from their own commits (see Building).
 
 ## Targets and results
 
 Figures come from the sign-off runs grade-1250 and grade-1125 of the release
-2.0 layout, recorded in runs/signoff.csv, and from our own checks on the
-same layout. Figures through the SRAM macros rest on typical-only views and
-are estimates.
+2.0 layout, recorded in runs/signoff.csv and equal in run release-2.0, and
+from our own checks on the same layout (run layout-2, and again in
+release-2.0). Figures through the SRAM macros rest on
+typical-only views and are estimates.
 
 | Target | Limit | 1.25 GHz (grade-1250) | 1.125 GHz (grade-1125) | State |
 |---|---|---|---|---|
@@ -155,7 +161,7 @@ folder outside the checkout if you want results kept apart.
 
 | Release | Commit | Command, in a checkout of its own with an empty build folder |
 |---|---|---|
-| 2.0 | this branch | `make signoff` |
+| 2.0 | 2e3969d | `make signoff` |
 | 1.3 | c38eae8 | `make signoff` (or `make metal-gds`) |
 | 1.2 | b646bca | `make signoff` (or `make change-gds`) |
 | 1.1 | c62606b | `make signoff` (or `make gds`) |
