@@ -9,7 +9,7 @@ foreach group {0 1 2 3} {
     set first [expr {2 * $group + 1}]
     create_generated_clock -name clk_shift$group -source [get_ports clk_core] -master_clock clk_test \
         -edges [list $first [expr {$first + 4}] [expr {$first + 8}]] \
-        [get_pins u_clk_ctrl.u_gate_shift$group.u_icg/GCLK]
+        [get_pins u_clk_ctrl.u_gate_shift$group.g_cell.u_icg/GCLK]
 }
 set_clock_uncertainty -setup 150.0 [get_clocks clk_shift*]
 set_clock_uncertainty -hold 8.0 [all_clocks]

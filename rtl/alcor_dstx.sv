@@ -222,6 +222,7 @@ module alcor_dstx #(
 
   dstx_frame_in u_frame_in (
     .clk             (clk_core_g0),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_g0_n),
     .sweep_busy      (sweep_busy),
     .frm_valid       (frm_valid),
@@ -269,6 +270,7 @@ module alcor_dstx #(
 
   dstx_framer u_framer (
     .clk                  (clk_core_g1),
+    .scan_en              (scan_en),
     .rst_n                (rst_core_g1_n),
     .line_down            (line_down),
     .cfg_sci_mac          (cfg_sci_mac),
@@ -327,6 +329,7 @@ module alcor_dstx #(
 
   dstx_aes_core u_aes (
     .clk       (clk_core_g1),
+    .scan_en   (scan_en),
     .rst_n     (rst_core_g1_n),
     .in_valid  (aes_in_valid),
     .in_ready  (aes_in_ready),
@@ -341,6 +344,7 @@ module alcor_dstx #(
 
   dstx_ghash #(.DIGIT(GHASH_DIGIT)) u_ghash (
     .clk       (clk_core_g1),
+    .scan_en   (scan_en),
     .rst_n     (rst_core_g1_n),
     .h         (gh_h),
     .clear     (gh_clear),
@@ -380,6 +384,7 @@ module alcor_dstx #(
 
   dstx_key_load u_key_load (
     .clk               (clk_core_g2),
+    .scan_en           (scan_en),
     .rst_n             (rst_core_g2_n),
     .cmd_valid         (cmd_valid),
     .cmd_accept        (cmd_accept),
@@ -414,6 +419,7 @@ module alcor_dstx #(
 
   dstx_cmd_cdc_core u_cmd_core (
     .clk                   (clk_core_g2),
+    .scan_en               (scan_en),
     .rst_n                 (rst_core_g2_n),
     .request               (request),
     .ahb_reset_n           (rst_ahb_q_n),
@@ -447,6 +453,7 @@ module alcor_dstx #(
 
   dstx_counters u_counters (
     .clk              (clk_core_g2),
+    .scan_en          (scan_en),
     .rst_n            (rst_core_g2_n),
     .ev_sent          (ev_sent),
     .ev_drop_unusable (ev_drop_unusable),
@@ -481,6 +488,7 @@ module alcor_dstx #(
 
   dstx_ahb_regs u_ahb_regs (
     .clk                 (clk_ahb_root),
+    .scan_en             (scan_en),
     .rst_n               (rst_ahb_q_n),
     .rst_port_n          (rst_ahb_n),
     .ahb_hsel            (ahb_hsel),
@@ -517,6 +525,7 @@ module alcor_dstx #(
 
   dstx_cmd_cdc_ahb u_cmd_ahb (
     .clk                   (clk_ahb_root),
+    .scan_en               (scan_en),
     .rst_n                 (rst_ahb_q_n),
     .issue                 (issue),
     .issue_op              (issue_op),
@@ -545,6 +554,7 @@ module alcor_dstx #(
 
   dstx_line_path u_line_path (
     .clk         (clk_core_g3),
+    .scan_en     (scan_en),
     .rst_n       (rst_line_path_n),
     .cfg_fec_en  (cfg_fec_en),
     .xg_data     (xg_data),

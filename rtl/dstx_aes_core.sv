@@ -1,6 +1,7 @@
 // AES-128 encryption core, one round a cycle with the key schedule run alongside.
 module dstx_aes_core (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         in_valid,
   output logic         in_ready,

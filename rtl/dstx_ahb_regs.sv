@@ -1,6 +1,7 @@
 // AHB-Lite register file of the block.
 module dstx_ahb_regs (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,             // HRESETn registered once
   input  logic             rst_port_n,        // HRESETn as it arrives
   input  logic             ahb_hsel,

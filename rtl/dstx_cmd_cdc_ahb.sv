@@ -1,6 +1,7 @@
 // AHB side of the command handshake to the core.
 module dstx_cmd_cdc_ahb (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         issue,               // CMD written with a valid OP while idle
   input  logic [2:0]   issue_op,

@@ -1,6 +1,7 @@
 // Core side of the command handshake, the configuration shadow and the status.
 module dstx_cmd_cdc_core (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         request,            // from the AHB side, asynchronous
   input  logic         ahb_reset_n,        // registered AHB reset, asynchronous

@@ -1,6 +1,7 @@
 // Saturating frame counters of the core and their snapshot.
 module dstx_counters (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst_n,
   input  logic             ev_sent,
   input  logic             ev_drop_unusable,

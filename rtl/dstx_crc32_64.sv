@@ -1,6 +1,7 @@
 // Ethernet FCS over 64-bit words, closed by a fix-up over the last partial word.
 module dstx_crc32_64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        init,
   input  logic        word_valid,

@@ -1,6 +1,7 @@
 // Frame input that packs the frame stream into buffer lines and queues a descriptor for every good frame.
 module dstx_frame_in (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         sweep_busy,
 

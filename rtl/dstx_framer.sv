@@ -1,6 +1,7 @@
 // Framer of Alcor-DSTX: MACsec encryption and 10G-EPON framing of buffered frames.
 module dstx_framer (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         line_down,
   input  logic [47:0]  cfg_sci_mac,
@@ -129,6 +130,7 @@ module dstx_framer (
   // SCHEDULE
   dstx_framer_sched u_sched (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_n                (rst_n),
     .cfg_sci_mac          (cfg_sci_mac),
     .cfg_pn_threshold     (cfg_pn_threshold),
@@ -164,6 +166,7 @@ module dstx_framer (
   // BUFFER READ
   dstx_framer_read u_read (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .start      (accept),
     .skip       (drop),
@@ -184,6 +187,7 @@ module dstx_framer (
   // GCM
   dstx_gcm_ctrl u_gcm (
     .clk           (clk),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .start         (accept),
     .start_key     (tbl_rsp_key),
@@ -228,6 +232,7 @@ module dstx_framer (
   // FRAME BUILD
   dstx_framer_build u_build (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .ctx_valid   (ctx_valid),
     .ctx_take    (ctx_take),
@@ -264,6 +269,7 @@ module dstx_framer (
   // PACKING AND FCS
   dstx_framer_pack u_pack (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .piece_valid (piece_valid),
     .piece_kind  (piece_kind),
@@ -282,6 +288,7 @@ module dstx_framer (
   // WORD QUEUE AND LINE OUTPUT
   dstx_framer_out u_out (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .line_down    (line_down),
     .wr_valid     (wr_valid),

@@ -1,6 +1,7 @@
 // Builds each frame from its lines and keystream into pieces for the packer and blocks for GHASH.
 module dstx_framer_build (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // Frame context

@@ -5,6 +5,7 @@ module dstx_framer_out #(
   parameter int START_IDLES = 16
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        line_down,
 

@@ -1,6 +1,7 @@
 // Packs frame pieces into line words and closes each frame with its FCS and terminate.
 module dstx_framer_pack (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        piece_valid,
@@ -192,6 +193,7 @@ module dstx_framer_pack (
   // FCS
   dstx_crc32_64 u_crc (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .init       (stage_valid && stage_kind == KIND_START),
     .word_valid (wr_valid && wr_crc),

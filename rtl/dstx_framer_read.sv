@@ -3,6 +3,7 @@ module dstx_framer_read #(
   parameter int DEPTH = 1
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   input  logic         start,

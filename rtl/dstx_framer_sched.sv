@@ -1,6 +1,7 @@
 // Takes the next frame descriptor, reads its table entry and starts or drops the frame.
 module dstx_framer_sched (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic [47:0]  cfg_sci_mac,
   input  logic [31:0]  cfg_pn_threshold,

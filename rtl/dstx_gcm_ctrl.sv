@@ -3,6 +3,7 @@ module dstx_gcm_ctrl #(
   parameter int KS_DEPTH = 2
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // Frame start and its context

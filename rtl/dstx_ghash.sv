@@ -3,6 +3,7 @@ module dstx_ghash #(
   parameter int DIGIT = 32  // 16, 32 or 64
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic [127:0] h,
   input  logic         clear,

@@ -1,6 +1,7 @@
 // Key-load engine: takes commands from the handshake, gets the hash subkey and writes or clears the table.
 module dstx_key_load (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // Commands

@@ -1,6 +1,7 @@
 // Line path from the framer's XGMII-style words to the line output.
 module dstx_line_path (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        cfg_fec_en,
   input  logic [63:0] xg_data,
@@ -110,6 +111,7 @@ module dstx_line_path (
 
   dstx_tx_fifo u_tx_fifo (
     .clk      (clk),
+    .scan_en  (scan_en),
     .rst_n    (rst_n),
     .wr_valid (word_valid),
     .wr_data  (word),

@@ -1,6 +1,7 @@
 // Asynchronous 8-word TX FIFO from the core clock to the line clock.
 module dstx_tx_fifo (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
