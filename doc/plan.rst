@@ -747,3 +747,208 @@ Scan and hold
 Scan, chains, lockups, resets, crossings and the hold margin are rebuilt on
 the new layout to the same rules (32 placement-ordered chains in four groups
 within 5%).
+
+Power recovery at 1.25 GHz (release 2.1)
+----------------------------------------
+
+Release 2.1 brings the 1.25 GHz grade back to the power that release 1.3
+drew at 1.125 GHz, so that eight slices at the faster grade fit the line
+card's budget for the slower one: at most 48.6 mW at the workload at
+1.25 GHz (TT, the macros at 1.333 and 3.333 mW), a goal on ``power_mw`` in
+``signoff/alcor_dstx_1250.limits.toml``. The function, bench and workload,
+outline, macros, bump array, pin order of every edge, port budgets, macro
+power figures and the GHASH digit (16) are release 2.0's, and both grades
+are signed off on the one new layout. Setup and hold in every mode at both
+grades, the 5 ps hold margin, SLVT at most 28%, IR within 3%, chains within
+5% and the spare field hold as before.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of release 2.0 at 1.25 GHz (run grade-1250) reads 53.49 mW: 18.67 mW
+in the macros, 16.48 mW sequential, 10.86 mW combinational, 7.48 mW in the
+clock network and 0.09 mW leakage. ``scripts/bank_power.py`` splits the
+flops of that layout into register banks (the flops of one RTL register) from
+sign-off's per-instance power and the workload's pin activity
+(``runs/power_banks_2_0.tsv``). Of the 9,373 functional flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Power
+     - Load rate
+   * - Passing bus registers
+     - 1,152
+     - 4.55 mW
+     - every cycle; stay ungated
+   * - Line path: encoder, scrambler, RS encoder, rate loop, gearbox, line
+       output
+     - 761
+     - 1.29 mW
+     - on the rate loop's same-cycle decision; stay ungated
+   * - 52 banks of 16 flops or more with a load enable (below)
+     - 5,964
+     - 8.76 mW
+     - mostly under 0.03; AES and GHASH about 0.2
+   * - Other flops: pipeline registers that load every cycle, state
+       machines, counters, synchronizers, small banks
+     - 1,496
+     - 1.87 mW
+     - stay ungated
+
+About 1.3 uW of a flop's 1.47 uW is clock power. The tree's 425 buffers
+draw 7.45 mW (sign-off's instances), about 0.8 uW for each flop that they
+clock; a leaf buffer behind a closed gate does not switch either.
+
+Banks
+~~~~~
+
+A bank of n flops with load rate e is gated where n x (1 - e) x 1.3 uW
+clearly exceeds a gate's 2.2 uW (design review, Power recovery, P4). Queues
+of entries take a gate per entry, since an entry loads about once a frame.
+Ordered by saving:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Banks
+     - Flops
+     - Rate
+   * - TX FIFO
+     - memory, a gate per entry
+     - 512
+     - about 1/62 per entry
+   * - Framer output
+     - queue_data and queue_flags, a gate per entry; xg_data
+     - 616
+     - under 0.04
+   * - Association table
+     - macro_wdata, read_word, write_back_pn
+     - 644
+     - under 0.01
+   * - Frame input
+     - descriptor queues (llid, length, first line, SA) a gate per entry;
+       wr_data; descriptor and close registers
+     - 880
+     - under 0.01 per entry
+   * - Framer read and GCM control
+     - read queue and key-stream queue by entry; key, hash subkey
+     - 768
+     - under 0.01
+   * - Counters
+     - count and snapshot, a gate per counter
+     - 320
+     - under 0.01
+   * - Key load
+     - key, hash subkey, packet number
+     - 288
+     - about 0
+   * - AES core
+     - state, round key, output block
+     - 384
+     - about 0.2
+   * - GHASH
+     - accumulator, operand
+     - 256
+     - about 0.25
+   * - Framer build, pack, CRC, schedule
+     - cipher, carry, wr_data, residue, CRC registers, context
+     - 496
+     - under 0.1
+   * - AHB registers and command handshake (AHB clock)
+     - key word, counter read-back, read data, SCI, PN registers; request
+       and issued registers
+     - 720
+     - about 0
+   * - Command handshake, core side
+     - cfg_sci_mac, cfg_pn_threshold (loaded one register after the
+       synchronized request)
+     - 80
+     - about 0
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Every gate is an instance of the clock gate wrapper, whose ``LOAD``
+parameter (the clock pins it drives) picks the kit's ICGx1 to ICGx4, so that
+a small bank is driven within the 50 ps slew aim at SS; past 18 pins the
+tree builder puts leaf buffers behind the ICGx4. The test enable of every
+gate is ``scan_en``.
+
+- A gate's enable is the OR of the bank's load condition, its domain's
+  synchronized reset, zeroize and every synchronous clear of the bank: the
+  gate is open for the whole reset and for every clear (P1). The flops have
+  no asynchronous reset, so a gate closed by the state it guards would keep
+  that state unknown or stale.
+- The bank keeps its own load, reset and clear conditions, so its flops and
+  their hold path are those of release 2.0 and only their clock changes.
+- The two-flop synchronizers, the reset synchronizers, the handshakes'
+  receiving flops and the TX FIFO's Gray pointers stay on the free-running
+  clock. A bank loaded on a synchronized request takes its enable from a
+  register after the synchronizer, never from an asynchronous input (P2).
+- The passing bus registers stay ungated and keep their leaves (design
+  review, Speed grade 1.25 GHz, G5). The line path's encoder, scrambler, RS
+  remainder and gearbox load on the rate loop's same-cycle decision and stay
+  ungated. The GHASH digit step, the RS remainder update, the rate loop's
+  decision and the AES round stay one cycle.
+- Each gated bank's module asserts, from the unit's idle condition in this
+  specification, that the bank holds while the unit is idle. A mutant that
+  widens a load enable then fails the bench's runs (P5). Small control
+  registers that hold by their own logic stay ungated.
+
+Nothing changes at the ports: the interface specification holds as it
+stands, and shift still clocks every flop.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate samples its enable at its own clock pin, which stands one or two tree
+levels ahead of its flops, with about 52 ps of setup at SS against about
+23 ps at a flop's D pin. At 0.8 ns, after the 24 ps setup uncertainty, an
+enable path has about 776 ps less clock-to-output (about 50 ps), the gate's
+setup, the gate stage and leaf buffer ahead of the flops (about 60 ps) and
+5% OCV on the clock paths (about 15 ps): about 600 ps of logic, some 90 ps
+less than a register path. Enables are therefore decoded from registered
+state in the unit or a neighbour's registered valid; one that would pass a
+data path (the AES round, the GHASH multiplier, the rate loop's decision)
+is registered a cycle earlier or its bank stays ungated. The AES round
+(release 2.0's worst path, +43.1 ps at SS) has both ends behind the AES
+core's gates, whose enable is the round state.
+
+Clock tree
+~~~~~~~~~~
+
+The gates are placed by the placer with their banks, and the scan stitch
+moves each gate's clock pin to the group root that holds most of its flops,
+cloning it for any other group as for the frame buffer's capture gates. The
+tree builder balances the gated branches against the free ones; with fewer
+flops on each free branch, it picks buffer sizes by load from BUFx4f,
+BUFx6f, BUFx8 and BUFx12f rather than BUFx12f everywhere. The aims stay: 50
+ps slew, 20 ps skew, port skew of ``clk_core`` within 40 ps, and the macros'
+45 ps lead at FF. The hold cells that follow from the new skew are counted
+against what they cost.
+
+Test
+~~~~
+
+Scan, the chains, the groups, the lockup rule and the scan shift simulation
+are unchanged. The four-state reset simulation runs on the RTL and on the
+final netlist, and fails where a flop behind a bank gate with a synchronous
+reset is unknown after reset. The key-residue unload also runs after a
+zeroize issued while the key load is idle.
+
+Estimate
+~~~~~~~~
+
+With the load rates measured, the 5,964 flops of the candidate banks save
+about 7.3 mW of clock power (n x (1 - e) x 1.3 uW summed), less about
+0.2 mW for some 90 gates, and the leaf buffers behind them about 2 mW of the
+tree's 7.45 mW: about 44 to 45 mW at the workload, inside 48.6 mW with room
+for the hold cells of a gated tree. The 1.125 GHz grade of the same layout
+should come near 40 mW. Lower power lowers the drop in both grades. Each
+layout attempt is judged at placement and after the tree by the flow's own
+power estimate with the workload's activity, and by sign-off's power once it
+looks closed.
