@@ -38,11 +38,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Clock gates and root multiplexers stay whole under their own instance names, for the constraints and the tree.
-set_keep_hierarchy -ports {dstx_clock_gate dstx_clock_mux}
+# The gate wrapper is elaborated once for each LOAD, under names that begin with its own.
+set_keep_hierarchy -ports {dstx_clock_gate* dstx_clock_mux}
 set_keep_hierarchy -all -across
 
 link_design
-foreach cell [get_cells -hierarchical -filter "ref_name == dstx_clock_gate || ref_name == dstx_clock_mux"] {
+foreach cell [get_cells -hierarchical -filter "ref_name =~ dstx_clock_gate* || ref_name == dstx_clock_mux"] {
     set_dont_touch $cell
 }
 
