@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corner_libraries.tcl]
 
 set_thread_count $threads
 set corner [string toupper $::env(CORNER)]
@@ -10,16 +11,7 @@ set scene ${view}_[string tolower $corner]
 
 # LIBRARIES OF THE CORNER
 # One corner a session, because with a second corner loaded a divided clock takes the other corner's latency.
-set libraries {}
-foreach vt $::env(VTS) {
-    lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]]
-}
-foreach macro $::env(MACROS) {
-    lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach lib $libraries {
-    read_liberty $lib
-}
+set libraries [read_corner_libraries $corner]
 
 read_db $::env(FINAL_DB)
 read_spef $::env(SPEF)

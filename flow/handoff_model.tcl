@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corner_libraries.tcl]
 source $::env(LAYOUT_HOOKS)
 
 set_thread_count $threads
@@ -15,16 +16,7 @@ file mkdir $work
 # LIBRARIES OF THE CORNER
 # Only this corner's cells are loaded. With a second corner in the session, the fast view gets the slow
 # clock-to-output. The macros have one view, which serves every corner.
-set libraries {}
-foreach vt $::env(VTS) {
-    lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]]
-}
-foreach macro $::env(MACROS) {
-    lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach lib $libraries {
-    read_liberty $lib
-}
+set libraries [read_corner_libraries $corner]
 
 read_db $::env(FINAL_DB)
 

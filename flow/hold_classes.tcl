@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corner_libraries.tcl]
 source [file join [file dirname [info script]] port_budgets.tcl]
 
 set_thread_count $threads
@@ -8,16 +9,7 @@ set scene ${mode}_[string tolower $corner]
 
 # LIBRARIES OF THE CORNER
 # One corner is loaded per session, because a second corner's latencies leak into the generated clocks.
-set libraries {}
-foreach vt $::env(VTS) {
-    lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]]
-}
-foreach macro $::env(MACROS) {
-    lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach lib $libraries {
-    read_liberty $lib
-}
+set libraries [read_corner_libraries $corner]
 
 # DATABASE, PARASITICS AND MODE
 read_db $::env(FINAL_DB)

@@ -3,6 +3,7 @@
 # and writes every endpoint whose worst setup slack is under SETUP_LIMIT ps, with the startpoint, the clocks and the
 # data arrival of its worst path. flow/setup_classes.py sorts them into the classes of the plan.
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corner_libraries.tcl]
 source $::env(LAYOUT_HOOKS)
 
 set_thread_count $threads
@@ -11,16 +12,7 @@ set mode func
 set limit $::env(SETUP_LIMIT)
 
 # One corner is loaded per session, because a second corner's latencies leak into the generated clocks.
-set libraries {}
-foreach vt $::env(VTS) {
-    lappend libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*]]
-}
-foreach macro $::env(MACROS) {
-    lappend libraries $platform/lib/NLDM/$macro.lib
-}
-foreach lib $libraries {
-    read_liberty $lib
-}
+set libraries [read_corner_libraries $corner]
 
 read_db $::env(LAYOUT_DB)
 read_spef $::env(LAYOUT_SPEF)
