@@ -1,6 +1,7 @@
 # KEY RESIDUE
-# The final netlist loads a key, sends a frame on it and is then zeroized, and in a second pass reset, each time
-# followed by a scan unload in which every bit of the key registers must be 0.
+# The final netlist loads a key, sends a frame on it and is then zeroized, in a second pass reset, and in a third
+# zeroized again with the key load idle and no other command since the load. Each pass ends in a scan unload in
+# which every bit of the key registers must be 0.
 KEY_RESIDUE_DIR ?= $(BUILD)/key_residue
 KEY_RESIDUE_NETLIST ?= $(FINAL)/$(TOP).v
 

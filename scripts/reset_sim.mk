@@ -1,20 +1,39 @@
 # RESET SIMULATION
-# The final netlist starts with every register unknown and must come out of the three resets with its control
-# outputs known. The macro models and the cell models built from Liberty are written beside the log.
+# The final netlist and the RTL each start with every register unknown and must come out of the three resets with
+# their control outputs known. Every flop with a synchronous reset that a bank clock gate drives must be known as
+# well. The netlist run finds those flops in its own netlist, and the RTL run takes them from the synthesized
+# netlist, whose register names are the RTL's. The macro models and the cell models built from Liberty are written
+# beside the log. RESET_SIM_MIN_GATED is the fewest such flops that a run accepts (0 for a netlist without bank
+# gates).
 RESET_SIM_DIR ?= $(BUILD)/reset_sim
 RESET_SIM_NETLIST ?= $(FINAL)/$(TOP).v
+RESET_SIM_RTL_DIR ?= $(BUILD)/reset_sim_rtl
+RESET_SIM_REGISTERS ?= $(NETLIST)
+RESET_SIM_MIN_GATED ?= 1
+RESET_SIM_FLAGS = --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) \
+  --bench tests/reset_sim/reset_sim_tb.sv --top $(TOP) --min-gated $(RESET_SIM_MIN_GATED)
 
-.PHONY: reset-sim
+# $(1) is the run's folder.
+define reset_sim_run
+@cd $(1) && $(call simulate,files.f,reset_sim_tb) > sim.log 2>&1; status=$$?; \
+  grep -E '^(ERROR|reset sim|RESET SIM)' sim.log | head -40; \
+  if [ $$status -ne 0 ] || ! grep -q '^RESET SIM PASS' sim.log; then \
+    echo "reset sim: failed (exit $$status), see $(1)/sim.log"; exit 1; \
+  fi
+endef
+
+.PHONY: reset-sim reset-sim-rtl
 
 reset-sim: finish
 	@rm -rf $(RESET_SIM_DIR) && mkdir -p $(RESET_SIM_DIR)
-	@$(PYTHON) scripts/reset_sim.py --netlist $(RESET_SIM_NETLIST) --bench tests/reset_sim/reset_sim_tb.sv \
-	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(RESET_SIM_DIR)
-	@cd $(RESET_SIM_DIR) && $(call simulate,files.f,reset_sim_tb) > sim.log 2>&1; status=$$?; \
-	  grep -E '^(ERROR|reset sim|RESET SIM)' sim.log | head -40; \
-	  if [ $$status -ne 0 ] || ! grep -q '^RESET SIM PASS' sim.log; then \
-	    echo "reset sim: failed (exit $$status), see $(RESET_SIM_DIR)/sim.log"; exit 1; \
-	  fi
+	@$(PYTHON) scripts/reset_sim.py --netlist $(RESET_SIM_NETLIST) $(RESET_SIM_FLAGS) --out $(RESET_SIM_DIR)
+	$(call reset_sim_run,$(RESET_SIM_DIR))
+
+reset-sim-rtl: synth
+	@rm -rf $(RESET_SIM_RTL_DIR) && mkdir -p $(RESET_SIM_RTL_DIR)
+	@$(PYTHON) scripts/reset_sim.py --rtl $(RTL) --registers-from $(RESET_SIM_REGISTERS) $(RESET_SIM_FLAGS) \
+	  --out $(RESET_SIM_RTL_DIR)
+	$(call reset_sim_run,$(RESET_SIM_RTL_DIR))
 
 # RESET RUNS FROM A RANDOM START
 # The bench's reset runs on the RTL, with every flop of the design starting from random values. Each run and seed
@@ -28,7 +47,7 @@ BENCH_FILES := tb/dstx_tb_crypto_pkg.sv tb/dstx_tb_line_pkg.sv tb/dstx_tb_rx_pkg
 
 reset-random:
 	@rm -rf $(RESET_RANDOM_DIR) && mkdir -p $(RESET_RANDOM_DIR)
-	@$(PYTHON) scripts/reset_sim.py --netlist rtl/dstx_clock_gate.sv --bench tb/alcor_dstx_tb.sv \
+	@$(PYTHON) scripts/reset_sim.py --rtl $(RTL) --models-only \
 	  --liberty $(SCAN_LIBERTY) --models $(foreach m,$(MACROS),$(PLATFORM_DIR)/verilog/$(m).v) --out $(RESET_RANDOM_DIR) > /dev/null
 	@printf '%s\n' $(abspath $(RESET_RANDOM_DIR)/cells.v $(foreach m,$(MACROS),$(RESET_RANDOM_DIR)/$(m).v) $(RTL) $(BENCH_FILES)) \
 	  > $(RESET_RANDOM_DIR)/bench.f

@@ -409,7 +409,8 @@ RESIDUE_FUNCTIONAL = """
   localparam int AHB_RESET_CYCLES = 2;
   localparam int POLLS = 2000;               // register reads or frame cycles before a wait fails
   localparam real DRAIN_TIME = 2000;         // ns for a 64-byte frame to leave the line
-  localparam real TIME_LIMIT = 50000;        // ns
+  localparam int IDLE_CYCLES = 500;          // core cycles with the key load idle before the idle zeroize
+  localparam real TIME_LIMIT = 80000;        // ns
 
   function automatic void fail(input string message);
     errors++;
@@ -541,6 +542,13 @@ RESIDUE_FUNCTIONAL = """
       end
     end
     fail($sformatf("%s: EVENTS bit %0d was not set", when, bit_index));
+  endtask
+
+  // PENDING and BUSY
+  task automatic check_idle(input string when);
+    logic [31:0] value;
+    ahb_read(STATUS, value);
+    if (value[1:0] !== 2'b00) fail($sformatf("%s: STATUS is %h, not idle", when, value));
   endtask
 
   // Drops and CMD_ERROR
@@ -700,6 +708,26 @@ RESIDUE_SEQUENCE = """
     check_unload("unload after core reset");
     write_unload("unload_after_core_reset.txt");
     check_keys("after core reset");
+    leave_shift("shift exit after core reset");
+
+    // Load, frame and zeroize with the key load idle. No command comes between the load and the zeroize, and the
+    // zeroize is written long after LOAD_DONE and the frame, with STATUS showing no command pending or running.
+    start_with_reset();
+    wait_core_ready("after the third resets");
+    load_key(8'd201, 128'h00112233_44556677_8899AABB_CCDDEEFF, 32'h0000_3001);
+    send_frame(8'd201, 8);
+    #(DRAIN_TIME);
+    check_events("frame before idle zeroize");
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    check_idle("before idle zeroize");
+    command(OP_ZEROIZE, 8'd0);
+    wait_event(ZEROIZE_DONE, "idle zeroize");
+    check_events("idle zeroize");
+    enter_shift("shift entry after idle zeroize");
+    unload("unload after idle zeroize");
+    check_unload("unload after idle zeroize");
+    write_unload("unload_after_idle_zeroize.txt");
+    check_keys("after idle zeroize");
 
     $display("key residue: %0d chains of %0d flops at most, %0d shift cycles", CHAINS, LONGEST, cycles);
     if (errors) begin
@@ -823,7 +851,8 @@ def main():
     parser.add_argument("--top", default="alcor_dstx")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--key-residue", action="store_true",
-                        help="write the bench that unloads the key registers after a zeroize and a core reset")
+                        help="write the bench that unloads the key registers after a zeroize, a core reset and a "
+                        "zeroize with the key load idle")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)

@@ -82,6 +82,11 @@ module reset_sim_tb;
     .scan_out(scan_out)
   );
 
+  // GATED FLOPS
+  // Flops that take a synchronous reset through a bank clock gate, named by the file list's checker. Each must be
+  // known once the resets have run, or its gate's enable left the reset out.
+  reset_sim_gated_flops gated ();
+
   // RESETS
   // Each pin changes on a falling edge of its own clock and stays low for exactly its minimum number of rising
   // edges. The counters give the rising edges since the pin last fell, and stay negative before the first reset.
@@ -202,6 +207,7 @@ module reset_sim_tb;
     join
     wait (core_edges == core_released + RUN_CYCLES);
     check_ready("all three resets");
+    if (gated.check("after all three resets")) fail("gated flops are unknown after all three resets");
 
     reset_line();
     core_cycles(100);
@@ -212,6 +218,7 @@ module reset_sim_tb;
     check_ready("core reset alone");
     @(negedge clk_core);
     done = 1;
+    if (gated.check("after each reset alone")) fail("gated flops are unknown after each reset alone");
 
     if (line_checks == 0 || line_words == 0) fail("tx_data was not checked both in and after the line reset");
     if (ahb_checks == 0) fail("ahb_irq was never checked");
