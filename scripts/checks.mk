@@ -11,7 +11,8 @@ FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
 PLACED_DEF := $(BUILD)/place/$(TOP).def
 LAYOUT_DEF ?= $(PLACED_DEF)
 
-.PHONY: macro-liberty check-floorplan check-slvt check-pass-bus check-bumps check-grade-design own-checks signoff-design \
+.PHONY: macro-liberty check-floorplan check-slvt check-pass-bus check-bumps check-grade-design check-gate-enables \
+  own-checks signoff-design \
   signoff-early ci-checks
 
 # MACRO VIEWS FOR POWER
@@ -42,6 +43,17 @@ check-grade-design:
 
 grade-design:
 	@$(PYTHON) scripts/grade_design.py design.json design_1250.json
+
+# CLOCK GATE ENABLES
+# No register behind a bank clock gate may change while its gate is closed: proved on the RTL for every such
+# register, with all inputs and register values free. The shift-group and capture gates are not bank gates.
+GATE_ENABLES_DIR := $(BUILD)/gate_enables
+GATE_ENABLES_MIN ?= 1
+
+check-gate-enables:
+	@$(PYTHON) scripts/gate_enables.py --design design.json --min-gates $(GATE_ENABLES_MIN) --out $(GATE_ENABLES_DIR) \
+	  --exclude 'u_clk_ctrl\.u_gate_shift=a shift-group gate on a phase of the shift clock, ahead of a core root multiplexer' \
+	  --exclude 'u_frame_buffer\.u_capture_gate_=a capture gate of the SRAM read, opened by the test capture alone'
 
 own-checks: check-floorplan check-slvt check-pass-bus check-bumps check-grade-design
 
