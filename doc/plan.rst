@@ -766,8 +766,8 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off of release 2.0 at 1.25 GHz (run grade-1250) reads 53.49 mW: 18.67 mW
-in the macros, 16.48 mW sequential, 10.86 mW combinational, 7.48 mW in the
-clock network and 0.09 mW leakage. ``scripts/bank_power.py`` splits the
+in the macros, 16.48 mW sequential, 10.86 mW combinational and 7.48 mW in
+the clock network, leakage (0.09 mW) inside each group. ``scripts/bank_power.py`` splits the
 flops of that layout into register banks (the flops of one RTL register) from
 sign-off's per-instance power and the workload's pin activity
 (``runs/power_banks_2_0.tsv``). Of the 9,373 functional flops:
