@@ -649,6 +649,13 @@ chain *c* of group *g*, timed against ``clk_shift<g>``. ``test_mode`` = 1 and
 ``scan_en`` = 0 select scan capture with the functional clocks at 200 MHz. The
 tester stops ``clk_core`` low before it changes ``scan_en``.
 
+From release 2.1 most register banks are clocked through clock gates that
+open only on the cycles in which the bank loads, resets or clears. Nothing
+at the ports changes: the registers, their values in every cycle, the
+reset lengths and the timing at the pins are as before. Shift opens every
+gate (``scan_en`` is each gate's test enable), so every flop shifts on its
+group's clock; capture takes the functional enables.
+
 Packet number threshold
 -----------------------
 
