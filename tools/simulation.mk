@@ -10,3 +10,10 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 -nospecify --threads 4 -
 # bench's own runs on the RTL. $(5) holds the plusargs.
 simulate_random_start = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4) \
   --threads 4 --build-threads 4 --cache $(dir $(1))cache $(5)
+
+# The power estimate runs the bench's workload on a stage's netlist in two states, with the design module $(3) started
+# from random flop values as in the bench's own runs, because in four states the nets behind never-written SRAM
+# words and unreset flops stay unknown and count no toggles. The activity of every net and pin below the scope $(4)
+# is written to the SAIF file $(5).
+simulate_activity = $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 --two-state=random:1 --two-state-module $(3) \
+  --two-state-fast -nospecify --threads 4 --build-threads 4 --activity $(5) --activity-scope $(4)
