@@ -161,6 +161,7 @@ include scripts/checks.mk
 include scripts/reset_sim.mk
 include scripts/key_residue.mk
 include scripts/signoff.mk
+include scripts/power.mk
 
 model-test:
 	@cd model && $(PYTHON) -m pytest -q
