@@ -901,3 +901,133 @@ The reviewer also checked the port times, the macro and power scaling, the
 drop per milliwatt, the path to ``pass_out`` and the bench's core period
 (the interface's rule is a lower bound on the core clock, which both grades
 meet), and found them right.
+
+Power recovery at 1.25 GHz (release 2.1)
+----------------------------------------
+
+The plan's power-recovery section was reviewed against the requirements,
+the interface specification and the bank table alone, hunting faults in the
+power arithmetic, gate timing, hold, test, crossings and equivalence with
+concrete cases at 0.8 ns. The first five findings (P1 to P5) came with the
+plan; the rest (Q1 to Q7) were found on the written section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The key load gated with "engine busy": zeroize is taken while idle,
+       so the clear of the 128-bit key copy never reaches the flops and the
+       residue unload shifts the key out. At power-up "busy" is unknown and
+       the synchronous reset needs an edge from a gate that the reset state
+       controls.
+     - high
+     - Every enable is the OR of the load condition, the domain's
+       synchronized reset, zeroize and every synchronous clear of the bank.
+     - ``make check-gate-enables``; four-state reset simulation on the RTL
+       and the final netlist; key residue after a zeroize with the key load
+       idle
+   * - P2
+     - A command synchronizer inside a gated unit: an enable from the
+       synchronized request never opens, and one from the raw request puts
+       an asynchronous signal into the gate's latch.
+     - high
+     - Synchronizers, reset synchronizers, handshake receivers and Gray
+       pointers stay on the free-running clock; banks behind them take their
+       enable from registers on the receiving clock.
+     - sign-off crossings; bench key loads; reset runs from random starts
+   * - P3
+     - ICGx1 at SS drives a 32-flop bank with about 230 ps of slew against
+       the 50 ps aim, and an enable has about 52 ps of gate setup.
+     - high
+     - The wrapper's ``LOAD`` picks ICGx1 to ICGx4, and the tree builder
+       puts leaf buffers behind a gate past 18 pins; every enable comes from
+       registered state with about 600 ps of logic at most.
+     - sign-off slew and gating checks at SS; setup in both grades
+   * - P4
+     - The estimate counted a gate as one flop's clock power (it is about
+       2.2 uW) and all of a flop's power as saved (about 1.3 uW of 1.47 is
+       clock power).
+     - medium
+     - The estimate and the rule for gating a bank use these figures, and
+       the line path stays ungated in the estimate.
+     - sign-off power at the workload at 1.25 GHz; the flow's power
+       estimate after the tree
+   * - P5
+     - A mutant that widens a bank's load enable only adds loads on cycles
+       where the bank holds anyway, and the ports cannot show it.
+     - medium
+     - Each gated module asserts that its bank holds while the unit is idle,
+       so the bench's runs on the RTL fail on such a mutant. Sign-off's
+       mutant reader leaves assertions out; there a widened gate enable is
+       proved harmless and replaced.
+     - bench runs on the RTL (each module's assertion seen to fire on a
+       widened load); sign-off mutants
+   * - Q1
+     - The idle assertion fires on a correct design: with traffic stopped,
+       software writes ZEROIZE and the clear of the AES, GCM and key-load
+       registers changes a bank while its unit is idle.
+     - medium
+     - The idle conditions leave out reset (``disable iff``), zeroize and
+       the bank's clears, taken from the same signals as the gate's OR.
+     - bench runs with zeroize and key clears; key residue passes
+   * - Q2
+     - Nothing fails on an enable that is too narrow: a zeroize written in
+       the first words of a long frame clears the GCM key only when the frame
+       ends, long after the sweep, and an enable that carries only the pulse
+       would leave the key in place on every listed run.
+     - medium
+     - A proof on the RTL that no register behind a bank gate can change
+       while its gate is closed: (D == Q) | ENA for every such register, with
+       all inputs and register values free.
+     - ``make check-gate-enables`` (196 registers behind 71 gates proved);
+       key residue passes
+   * - Q3
+     - An AES enable of "round busy" loses the first AddRoundKey of every
+       block started from idle, and the subkey start of a key load.
+     - medium
+     - The AES banks open on the start (GCM's input valid with the core
+       ready), on the round, on the last round for the output block, and on
+       reset and key clear; all from registers.
+     - bench runs (KAT and workload); ``make check-gate-enables``
+   * - Q4
+     - The AHB read data register was counted as a bank of load rate about
+       0; it loads every AHB cycle and has no enable.
+     - low
+     - It stays ungated, and its 30 uW come out of the estimate.
+     - the flow's power estimate
+   * - Q5
+     - Two enable banks of the table were left out without a reason: the GCM
+       mask (128 flops, once a frame) and the packer's input stage (64
+       flops, about 0.075).
+     - low
+     - The mask is gated on its own load term. The input stage stays
+       ungated: its load is the builder's piece valid, which passes the word
+       queue's room compare across three units in the same cycle.
+     - the flow's power estimate
+   * - Q6
+     - The power groups of release 2.0 summed to 53.58 mW, not 53.49.
+     - low
+     - Leakage is inside each group; the plan says so.
+     - sign-off power report, run grade-1250
+   * - Q7
+     - The framer output's ``xg_data`` loads at about 0.11 a cycle with the
+       encoder's take; the plan did not say whether its enable is the rate
+       loop's same-cycle decision.
+     - low
+     - Its enable is the encoder's registered pull and the line-down flop,
+       so the bank is gated.
+     - setup at SS at 0.8 ns on the gate's enable
+
+The reviewer also recomputed the flop totals and groups, the bank list, the
+tree's share per flop, the macro figures, the load rates of the TX FIFO,
+AES and GHASH, the saving, the gate cost and the enable budget, and found
+them right. It noted that the 720 AHB-clock flops draw only 0.68 mW in
+all (0.6 of the core's edges), so the estimate credited them 0.26 to
+0.37 mW too much, and that the gates cloned for each scan group add to the
+gate count.
