@@ -135,3 +135,25 @@ What is not covered
   Such a register is covered by the key-residue unload where it holds key
   material.
 - No gated netlist from synthesis of the release 2.1 RTL has been run yet.
+
+Gate enables
+------------
+
+``make check-gate-enables`` reads the RTL flat with Yosys (processes as
+registers whose D input is the whole next state, the kit's gates and the
+memories as black boxes) and proves, for every register whose clock is a
+bank gate's output, that (D == Q) | ENA holds for every value of the inputs
+and of every register: where D differs from Q the register would change on
+this edge, so its gate must be open. Each proof takes the logic that drives
+that one register (about 40 s for the whole design).
+
+- A toy module with a clear that the gate's enable leaves out: the register
+  behind it fails with a counterexample (``clear`` = 1, ``load`` = 0), the
+  other passes.
+- The first merge of the gated RTL gated the frame buffer's SRAM write data
+  and read data registers, which load on every cycle, with the write enable
+  and the capture strobe. Both failed ("can change while ... is closed"):
+  between writes the write data register no longer followed ``wr_data``.
+  Those two banks went back to the free-running clock, as the plan asks of
+  banks without a load enable, and the check then proved all 196 registers
+  behind the 71 bank gates.

@@ -63,10 +63,10 @@ def main():
     script = os.path.join(args.out, "read.ys")
     with open(script, "w") as stream:
         stream.write(f"read_verilog -sv -lib {boxes}\n")
-        stream.write(f"read_slang --top {design['top']} --ignore-assertions --ignore-timing "
+        stream.write(f"read_slang --top {design['top']} --ignore-assertions --ignore-timing --no-implicit-memories "
                      f"{' '.join(design['files'])}\n")
         stream.write(f"hierarchy -top {design['top']}\n")
-        stream.write("proc\nflatten\nopt_expr -mux_undef\nopt_clean\n")
+        stream.write("proc\nflatten\nmemory\nopt_expr -mux_undef\nopt_clean\n")
         stream.write(f"write_rtlil {flat}\n")
     run = subprocess.run([args.yosys, "-q", "-l", os.path.join(args.out, "read.log"), "-s", script],
                          capture_output=True, text=True)
@@ -120,7 +120,7 @@ def main():
     if len(bank_gates) < args.min_gates:
         sys.exit(f"gate enables: {len(bank_gates)} bank gates found, fewer than the floor of {args.min_gates}")
 
-    # (D == Q) | ENA for each register, proved one at a time.
+    # (D == Q) | ENA for each register, proved one at a time on the logic that drives it.
     added = []
     proofs = []
     for index, (register, gate) in enumerate(checks):
@@ -161,7 +161,7 @@ def main():
         stream.write(f"read_rtlil {checked}\n")
         for index, _q, _gate in proofs:
             stream.write(f"log GATE CHECK {index}\n")
-            stream.write(f"sat -prove gate_check_{index}_ok 1 -show-inputs -show-regs\n")
+            stream.write(f"sat -prove gate_check_{index}_ok 1 -show-inputs w:gate_check_{index}_ok %ci*\n")
     log = os.path.join(args.out, "prove.log")
     run = subprocess.run([args.yosys, "-q", "-l", log, "-s", prove], capture_output=True, text=True)
     if run.returncode != 0:
