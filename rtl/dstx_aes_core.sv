@@ -143,24 +143,69 @@ module dstx_aes_core (
     end
   end
 
+  // CLOCK GATES
+
+  // The round banks open on flops alone (the GCM's request flop, in_ready and the key clear flop), so that
+  // nothing of the round path or the handshake reaches the gates.
+  logic state_open;
+  logic round_key_open;
+  logic out_block_open;
+  logic clk_state;
+  logic clk_round_key;
+  logic clk_out_block;
+
+  assign state_open = !rst_n || in_valid || !in_ready || key_clear;
+  assign round_key_open = !rst_n || in_valid || !in_ready || key_clear;
+  assign out_block_open = !rst_n || last_round || key_clear;
+
+  dstx_clock_gate #(.LOAD(130)) u_gate_state (
+    .clk         (clk),
+    .enable      (state_open),
+    .test_enable (scan_en),
+    .gclk        (clk_state)
+  );
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_round_key (
+    .clk         (clk),
+    .enable      (round_key_open),
+    .test_enable (scan_en),
+    .gclk        (clk_round_key)
+  );
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_out_block (
+    .clk         (clk),
+    .enable      (out_block_open),
+    .test_enable (scan_en),
+    .gclk        (clk_out_block)
+  );
+
+  // ROUND REGISTERS
+
   // The state moves on while in_ready is 0, which outside reset means rounds 1 to 9.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_state) begin
     if (accept) begin
       state <= in_block ^ in_key;
-      round_key <= in_key;
       tag <= in_tag;
     end else if (!in_ready) begin
       state <= mix_columns ^ next_key;
-      round_key <= next_key;
     end else if (key_clear) begin
       state <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_round_key) begin
+    if (accept) begin
+      round_key <= in_key;
+    end else if (!in_ready) begin
+      round_key <= next_key;
+    end else if (key_clear) begin
       round_key <= '0;
     end
   end
 
   // OUTPUT
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_out_block) begin
     if (last_round) begin
       out_block <= shift_rows ^ next_key;
     end else if (key_clear) begin
@@ -179,5 +224,19 @@ module dstx_aes_core (
       end
     end
   end
+
+  // IDLE CHECKS
+
+  state_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                               (round == '0) && in_ready && !in_valid && !key_clear |=> $stable(state))
+    else $error("state changed while AES idle");
+
+  round_key_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                   (round == '0) && in_ready && !in_valid && !key_clear |=> $stable(round_key))
+    else $error("round_key changed while AES idle");
+
+  out_block_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                   (round != LAST_ROUND) && !key_clear |=> $stable(out_block))
+    else $error("out_block changed while AES idle");
 
 endmodule

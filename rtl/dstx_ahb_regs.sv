@@ -170,7 +170,19 @@ module dstx_ahb_regs (
 
   // CONFIGURATION
 
-  always_ff @(posedge clk) begin
+  logic config_open;
+  logic clk_config;
+
+  assign config_open = !rst_n || write_valid;
+
+  dstx_clock_gate #(.LOAD(90)) u_gate_config (
+    .clk         (clk),
+    .enable      (config_open),
+    .test_enable (scan_en),
+    .gclk        (clk_config)
+  );
+
+  always_ff @(posedge clk_config) begin
     if (!rst_n) begin
       fec_en <= 1'b1;
       sci_mac <= '0;
@@ -190,7 +202,21 @@ module dstx_ahb_regs (
 
   // STAGING REGISTERS
 
-  always_ff @(posedge clk) begin
+  // The gate is open for every clear as well as for the writes, so a zeroize issued
+  // while no key is being written still clears the staged key.
+  logic stage_open;
+  logic clk_stage;
+
+  assign stage_open = !rst_n || clear_stage || (!pending && (write_key || write_pn));
+
+  dstx_clock_gate #(.LOAD(160)) u_gate_stage (
+    .clk         (clk),
+    .enable      (stage_open),
+    .test_enable (scan_en),
+    .gclk        (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage) begin
     if (!rst_n || clear_stage) begin
       key_word <= '0;
       pn_init <= '0;
@@ -236,12 +262,35 @@ module dstx_ahb_regs (
 
   // COUNTER SNAPSHOT
 
-  always_ff @(posedge clk) begin
+  logic count_open;
+  logic clk_count;
+
+  assign count_open = !rst_n || snapshot_done;
+
+  dstx_clock_gate #(.LOAD(160)) u_gate_count (
+    .clk         (clk),
+    .enable      (count_open),
+    .test_enable (scan_en),
+    .gclk        (clk_count)
+  );
+
+  always_ff @(posedge clk_count) begin
     if (!rst_n) begin
       count <= '0;
     end else if (snapshot_done) begin
       count <= snapshot;
     end
   end
+
+  // IDLE CHECKS
+
+  config_hold: assert property (@(posedge clk) disable iff (!rst_n) !write_valid |=> $stable({fec_en, sci_mac, irq_en, pn_threshold}))
+    else $error("config changed while ahb_regs idle");
+
+  stage_hold: assert property (@(posedge clk) disable iff (!rst_n) (!write_valid && !accepted) |=> $stable({key_word, pn_init}))
+    else $error("stage changed while ahb_regs idle");
+
+  count_hold: assert property (@(posedge clk) disable iff (!rst_n) !accepted |=> $stable(count))
+    else $error("count changed while ahb_regs idle");
 
 endmodule

@@ -140,22 +140,42 @@ module dstx_assoc_table (
     if (do_write_back) begin
       macro_we <= 1'b1;
       macro_addr <= flight_index;
-      macro_wdata[PN_WORD] <= encode(write_back_pn, 1'b0);
     end else if (do_sweep) begin
       macro_we <= 1'b1;
       macro_addr <= sweep_index;
-      macro_wdata <= '0;
     end else if (do_load) begin
       macro_we <= 1'b1;
       macro_addr <= ld_index;
+    end else if (do_read) begin
+      macro_we <= 1'b0;
+      macro_addr <= frame_index;
+    end
+  end
+
+  // Write data, gated to the three writes
+  logic macro_wdata_open;
+  logic clk_macro_wdata;
+
+  assign macro_wdata_open = do_write_back || do_sweep || do_load;
+
+  dstx_clock_gate #(.LOAD(306)) u_gate_macro_wdata (
+    .clk         (clk),
+    .enable      (macro_wdata_open),
+    .test_enable (scan_en),
+    .gclk        (clk_macro_wdata)
+  );
+
+  always_ff @(posedge clk_macro_wdata) begin
+    if (do_write_back) begin
+      macro_wdata[PN_WORD] <= encode(write_back_pn, 1'b0);
+    end else if (do_sweep) begin
+      macro_wdata <= '0;
+    end else if (do_load) begin
       for (int i = 0; i < 4; i++) begin
         macro_wdata[i] <= encode(ld_key[127 - 32*i -: 32], ld_parity_invert);
         macro_wdata[4 + i] <= encode(ld_h[127 - 32*i -: 32], ld_parity_invert);
       end
       macro_wdata[PN_WORD] <= encode(ld_pn, ld_parity_invert);
-    end else if (do_read) begin
-      macro_we <= 1'b0;
-      macro_addr <= frame_index;
     end
   end
 
@@ -197,7 +217,19 @@ module dstx_assoc_table (
 
   // The read register is the table's output toward the framer. It loads only
   // on a read, since the macro output is unknown after any other cycle.
-  always_ff @(posedge clk) begin
+  logic read_word_open;
+  logic clk_read_word;
+
+  assign read_word_open = read_in_macro || key_clear;
+
+  dstx_clock_gate #(.LOAD(306)) u_gate_read_word (
+    .clk         (clk),
+    .enable      (read_word_open),
+    .test_enable (scan_en),
+    .gclk        (clk_read_word)
+  );
+
+  always_ff @(posedge clk_read_word) begin
     if (read_in_macro) begin
       read_word <= macro_rdata;
     end else if (key_clear) begin
@@ -243,11 +275,34 @@ module dstx_assoc_table (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_back_pn_open;
+  logic clk_write_back_pn;
+
+  assign write_back_pn_open = read_held;
+
+  dstx_clock_gate #(.LOAD(32)) u_gate_write_back_pn (
+    .clk         (clk),
+    .enable      (write_back_pn_open),
+    .test_enable (scan_en),
+    .gclk        (clk_write_back_pn)
+  );
+
+  always_ff @(posedge clk_write_back_pn) begin
     if (read_held) begin
       write_back_pn <= read_word[PN_WORD][31:0] + 32'd1;
     end
   end
+
+  // IDLE CHECKS
+
+  macro_wdata_hold: assert property (@(posedge clk) disable iff (!rst_n) (!sweep_busy && !write_back_valid && !ld_req) |=> $stable(macro_wdata))
+    else $error("macro_wdata changed while assoc_table idle");
+
+  read_word_hold: assert property (@(posedge clk) disable iff (!rst_n) (!in_flight && !key_clear) |=> $stable(read_word))
+    else $error("read_word changed while assoc_table idle");
+
+  write_back_pn_hold: assert property (@(posedge clk) disable iff (!rst_n) !in_flight |=> $stable(write_back_pn))
+    else $error("write_back_pn changed while assoc_table idle");
 
   // LOAD ACKNOWLEDGE
 

@@ -75,7 +75,19 @@ module dstx_cmd_cdc_ahb (
 
   // COMMAND CAPTURE
 
-  always_ff @(posedge clk) begin
+  logic issued_open;
+  logic clk_issued;
+
+  assign issued_open = issue;
+
+  dstx_clock_gate #(.LOAD(93)) u_gate_issued (
+    .clk         (clk),
+    .enable      (issued_open),
+    .test_enable (scan_en),
+    .gclk        (clk_issued)
+  );
+
+  always_ff @(posedge clk_issued) begin
     if (issue) begin
       issued_op <= issue_op;
       issued_index <= issue_index;
@@ -122,7 +134,21 @@ module dstx_cmd_cdc_ahb (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The key stays on the free-running clock, because its clear holds on almost every
+  // idle cycle and a gate would stay open.
+  logic request_open;
+  logic clk_request;
+
+  assign request_open = raise;
+
+  dstx_clock_gate #(.LOAD(93)) u_gate_request (
+    .clk         (clk),
+    .enable      (request_open),
+    .test_enable (scan_en),
+    .gclk        (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
     if (raise) begin
       request_op <= issued_op;
       request_index <= issued_index;
@@ -134,5 +160,13 @@ module dstx_cmd_cdc_ahb (
   end
 
   assign accepted_op = request_op;
+
+  // IDLE CHECKS
+
+  issued_hold: assert property (@(posedge clk) disable iff (!rst_n) pending |=> $stable({issued_op, issued_index, issued_parity_invert, issued_fec_en, issued_sci_mac, issued_pn_threshold}))
+    else $error("issued changed while cmd_cdc_ahb holds a command");
+
+  request_hold: assert property (@(posedge clk) disable iff (!rst_n) (request || !pending) |=> $stable({request_op, request_index, request_pn, request_parity_invert, request_fec_en, request_sci_mac}))
+    else $error("request changed while cmd_cdc_ahb idle");
 
 endmodule

@@ -128,7 +128,21 @@ module dstx_cmd_cdc_core (
 
   // CONFIG sends the packet number threshold in the payload word that
   // carries PN_INIT for LOAD.
-  always_ff @(posedge clk) begin
+  // The shadow's gate takes cfg_take, a register of the key-load engine, and the
+  // synchronizer's output, never the raw request.
+  logic config_open;
+  logic clk_config;
+
+  assign config_open = !rst_n || (cfg_take && ahb_up);
+
+  dstx_clock_gate #(.LOAD(81)) u_gate_config (
+    .clk         (clk),
+    .enable      (config_open),
+    .test_enable (scan_en),
+    .gclk        (clk_config)
+  );
+
+  always_ff @(posedge clk_config) begin
     if (!rst_n) begin
       cfg_fec_en <= 1'b1;
       cfg_sci_mac <= '0;
@@ -139,6 +153,9 @@ module dstx_cmd_cdc_core (
       cfg_pn_threshold <= request_pn;
     end
   end
+
+  config_hold: assert property (@(posedge clk) disable iff (!rst_n) !take_wait |=> $stable({cfg_fec_en, cfg_sci_mac, cfg_pn_threshold}))
+    else $error("config shadow changed while cmd_cdc_core idle");
 
   // STATUS TOWARD THE AHB SIDE
 

@@ -25,7 +25,19 @@ module dstx_counters (
 
   // COUNTERS
 
-  always_ff @(posedge clk) begin
+  logic count_open;
+  logic clk_count;
+
+  assign count_open = !rst_n || event_q != 5'd0;
+
+  dstx_clock_gate #(.LOAD(160)) u_gate_count (
+    .clk         (clk),
+    .enable      (count_open),
+    .test_enable (scan_en),
+    .gclk        (clk_count)
+  );
+
+  always_ff @(posedge clk_count) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
@@ -39,12 +51,32 @@ module dstx_counters (
 
   // SNAPSHOT
 
-  always_ff @(posedge clk) begin
+  logic snapshot_open;
+  logic clk_snapshot;
+
+  assign snapshot_open = !rst_n || snap_take;
+
+  dstx_clock_gate #(.LOAD(160)) u_gate_snapshot (
+    .clk         (clk),
+    .enable      (snapshot_open),
+    .test_enable (scan_en),
+    .gclk        (clk_snapshot)
+  );
+
+  always_ff @(posedge clk_snapshot) begin
     if (!rst_n) begin
       snapshot <= '0;
     end else if (snap_take) begin
       snapshot <= count;
     end
   end
+
+  // IDLE CHECKS
+
+  count_hold: assert property (@(posedge clk) disable iff (!rst_n) event_q == 5'd0 |=> $stable(count))
+    else $error("count changed while counters idle");
+
+  snapshot_hold: assert property (@(posedge clk) disable iff (!rst_n) !snap_take |=> $stable(snapshot))
+    else $error("snapshot changed while counters idle");
 
 endmodule

@@ -66,7 +66,40 @@ module dstx_crc32_64 (
     assign next_8[row] = ^(MATRIX_8[row*96 +: 40] & {tail[7:0], crc});
   end
 
-  always_ff @(posedge clk) begin
+  // CLOCK GATES
+  logic word_term_open;
+  logic crc_open;
+  logic tail_open;
+  logic clk_word_term;
+  logic clk_crc;
+  logic clk_tail;
+
+  assign word_term_open = !rst_n || word_valid;
+  assign crc_open = !rst_n || init || word_pending || tail_active;
+  assign tail_open = !rst_n || tail_valid || tail_active;
+
+  dstx_clock_gate #(.LOAD(32)) u_gate_word_term (
+    .clk         (clk),
+    .enable      (word_term_open),
+    .test_enable (scan_en),
+    .gclk        (clk_word_term)
+  );
+
+  dstx_clock_gate #(.LOAD(32)) u_gate_crc (
+    .clk         (clk),
+    .enable      (crc_open),
+    .test_enable (scan_en),
+    .gclk        (clk_crc)
+  );
+
+  dstx_clock_gate #(.LOAD(59)) u_gate_tail (
+    .clk         (clk),
+    .enable      (tail_open),
+    .test_enable (scan_en),
+    .gclk        (clk_tail)
+  );
+
+  always_ff @(posedge clk_word_term) begin
     if (word_valid) begin
       word_term <= next_word;
     end
@@ -76,28 +109,21 @@ module dstx_crc32_64 (
   // The tail goes in a byte a cycle once the last word is in.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      crc <= 32'hFFFFFFFF;
       word_pending <= 1'b0;
       tail_active <= 1'b0;
       fcs_valid <= 1'b0;
     end else if (init) begin
-      crc <= 32'hFFFFFFFF;
       word_pending <= 1'b0;
       tail_active <= 1'b0;
       fcs_valid <= 1'b0;
     end else begin
       word_pending <= word_valid;
-      if (word_pending) begin
-        crc <= next_64;
-      end
 
       if (tail_valid) begin
         tail_active <= 1'b1;
         fcs_valid <= 1'b0;
       end else if (tail_active && !word_pending) begin
-        if (count != 3'd0) begin
-          crc <= next_8;
-        end else begin
+        if (count == 3'd0) begin
           tail_active <= 1'b0;
           fcs_valid <= 1'b1;
         end
@@ -105,8 +131,24 @@ module dstx_crc32_64 (
     end
   end
 
+  always_ff @(posedge clk_crc) begin
+    if (!rst_n) begin
+      crc <= 32'hFFFFFFFF;
+    end else if (init) begin
+      crc <= 32'hFFFFFFFF;
+    end else begin
+      if (word_pending) begin
+        crc <= next_64;
+      end
+
+      if (!tail_valid && tail_active && !word_pending && count != 3'd0) begin
+        crc <= next_8;
+      end
+    end
+  end
+
   // TAIL BYTES
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_tail) begin
     if (tail_valid) begin
       tail <= tail_data;
       count <= tail_count;
@@ -117,5 +159,19 @@ module dstx_crc32_64 (
   end
 
   assign fcs = ~crc;
+
+  // IDLE CHECKS
+
+  word_term_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                   !word_valid |=> $stable(word_term))
+    else $error("word_term changed while CRC idle");
+
+  crc_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                             !init && !word_pending && !tail_active |=> $stable(crc))
+    else $error("crc changed while CRC idle");
+
+  tail_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                              !tail_valid && !tail_active |=> $stable(tail) && $stable(count))
+    else $error("tail changed while CRC idle");
 
 endmodule

@@ -112,15 +112,25 @@ module dstx_frame_in (
   assign advance = in_eop ? good : (store & word_half);
   assign rewind  = in_eop ? (restart | ~in_sop) : restart;
 
-  always_ff @(posedge clk) begin
+  // Line pointers, gated to the words of a frame
+  logic line_pointer_open;
+  logic clk_line_pointer;
+
+  assign line_pointer_open = !rst_n || (take && active);
+
+  dstx_clock_gate #(.LOAD(36)) u_gate_line_pointer (
+    .clk         (clk),
+    .enable      (line_pointer_open),
+    .test_enable (scan_en),
+    .gclk        (clk_line_pointer)
+  );
+
+  always_ff @(posedge clk_line_pointer) begin
     if (!rst_n) begin
-      in_frame        <= 1'b0;
       first_line      <= '0;
       first_line_plus <= 9'd1;
       write_line      <= '0;
       write_line_plus <= 9'd1;
-      half            <= 1'b0;
-      word_index      <= '0;
     end else if (take && active) begin
       if (in_sop && !in_frame) begin
         first_line      <= write_line;
@@ -134,7 +144,15 @@ module dstx_frame_in (
         write_line      <= first_line;
         write_line_plus <= first_line_plus;
       end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_frame        <= 1'b0;
+      half            <= 1'b0;
+      word_index      <= '0;
+    end else if (take && active) begin
       if (in_eop) begin
         in_frame <= 1'b0;
       end else begin
@@ -176,7 +194,19 @@ module dstx_frame_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic frame_tag_open;
+  logic clk_frame_tag;
+
+  assign frame_tag_open = take && in_sop;
+
+  dstx_clock_gate #(.LOAD(24)) u_gate_frame_tag (
+    .clk         (clk),
+    .enable      (frame_tag_open),
+    .test_enable (scan_en),
+    .gclk        (clk_frame_tag)
+  );
+
+  always_ff @(posedge clk_frame_tag) begin
     if (take && in_sop) begin
       frame_llid <= in_llid;
       frame_sa   <= in_sa;
@@ -196,8 +226,23 @@ module dstx_frame_in (
   // The low half of wr_data holds the first word of a line until its second word arrives.
   // Outside a frame and past byte 1996 no line is half built, so the halves load on every
   // word taken.
+  logic wr_data_open;
+  logic clk_wr_data;
+
+  assign wr_data_open = take;
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_wr_data (
+    .clk         (clk),
+    .enable      (wr_data_open),
+    .test_enable (scan_en),
+    .gclk        (clk_wr_data)
+  );
+
   always_ff @(posedge clk) begin
     wr_line <= word_line;
+  end
+
+  always_ff @(posedge clk_wr_data) begin
     if (take && word_half) begin
       wr_data[127:64] <= in_data;
     end
@@ -245,7 +290,19 @@ module dstx_frame_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic close_open;
+  logic clk_close;
+
+  assign close_open = take && in_eop;
+
+  dstx_clock_gate #(.LOAD(44)) u_gate_close (
+    .clk         (clk),
+    .enable      (close_open),
+    .test_enable (scan_en),
+    .gclk        (clk_close)
+  );
+
+  always_ff @(posedge clk_close) begin
     if (take && in_eop) begin
       close_first_line <= first_line;
       close_length     <= {word_index, 3'b000} + 11'(4'd8 - {1'b0, in_empty});
@@ -256,10 +313,13 @@ module dstx_frame_in (
 
   // DESCRIPTOR QUEUE
 
-  logic [8:0]  queue_first_line [QUEUE_DEPTH];
-  logic [10:0] queue_length     [QUEUE_DEPTH];
-  logic [15:0] queue_llid       [QUEUE_DEPTH];
-  logic [7:0]  queue_sa         [QUEUE_DEPTH];
+  // Each entry is written on its own gated clock, so the queue is kept as registers.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [QUEUE_DEPTH-1:0][8:0]  queue_first_line;
+  logic [QUEUE_DEPTH-1:0][10:0] queue_length;
+  logic [QUEUE_DEPTH-1:0][15:0] queue_llid;
+  logic [QUEUE_DEPTH-1:0][7:0]  queue_sa;
+  /* verilator lint_on MULTIDRIVEN */
   logic [4:0]  queue_head;
   logic [4:0]  queue_tail;
   logic [4:0]  queue_count;                  // descriptors not yet popped, head register included
@@ -271,13 +331,31 @@ module dstx_frame_in (
   assign queue_pop = desc_valid & desc_ready;
   assign head_load = (queue_head != queue_tail) & ~desc_valid;
 
-  always_ff @(posedge clk) begin
-    if (close_valid) begin
-      queue_first_line[queue_tail[3:0]] <= close_first_line;
-      queue_length[queue_tail[3:0]]     <= close_length;
-      queue_llid[queue_tail[3:0]]       <= close_llid;
-      queue_sa[queue_tail[3:0]]         <= close_sa;
+  // One gate per entry, open only for the descriptor that lands in it
+  logic [QUEUE_DEPTH-1:0] queue_entry_open;
+  logic [QUEUE_DEPTH-1:0] clk_queue_entry;
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    assign queue_entry_open[i] = close_valid && queue_tail[3:0] == 4'(i);
+
+    dstx_clock_gate #(.LOAD(44)) u_gate_queue_entry (
+      .clk         (clk),
+      .enable      (queue_entry_open[i]),
+      .test_enable (scan_en),
+      .gclk        (clk_queue_entry[i])
+    );
+
+    always_ff @(posedge clk_queue_entry[i]) begin
+      if (close_valid && queue_tail[3:0] == 4'(i)) begin
+        queue_first_line[i] <= close_first_line;
+        queue_length[i]     <= close_length;
+        queue_llid[i]       <= close_llid;
+        queue_sa[i]         <= close_sa;
+      end
     end
+
+    queue_entry_hold: assert property (@(posedge clk) disable iff (!rst_n) !close_valid |=> $stable({queue_first_line[i], queue_length[i], queue_llid[i], queue_sa[i]}))
+      else $error("queue_entry changed while frame_in idle");
   end
 
   always_ff @(posedge clk) begin
@@ -311,7 +389,19 @@ module dstx_frame_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic desc_open;
+  logic clk_desc;
+
+  assign desc_open = head_load;
+
+  dstx_clock_gate #(.LOAD(44)) u_gate_desc (
+    .clk         (clk),
+    .enable      (desc_open),
+    .test_enable (scan_en),
+    .gclk        (clk_desc)
+  );
+
+  always_ff @(posedge clk_desc) begin
     if (head_load) begin
       desc_first_line <= queue_first_line[queue_head[3:0]];
       desc_length     <= queue_length[queue_head[3:0]];
@@ -343,5 +433,22 @@ module dstx_frame_in (
       frm_ready  <= ~sweep_hold & room_ok & (queue_count != 5'(QUEUE_DEPTH));
     end
   end
+
+  // IDLE CHECKS
+
+  line_pointer_hold: assert property (@(posedge clk) disable iff (!rst_n) !in_valid |=> $stable({first_line, first_line_plus, write_line, write_line_plus}))
+    else $error("line_pointer changed while frame_in idle");
+
+  frame_tag_hold: assert property (@(posedge clk) disable iff (!rst_n) !in_valid |=> $stable({frame_llid, frame_sa}))
+    else $error("frame_tag changed while frame_in idle");
+
+  wr_data_hold: assert property (@(posedge clk) disable iff (!rst_n) !in_valid |=> $stable(wr_data))
+    else $error("wr_data changed while frame_in idle");
+
+  close_hold: assert property (@(posedge clk) disable iff (!rst_n) !in_valid |=> $stable({close_first_line, close_length, close_llid, close_sa}))
+    else $error("close changed while frame_in idle");
+
+  desc_hold: assert property (@(posedge clk) disable iff (!rst_n) desc_valid |=> $stable({desc_first_line, desc_length, desc_llid, desc_sa}))
+    else $error("desc changed while frame_in idle");
 
 endmodule

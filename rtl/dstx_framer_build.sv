@@ -253,7 +253,31 @@ module dstx_framer_build (
   end
 
   // DATA REGISTERS
-  always_ff @(posedge clk) begin
+
+  // The carry's gate opens for the whole of HEAD1, which keeps the word queue's room compare off its enable.
+  logic carry_open;
+  logic cipher_open;
+  logic clk_carry;
+  logic clk_cipher;
+
+  assign carry_open = !rst_n || (state == STATE_HEAD1) || (go && state == STATE_LOAD && need_line);
+  assign cipher_open = !rst_n || (go && state == STATE_LOAD);
+
+  dstx_clock_gate #(.LOAD(32)) u_gate_carry (
+    .clk         (clk),
+    .enable      (carry_open),
+    .test_enable (scan_en),
+    .gclk        (clk_carry)
+  );
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_cipher (
+    .clk         (clk),
+    .enable      (cipher_open),
+    .test_enable (scan_en),
+    .gclk        (clk_cipher)
+  );
+
+  always_ff @(posedge clk_carry) begin
     if (go && state == STATE_HEAD1) begin
       carry <= line_data[127:96];
     end else if (go && state == STATE_LOAD && need_line) begin
@@ -261,7 +285,7 @@ module dstx_framer_build (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_cipher) begin
     if (go && state == STATE_LOAD) begin
       cipher <= (plain ^ keystream) & keep;
     end
@@ -304,5 +328,15 @@ module dstx_framer_build (
       default:   blk_data = reverse_bytes(cipher);
     endcase
   end
+
+  // IDLE CHECKS
+
+  carry_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                               (state != STATE_HEAD1) && (state != STATE_LOAD) |=> $stable(carry))
+    else $error("carry changed while builder takes no line");
+
+  cipher_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                (state != STATE_LOAD) |=> $stable(cipher))
+    else $error("cipher changed while builder loads no block");
 
 endmodule

@@ -45,11 +45,32 @@ module dstx_framer_out #(
   assign head_data = queue_data[read_pointer];
   assign {head_start, head_term, head_lane} = queue_flags[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      queue_data[write_pointer] <= wr_data;
-      queue_flags[write_pointer] <= {wr_start, wr_term, wr_lane};
+  // Entries, a gate each
+  logic [DEPTH-1:0] entry_open;
+  logic [DEPTH-1:0] clk_entry;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [63:0] data;
+    logic [4:0]  flags;
+
+    assign entry_open[i] = !rst_n || (wr_valid && write_pointer == POINTER_BITS'(i));
+
+    dstx_clock_gate #(.LOAD(69)) u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_open[i]),
+      .test_enable (scan_en),
+      .gclk        (clk_entry[i])
+    );
+
+    always_ff @(posedge clk_entry[i]) begin
+      if (wr_valid && write_pointer == POINTER_BITS'(i)) begin
+        data <= wr_data;
+        flags <= {wr_start, wr_term, wr_lane};
+      end
     end
+
+    assign queue_data[i] = data;
+    assign queue_flags[i] = flags;
   end
 
   always_ff @(posedge clk) begin
@@ -154,7 +175,19 @@ module dstx_framer_out #(
   end
 
   // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
+  logic xg_open;
+  logic clk_xg;
+
+  assign xg_open = !rst_n || cut || take;
+
+  dstx_clock_gate #(.LOAD(72)) u_gate_xg (
+    .clk         (clk),
+    .enable      (xg_open),
+    .test_enable (scan_en),
+    .gclk        (clk_xg)
+  );
+
+  always_ff @(posedge clk_xg) begin
     if (!rst_n) begin
       xg_data <= IDLE_DATA;
       xg_ctrl <= 8'hFF;
@@ -177,5 +210,18 @@ module dstx_framer_out #(
       end
     end
   end
+
+  // IDLE CHECKS
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry_check
+    entry_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                 !wr_valid || write_pointer != POINTER_BITS'(i)
+                                 |=> $stable(queue_data[i]) && $stable(queue_flags[i]))
+      else $error("queue entry changed while not written");
+  end
+
+  xg_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                            !xg_next && !line_down |=> $stable(xg_data) && $stable(xg_ctrl))
+    else $error("xg_data changed while no word pulled");
 
 endmodule

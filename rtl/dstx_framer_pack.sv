@@ -139,7 +139,19 @@ module dstx_framer_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic residue_open;
+  logic clk_residue;
+
+  assign residue_open = !rst_n || take_piece;
+
+  dstx_clock_gate #(.LOAD(56)) u_gate_residue (
+    .clk         (clk),
+    .enable      (residue_open),
+    .test_enable (scan_en),
+    .gclk        (clk_residue)
+  );
+
+  always_ff @(posedge clk_residue) begin
     if (take_piece) begin
       residue <= total[3] ? rotated : merged;
     end
@@ -172,7 +184,20 @@ module dstx_framer_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Opened by any staged piece rather than by the merge's byte count, which is late.
+  logic wr_data_open;
+  logic clk_wr_data;
+
+  assign wr_data_open = !rst_n || stage_valid || (end_state == END_FLUSH);
+
+  dstx_clock_gate #(.LOAD(64)) u_gate_wr_data (
+    .clk         (clk),
+    .enable      (wr_data_open),
+    .test_enable (scan_en),
+    .gclk        (clk_wr_data)
+  );
+
+  always_ff @(posedge clk_wr_data) begin
     if (stage_valid && stage_kind == KIND_START) begin
       wr_data <= stage_data;
     end else if (take_piece && total[3]) begin
@@ -207,5 +232,15 @@ module dstx_framer_pack (
 
   assign busy = (end_state != END_IDLE) || (stage_valid && stage_kind == KIND_END);
   assign pipe_words = {1'b0, stage_valid} + {1'b0, wr_valid};
+
+  // IDLE CHECKS
+
+  residue_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                 !stage_valid |=> $stable(residue))
+    else $error("residue changed while packer idle");
+
+  wr_data_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                 !stage_valid && (end_state != END_FLUSH) |=> $stable(wr_data))
+    else $error("wr_data changed while packer idle");
 
 endmodule

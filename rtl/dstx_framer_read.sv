@@ -85,10 +85,29 @@ module dstx_framer_read #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
-  always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      queue[write_pointer] <= rd_data;
+  // Entries, a gate each
+  logic [2**POINTER_BITS-1:0] entry_open;
+  logic [2**POINTER_BITS-1:0] clk_entry;
+
+  for (genvar i = 0; i < 2**POINTER_BITS; i++) begin : g_entry
+    logic [127:0] entry;
+
+    assign entry_open[i] = !rst_n || (rd_valid && write_pointer == POINTER_BITS'(i));
+
+    dstx_clock_gate #(.LOAD(128)) u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_open[i]),
+      .test_enable (scan_en),
+      .gclk        (clk_entry[i])
+    );
+
+    always_ff @(posedge clk_entry[i]) begin
+      if (rd_valid && write_pointer == POINTER_BITS'(i)) begin
+        entry <= rd_data;
+      end
     end
+
+    assign queue[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -110,5 +129,13 @@ module dstx_framer_read #(
   assign line_valid = (stored != '0);
   assign line_data = queue[read_pointer];
   assign idle = (remaining == 7'd0) && (held == '0);
+
+  // IDLE CHECKS
+
+  for (genvar i = 0; i < 2**POINTER_BITS; i++) begin : g_entry_check
+    entry_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                 (held == '0) || write_pointer != POINTER_BITS'(i) |=> $stable(queue[i]))
+      else $error("queue entry changed while not written");
+  end
 
 endmodule

@@ -134,7 +134,20 @@ module dstx_framer_sched (
     .crc  (crc8)
   );
 
-  always_ff @(posedge clk) begin
+  // The gate opens on every table response, so that the usable and parity flags stay off its enable.
+  logic ctx_open;
+  logic clk_ctx;
+
+  assign ctx_open = !rst_n || response;
+
+  dstx_clock_gate #(.LOAD(116)) u_gate_ctx (
+    .clk         (clk),
+    .enable      (ctx_open),
+    .test_enable (scan_en),
+    .gclk        (clk_ctx)
+  );
+
+  always_ff @(posedge clk_ctx) begin
     if (accept) begin
       ctx_sci_mac <= cfg_sci_mac;
       ctx_llid <= desc_llid;
@@ -144,5 +157,12 @@ module dstx_framer_sched (
       ctx_crc8 <= crc8;
     end
   end
+
+  // IDLE CHECKS
+
+  ctx_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                             (state != STATE_WAIT) |=> $stable({ctx_sci_mac, ctx_llid, ctx_an, ctx_pn, ctx_length,
+                                                                 ctx_crc8}))
+    else $error("ctx changed while no table response awaited");
 
 endmodule

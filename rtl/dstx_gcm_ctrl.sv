@@ -134,13 +134,42 @@ module dstx_gcm_ctrl #(
 
   assign hash_done = length_sent && length_settled && !gh_busy;
 
-  always_ff @(posedge clk) begin
+  // Frame key gates
+  logic key_open;
+  logic gh_h_open;
+  logic clk_key;
+  logic clk_gh_h;
+
+  assign key_open = !rst_n || start || key_clear;
+  assign gh_h_open = !rst_n || start || key_clear;
+
+  dstx_clock_gate #(.LOAD(139)) u_gate_key (
+    .clk         (clk),
+    .enable      (key_open),
+    .test_enable (scan_en),
+    .gclk        (clk_key)
+  );
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_gh_h (
+    .clk         (clk),
+    .enable      (gh_h_open),
+    .test_enable (scan_en),
+    .gclk        (clk_gh_h)
+  );
+
+  always_ff @(posedge clk_key) begin
     if (start) begin
       key <= start_key;
-      gh_h <= start_h;
       secure_length <= start_length - 11'd12;
     end else if (key_clear) begin
       key <= '0;
+    end
+  end
+
+  always_ff @(posedge clk_gh_h) begin
+    if (start) begin
+      gh_h <= start_h;
+    end else if (key_clear) begin
       gh_h <= '0;
     end
   end
@@ -209,10 +238,29 @@ module dstx_gcm_ctrl #(
   assign result_j0 = aes_out_valid && aes_out_tag == TAG_J0;
   assign result_subkey = aes_out_valid && aes_out_tag == TAG_SUBKEY;
 
-  always_ff @(posedge clk) begin
-    if (result_stream) begin
-      ks_queue[ks_write_pointer] <= aes_out_block;
+  // Keystream entries, a gate each
+  logic [KS_DEPTH-1:0] ks_entry_open;
+  logic [KS_DEPTH-1:0] clk_ks_entry;
+
+  for (genvar i = 0; i < KS_DEPTH; i++) begin : g_ks_entry
+    logic [127:0] entry;
+
+    assign ks_entry_open[i] = !rst_n || (result_stream && ks_write_pointer == KS_POINTER_BITS'(i));
+
+    dstx_clock_gate #(.LOAD(128)) u_gate_ks_entry (
+      .clk         (clk),
+      .enable      (ks_entry_open[i]),
+      .test_enable (scan_en),
+      .gclk        (clk_ks_entry[i])
+    );
+
+    always_ff @(posedge clk_ks_entry[i]) begin
+      if (result_stream && ks_write_pointer == KS_POINTER_BITS'(i)) begin
+        entry <= aes_out_block;
+      end
     end
+
+    assign ks_queue[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -256,7 +304,19 @@ module dstx_gcm_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic mask_open;
+  logic clk_mask;
+
+  assign mask_open = !rst_n || result_j0 || (active && hash_done && mask_state == MASK_READY);
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_mask (
+    .clk         (clk),
+    .enable      (mask_open),
+    .test_enable (scan_en),
+    .gclk        (clk_mask)
+  );
+
+  always_ff @(posedge clk_mask) begin
     if (result_j0) begin
       mask <= aes_out_block;
     end else if (active && hash_done && mask_state == MASK_READY) begin
@@ -284,5 +344,22 @@ module dstx_gcm_ctrl #(
       end
     end
   end
+
+  // IDLE CHECKS
+
+  key_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                             active && !key_clear |=> $stable(key) && $stable(gh_h))
+    else $error("key changed while GCM frame runs");
+
+  for (genvar i = 0; i < KS_DEPTH; i++) begin : g_ks_entry_check
+    ks_entry_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                    !aes_out_valid || ks_write_pointer != KS_POINTER_BITS'(i)
+                                    |=> $stable(ks_queue[i]))
+      else $error("ks_queue entry changed while not written");
+  end
+
+  mask_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                              (mask_state == MASK_EMPTY) || (mask_state == MASK_TAG) |=> $stable(mask))
+    else $error("mask changed while GCM tag idle");
 
 endmodule

@@ -117,7 +117,33 @@ module dstx_ghash #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // CLOCK GATES
+
+  logic operand_open;
+  logic accumulator_open;
+  logic clk_operand;
+  logic clk_accumulator;
+
+  assign operand_open = !rst_n || accept || busy;
+  assign accumulator_open = !rst_n || busy;
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_operand (
+    .clk         (clk),
+    .enable      (operand_open),
+    .test_enable (scan_en),
+    .gclk        (clk_operand)
+  );
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_accumulator (
+    .clk         (clk),
+    .enable      (accumulator_open),
+    .test_enable (scan_en),
+    .gclk        (clk_accumulator)
+  );
+
+  // DATA REGISTERS
+
+  always_ff @(posedge clk_operand) begin
     if (accept) begin
       operand <= blk;
     end else if (busy) begin
@@ -125,10 +151,20 @@ module dstx_ghash #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_accumulator) begin
     if (busy) begin
       accumulator <= accumulator_next;
     end
   end
+
+  // IDLE CHECKS
+
+  operand_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                 (steps_left == '0) && !blk_valid |=> $stable(operand))
+    else $error("operand changed while GHASH idle");
+
+  accumulator_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                     (steps_left == '0) |=> $stable(accumulator))
+    else $error("accumulator changed while GHASH idle");
 
 endmodule

@@ -197,28 +197,70 @@ module dstx_key_load (
                       || ((state == STATE_CLOSE) && discard)
                       || (cmd_accept && cmd_op == OP_ZEROIZE);
 
-  always_ff @(posedge clk) begin
+  // The copy's gates open on any accepted command rather than on its decoded op, because the op comes
+  // straight from the AHB side's staging register. Whole states stand in for ld_done, hk_done and discard,
+  // which keeps the table's and the AES core's responses off the gates.
+  logic key_open;
+  logic hash_subkey_open;
+  logic clk_key;
+  logic clk_hash_subkey;
+
+  assign key_open = !rst_n || cmd_accept || (state == STATE_CLOSE) || (state == STATE_WRITE);
+  assign hash_subkey_open = !rst_n || cmd_accept || (state == STATE_HASH) || (state == STATE_CLOSE)
+                            || (state == STATE_WRITE);
+
+  dstx_clock_gate #(.LOAD(169)) u_gate_key (
+    .clk         (clk),
+    .enable      (key_open),
+    .test_enable (scan_en),
+    .gclk        (clk_key)
+  );
+
+  dstx_clock_gate #(.LOAD(128)) u_gate_hash_subkey (
+    .clk         (clk),
+    .enable      (hash_subkey_open),
+    .test_enable (scan_en),
+    .gclk        (clk_hash_subkey)
+  );
+
+  always_ff @(posedge clk_key) begin
     if (!rst_n || clear_copy) begin
       key <= '0;
-      hash_subkey <= '0;
       pn <= '0;
     end else begin
       if (cmd_accept && cmd_op == OP_LOAD) begin
         key <= cmd_key;
         pn <= cmd_pn;
       end
+    end
+  end
+
+  always_ff @(posedge clk_hash_subkey) begin
+    if (!rst_n || clear_copy) begin
+      hash_subkey <= '0;
+    end else begin
       if (state == STATE_HASH && hk_done) begin
         hash_subkey <= hk_h;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_key) begin
     if (cmd_accept && cmd_op == OP_LOAD) begin
       index <= cmd_index;
       parity_invert <= cmd_parity_invert;
     end
   end
+
+  // IDLE CHECKS
+
+  key_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                             (state == STATE_IDLE) && !cmd_valid |=> $stable(key) && $stable(pn))
+    else $error("key changed while key load idle");
+
+  hash_subkey_idle: assert property (@(posedge clk) disable iff (!rst_n)
+                                     (state == STATE_IDLE) && !cmd_valid |=> $stable(hash_subkey))
+    else $error("hash_subkey changed while key load idle");
 
   assign hk_key = key;
   assign ld_index = index;

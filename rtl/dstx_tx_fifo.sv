@@ -22,7 +22,10 @@ module dstx_tx_fifo (
     return binary;
   endfunction
 
-  logic [63:0] memory [8];
+  // Each entry is written on its own gated clock, so the memory is kept as registers.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0][63:0] memory;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  wr_pointer;
   logic [3:0]  wr_gray;
   logic [3:0]  rd_gray_core;
@@ -50,10 +53,28 @@ module dstx_tx_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      memory[wr_pointer[2:0]] <= wr_data;
+  // One gate per entry, open only for the write that lands in it
+  logic [7:0] memory_open;
+  logic [7:0] clk_memory;
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    assign memory_open[i] = write && wr_pointer[2:0] == 3'(i);
+
+    dstx_clock_gate #(.LOAD(64)) u_gate_memory (
+      .clk         (clk),
+      .enable      (memory_open[i]),
+      .test_enable (scan_en),
+      .gclk        (clk_memory[i])
+    );
+
+    always_ff @(posedge clk_memory[i]) begin
+      if (write && wr_pointer[2:0] == 3'(i)) begin
+        memory[i] <= wr_data;
+      end
     end
+
+    memory_hold: assert property (@(posedge clk) disable iff (!rst_n) (!wr_valid || wr_pointer[2:0] != 3'(i)) |=> $stable(memory[i]))
+      else $error("memory changed while tx_fifo idle");
   end
 
   dstx_sync #(
