@@ -104,10 +104,11 @@ set bus_rows 8
 
 # CLOCK TREE
 # Clock wires are estimated with M5's resistance, where the tree is routed, rather than the platform's average.
-# One buffer size keeps the levels alike, and large clusters keep the tree shallow. Slew and skew are aimed at the
-# slow corner, below the 60 ps clock-pin slew and the 30 ps from the mean that sign-off allows port registers.
+# Behind the bank clock gates many branches are small, so the tree builder sizes each buffer by its load from four
+# sizes, and large clusters keep the tree shallow. Slew and skew are aimed at the slow corner, below the 60 ps
+# clock-pin slew and the 30 ps from the mean that sign-off allows port registers.
 set clock_wire_layer M5
-set cts_buffers {BUFx12f_ASAP7_75t_L}
+set cts_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_slew 50
 set cts_max_skew 20
