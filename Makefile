@@ -186,8 +186,8 @@ spare-field-placed: place
 	  --report $(BUILD)/place/spare_field.txt
 
 # CI
-CI_STEPS := ci-flow equivalence scan-chains spare-field-placed model-test spare-field-test reset-random check-floorplan \
-  check-slvt check-pass-bus check-bumps check-grade-design signoff-early
+CI_STEPS := ci-flow equivalence scan-chains spare-field-placed model-test spare-field-test reset-random reset-sim-rtl \
+  check-gate-enables check-floorplan check-slvt check-pass-bus check-bumps check-grade-design signoff-early
 
 .PHONY: ci model-test spare-field-test
 ci: ci-checks

@@ -6,8 +6,9 @@
 # summary, and both grades and the release run must read SIGNOFF PASS.
 SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
-SIGNOFF_STEPS := picture macro-liberty signoff-run-1250 signoff-run-1125 own-checks-final spare-field scan-chains \
-  scan-chains-final scan-sim reset-sim key-residue ir-check-1250 ir-check-1125 setup-classes handoff release
+SIGNOFF_STEPS := picture macro-liberty signoff-run-1250 signoff-run-1125 own-checks-final check-gate-enables spare-field \
+  scan-chains scan-chains-final scan-sim reset-sim reset-sim-rtl key-residue ir-check-1250 ir-check-1125 setup-classes \
+  handoff release
 
 # Steps after the build must not start the flow again where it failed, so its targets count as made.
 SIGNOFF_FLOW := synth floorplan place cts route eco finish gds picture
