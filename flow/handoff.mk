@@ -20,7 +20,7 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DI
   $(foreach side,north south east west slice_above slice_below,$(HANDOFF_DIR)/pin_order_$(side).txt) \
   $(HANDOFF_HOLD) $(HANDOFF_DIR)/hold_summary.rpt $(HANDOFF_IR) $(HANDOFF_DIR)/scan_chains.tsv
 
-.PHONY: handoff handoff-views handoff-check
+.PHONY: handoff handoff-views handoff-check pass-window
 
 # The views of the final layout, with the IR reports of each grade.
 handoff: gds
@@ -76,6 +76,7 @@ handoff-views: $(foreach grade,$(GRADES),$(BUILD)/ir_$(grade)/ir_check.rpt)
 	done
 	@$(MAKE) --no-print-directory pin-order PIN_ORDER_STAGE= PIN_ORDER_DEF=$(FINAL)/$(TOP).def HANDOFF_DIR=$(HANDOFF_DIR)
 	@$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(HANDOFF_DIR)
+	@$(MAKE) --no-print-directory pass-window HANDOFF_DIR=$(HANDOFF_DIR)
 
 # CHECKS
 # The abstract and the pin order files are compared with the final DEF. At each corner the constraints of every mode
@@ -110,3 +111,11 @@ handoff-check:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "handoff-check: failed, logs in $(HANDOFF_WORK)"; exit 1; fi; \
 	echo "handoff-check: every view passed"
+
+# PASSING BUS WINDOW
+# How far the clk_core edge at the pins of the slice below may stray from that of the slice above, read from the
+# functional views at FF (hold) and SS (setup) of each grade. Every pass_out and pass_in bit must be in each view.
+pass-window:
+	@$(PYTHON) scripts/pass_window.py $(HANDOFF_DIR) --top $(TOP) --grades $(GRADES) --settings flow/settings.tcl \
+	  --rc $(PLATFORM_DIR)/setRC.tcl --grade-tcl constraints/grade.tcl --sdc constraints/func.sdc \
+	  --report $(HANDOFF_DIR)/pass_window.rpt
