@@ -808,66 +808,85 @@ Banks
 A bank of n flops with load rate e is gated where n x (1 - e) x 1.3 uW
 clearly exceeds a gate's 2.2 uW (design review, Power recovery, P4). Queues
 of entries take a gate per entry, since an entry loads about once a frame.
-Ordered by saving:
+71 gates clock 6,122 flops:
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Banks
+     - Gated banks
+     - Gates
      - Flops
-     - Rate
-   * - TX FIFO
-     - memory, a gate per entry
-     - 512
-     - about 1/62 per entry
-   * - Framer output
-     - queue_data and queue_flags, a gate per entry; xg_data
-     - 616
-     - under 0.04
-   * - Association table
-     - macro_wdata, read_word, write_back_pn
-     - 644
-     - under 0.01
    * - Frame input
-     - descriptor queues (llid, length, first line, SA) a gate per entry;
-       wr_data; descriptor and close registers
-     - 880
-     - under 0.01 per entry
-   * - Framer read and GCM control
-     - read queue and key-stream queue by entry; key, hash subkey
-     - 768
-     - under 0.01
-   * - Counters
-     - count and snapshot, a gate per counter
-     - 320
-     - under 0.01
-   * - Key load
-     - key, hash subkey, packet number
-     - 288
-     - about 0
+     - the 16 descriptor queue entries; the head and close descriptors, the
+       frame tag, the write data and the line pointers
+     - 21
+     - 980
+   * - Association table
+     - macro write data, read word, write-back packet number
+     - 3
+     - 644
+   * - GCM control
+     - frame key, hash subkey, mask, the two key-stream queue entries
+     - 5
+     - 651
+   * - Framer output
+     - the 8 queue entries (data and flags); the encoder word
+     - 9
+     - 624
+   * - TX FIFO
+     - the 8 entries
+     - 8
+     - 512
+   * - AHB registers (AHB clock)
+     - configuration, key and packet number staging, counter read-back
+     - 3
+     - 410
    * - AES core
      - state, round key, output block
-     - 384
-     - about 0.2
-   * - GHASH
-     - accumulator, operand
+     - 3
+     - 386
+   * - Counters
+     - count, snapshot
+     - 2
+     - 320
+   * - Key load
+     - key copy with its packet number and index; hash subkey
+     - 2
+     - 297
+   * - Framer read
+     - the two read queue entries
+     - 2
      - 256
-     - about 0.25
-   * - Framer build, pack, CRC, schedule
-     - cipher, carry, wr_data, residue, CRC registers, context
-     - 496
-     - under 0.1
-   * - AHB registers and command handshake (AHB clock)
-     - key word, counter read-back, read data, SCI, PN registers; request
-       and issued registers
-     - 720
-     - about 0
+   * - GHASH
+     - operand, accumulator
+     - 2
+     - 256
+   * - Framer build, pack and CRC
+     - cipher, carry, residue, write data, CRC word term, CRC, tail
+     - 7
+     - 403
+   * - Command handshake, AHB side (AHB clock)
+     - request and issued registers
+     - 2
+     - 186
+   * - Framer schedule
+     - frame context
+     - 1
+     - 116
    * - Command handshake, core side
-     - cfg_sci_mac, cfg_pn_threshold (loaded one register after the
-       synchronized request)
-     - 80
-     - about 0
+     - configuration (loaded one register after the synchronized request)
+     - 1
+     - 81
+
+Left on the free-running clock, besides the passing bus, the line path and
+the synchronizers: the frame buffer's SRAM write and read data registers and
+the frame input's registers, which load every cycle; the packer's input
+stage, whose load passes the word queue's room compare across three units
+in the same cycle; the AHB side's key request register, whose clear holds
+on nearly every idle cycle; the AHB read data; and the small control
+registers that hold by their own logic (state, pointers, valid bits, short
+counters).
 
 Gates and enables
 ~~~~~~~~~~~~~~~~~
@@ -945,7 +964,7 @@ Estimate
 
 With the load rates measured, the 5,964 flops of the candidate banks save
 about 7.3 mW of clock power (n x (1 - e) x 1.3 uW summed), less about
-0.2 mW for some 90 gates, and the leaf buffers behind them about 2 mW of the
+0.2 mW for some 100 gates with the copies that scan grouping makes, and the leaf buffers behind them about 2 mW of the
 tree's 7.45 mW: about 44 to 45 mW at the workload, inside 48.6 mW with room
 for the hold cells of a gated tree. The 1.125 GHz grade of the same layout
 should come near 40 mW. Lower power lowers the drop in both grades. Each
