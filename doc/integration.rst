@@ -12,6 +12,28 @@ These notes give what the chip needs to place, power, connect and test the
 eight slices and to sign them off together. Ports and registers are specified
 in the interface specification and the implementation in the plan.
 
+Release 2.1
+-----------
+
+Release 2.1 is a new full-layer layout with release 2.0's function. It gates
+the clocks of the register banks that load rarely, so that the 1.25 GHz
+grade draws 41.45 mW at the workload instead of 53.49 mW; the same GDS still
+serves both grades. At the boundary:
+
+- Nothing changes at the pins. Outline, macros, bump array, the pin order of
+  every edge and for both neighbours, the port budgets and the registers are
+  release 2.0's (the interface specification, Test).
+- Power and drop fall in both grades; see Power and Drop budget.
+- The clock insertion delay of ``clk_core`` grows by a gate stage on most
+  branches, and the views carry it; see Clocks and resets. The port
+  registers stay within the port skew that sign-off allows.
+- Scan is unchanged for the tester: 32 chains of 292 to 293 flops with 2
+  lockup latches, four groups, the same protocol. Every clock gate opens in
+  shift, because its test enable is ``scan_en``. The chain order file is new.
+- The hand-off views, hold reports and IR reports of both grades are new, and
+  the window of the passing bus across the channel now comes from the views
+  by ``make pass-window``; see Passing bus.
+
 Release 2.0
 -----------
 
@@ -303,27 +325,34 @@ by less than the shortest delay from the clock to ``pass_out`` of the slice
 above, beyond the hold time of ``pass_in`` of the slice below, both read from
 the timing views.
 
-We estimated that window by interpolating the arcs of the func views of the
-release 1.1 layout at the ``clk_core`` pins, for a clock slew of 20 ps and
-9.5 fF of wire and pin on each bit. The data slew at ``pass_in`` is taken as
-the slew that the same view gives at ``pass_out`` for that load. It is no
-timing run, and the chip's own timing of the channel decides:
+``make pass-window`` reads that window from the functional timing views of
+each grade (``scripts/pass_window.py``, report ``pass_window.rpt`` in the
+hand-off folder). It interpolates the views' arcs at the ``clk_core`` pin for
+a clock slew of 20 ps and 9.5 fF of wire and pin on each ``pass_out`` bit
+beyond the port's own capacitance, takes the data slew at ``pass_in`` as the
+slew that the view gives at ``pass_out`` for that load, and adds the Elmore
+delay of the 49.88 um M5 wire into the largest ``pass_in`` pin at SS. It is
+no timing run, and the chip's own timing of the channel decides. On the
+release 2.1 views:
 
-- At FF the least delay from the clock to any ``pass_out`` bit is 233 ps and
-  the largest hold time of any ``pass_in`` bit is 134 ps, so every bit leaves
-  at least 99 ps later than it must be held. With the 8 ps hold uncertainty,
-  the edge at the pin of the slice below may come up to about 91 ps after the
-  edge at the pin of the slice above.
-- At SS the slowest ``pass_out`` bit (531 ps) and the largest ``pass_in``
-  setup time (-17 ps) together need 514 ps from the pin of the slice above to
-  the setup of the slice below, and about 4 ps more in the wire. The edge at
-  the pin of the slice below may come up to about 344 ps before the edge at
-  the pin of the slice above.
+- At FF the least delay from the clock to any ``pass_out`` bit is 254.5 ps
+  (``pass_out[254]``) and the largest hold time of any ``pass_in`` bit is
+  166.2 ps (``pass_in[432]``), so every bit leaves at least 88.4 ps later
+  than it must be held. With the 8 ps hold uncertainty, the edge at the pin
+  of the slice below may come up to 80.4 ps after the edge at the pin of the
+  slice above, in both grades. Taken bit by bit, as the chip wires them, the
+  tightest bit (293) leaves 99.3 ps.
+- At SS the slowest ``pass_out`` bit (565.4 ps, ``pass_out[241]``) and the
+  largest ``pass_in`` setup time (-68.9 ps, ``pass_in[235]``) need 496.6 ps
+  from the pin of the slice above to the setup of the slice below, and 5.8
+  ps more in the wire. The edge at the pin of the slice below may come up to
+  273.7 ps before the edge at the pin of the slice above at 1.25 GHz, and
+  359.9 ps at 1.125 GHz.
 
+On the release 2.0 views the same script gave 91.9 ps late at FF and 254.6
+and 340.8 ps early at SS; release 1.1's hand estimate was 91 ps and 344 ps.
 The views leave far more room than the budgets, which bound any layout that
-meets them. The chip times the channel on the views of the release that it
-takes, with its own wire and clock; this window was not estimated again on
-the release 2.0 views.
+meets them.
 
 Clocks and resets
 -----------------
@@ -332,9 +361,13 @@ The three functional clocks are asynchronous to each other. The chip
 balances ``clk_core`` between neighbouring slices as above. Port budgets count
 from the mean arrival of the clock at the slice's registers, and the chip must
 allow for the insertion delay inside the slice that the timing views give.
-In release 2.0 the mean arrival of ``clk_core`` at the registers is 278 ps
-at SS, 211 ps at TT and 173 ps at FF, and the port registers lie within
-33.2 ps of it at SS (sign-off's port skew, against 40 ps), in both grades.
+In release 2.1, with the bank clock gates in the tree, the mean arrival of
+``clk_core`` at the registers is 327 ps at SS, 244 ps at TT and 198 ps at FF
+(278, 211 and 173 ps in release 2.0), and the port registers lie within
+29.8 ps of it at SS, 23.3 ps at TT and 19.6 ps at FF (sign-off's port skew,
+against 40 ps; the earliest is a north bus register), in both grades. The
+shift clocks of the four groups arrive 705 to 754 ps after the ``clk_core``
+pin at SS (means at the registers), against 599 to 629 ps in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -538,12 +571,13 @@ ideal source.
 - The origin of every slice sits on a VDD bump. A column placed one bump pitch
   off in x puts it on a VSS bump and swaps the rails.
 - The sign-off workload, which is the peak load of the requirements,
-  measured 53.49 mW at TT with the core at 1.25 GHz (18.67 mW of it in the
-  macros, counted at 1.333 and 3.333 mW each) and 48.61 mW at 1.125 GHz
-  (16.81 mW of macros, at 1.2 and 3.0 mW), in runs grade-1250 and
-  grade-1125 of release 2.0. At 1.25 GHz, 1.25 times the workload is 66.86
-  mW, or about 96 mA at 0.7 V over the eight VDD bumps. The 1.25 GHz grade
-  holds the workload under 57 mW.
+  measured 41.45 mW at TT with the core at 1.25 GHz (18.67 mW of it in the
+  macros, counted at 1.333 and 3.333 mW each) and 37.74 mW at 1.125 GHz
+  (16.81 mW of macros, at 1.2 and 3.0 mW), in runs gate-1250 and gate-1125
+  of release 2.1 (53.49 and 48.61 mW in release 2.0). At 1.25 GHz, 1.25
+  times the workload is 51.82 mW, or about 74 mA at 0.7 V over the eight
+  VDD bumps. The 1.25 GHz grade holds the workload under the 48.6 mW that
+  the line card's budget for eight slices allows.
 
 Drop budget
 ~~~~~~~~~~~
@@ -556,8 +590,8 @@ the chip's supply through the package, the bumps and the chip's own grid to
 those points must fit in what the chip's budget leaves after that 3%.
 
 Because the workload is the peak load, sign-off holds the drop at the
-workload itself to 2.4% of 0.7 V (3% divided by 1.25). On the release 2.0
-layout it measured 15.50 mV (2.21%) at 1.25 GHz and 14.09 mV (2.01%) at
+workload itself to 2.4% of 0.7 V (3% divided by 1.25). On the release 2.1
+layout it measured 12.77 mV (1.82%) at 1.25 GHz and 11.60 mV (1.66%) at
 1.125 GHz on the worst rail. Our own check of the same layout feeds both
 activities from both bump phases, at each grade's workload and macro power.
 The drops are measured at 0.7 V (TT), and each is given as a percentage of
@@ -570,37 +604,39 @@ The drops are measured at 0.7 V (TT), and each is given as a percentage of
      - Bumps
      - VDD drop (% of 0.7 V, % of 0.63 V)
      - VSS drop (% of 0.7 V, % of 0.63 V)
-   * - 1.25 times the workload at 1.25 GHz (66.86 mW)
+   * - 1.25 times the workload at 1.25 GHz (51.82 mW)
      - as signed off
-     - 17.85 mV (2.55%, 2.83%)
-     - 17.12 mV (2.45%, 2.72%)
-   * - 1.25 times the workload at 1.25 GHz (66.86 mW)
+     - 14.01 mV (2.00%, 2.22%)
+     - 14.64 mV (2.09%, 2.32%)
+   * - 1.25 times the workload at 1.25 GHz (51.82 mW)
      - VDD and VSS swapped
-     - 17.38 mV (2.48%, 2.76%)
-     - 16.44 mV (2.35%, 2.61%)
-   * - 1.25 times the workload at 1.125 GHz (60.76 mW)
+     - 14.18 mV (2.03%, 2.25%)
+     - 15.33 mV (2.19%, 2.43%)
+   * - 1.25 times the workload at 1.125 GHz (47.17 mW)
      - as signed off
-     - 16.17 mV (2.31%, 2.57%)
-     - 15.55 mV (2.22%, 2.47%)
-   * - 1.25 times the workload at 1.125 GHz (60.76 mW)
+     - 12.69 mV (1.81%, 2.01%)
+     - 13.29 mV (1.90%, 2.11%)
+   * - 1.25 times the workload at 1.125 GHz (47.17 mW)
      - VDD and VSS swapped
-     - 15.79 mV (2.26%, 2.51%)
-     - 14.89 mV (2.13%, 2.36%)
+     - 12.85 mV (1.84%, 2.04%)
+     - 13.93 mV (1.99%, 2.21%)
    * - scan shift
      - as signed off
-     - 5.72 mV (0.82%, 0.91%)
-     - 6.20 mV (0.89%, 0.98%)
+     - 5.69 mV (0.81%, 0.90%)
+     - 6.17 mV (0.88%, 0.98%)
    * - scan shift
      - VDD and VSS swapped
-     - 5.73 mV (0.82%, 0.91%)
-     - 6.03 mV (0.86%, 0.96%)
+     - 5.70 mV (0.81%, 0.90%)
+     - 6.00 mV (0.86%, 0.95%)
 
 The shift rows count the macros at the 1.25 GHz grade's power, the higher
-of the two. The slice therefore uses at most 17.85 mV of its 21.0 mV at
-1.25 GHz and 16.17 mV at 1.125 GHz, in either bump phase, which is within 3%
-of 0.63 V as well. The worst drop lies under the north edge, at the clock
-root near the ``clk_core`` pin and among the north bus registers at the
-east end, in both phases. The shift drop peaks over the table macros.
+of the two. The slice therefore uses at most 15.33 mV of its 21.0 mV at
+1.25 GHz and 13.93 mV at 1.125 GHz, in either bump phase (17.85 and 16.17
+mV in release 2.0), which is within 3% of 0.63 V as well. The worst
+functional drop lies at the south and north edges near the middle of the
+slice: the core clock root under the ``clk_core`` pin and the north bus
+registers on VDD, and buffers along the south edge on VSS. The shift drop
+peaks over the table macros.
 
 Test mode control
 -----------------
@@ -756,6 +792,14 @@ Hand-off views
      - both rails at both bump phases, each drop agreeing with its percentage
        and verdict, 20 cells ordered by drop, and every map listed, readable
        and of the size the report gives
+   * - Passing bus window
+     - ``pass_window.rpt``
+     - how far the ``clk_core`` edge at the slice below may come after (FF)
+       or before (SS) the edge at the slice above, for each grade, from the
+       functional views (see Passing bus)
+     - ``handoff``, ``pass-window``
+     - every ``pass_out`` and ``pass_in`` bit has its arcs in each of the
+       four functional views at SS and FF
 
 The timing views must be written without the input driving cells, because
 these add the clock port's driver to every arc and would show the chip better
@@ -778,7 +822,7 @@ in them.
 Hold at hand-off
 ~~~~~~~~~~~~~~~~
 
-The hold reports of the release 2.0 layout sum up as follows, with slack in
+The hold reports of the release 2.1 layout sum up as follows, with slack in
 ps. The functional views of both grades give the same figures, since hold
 does not depend on the period:
 
@@ -792,41 +836,45 @@ does not depend on the period:
      - Failing endpoints
    * - func_1250, func_1125
      - SS
-     - +22.4
+     - +21.2
      - 0
      - 0
    * - func_1250, func_1125
      - FF
-     - +3.8
+     - +1.9
      - 0
      - 0
    * - shift
      - SS
-     - +22.4
+     - +8.4
      - 0
      - 0
    * - shift
      - FF
-     - +7.0
+     - +4.1
      - 0
      - 0
    * - capture
      - SS
-     - +22.4
+     - +21.2
      - 0
      - 0
    * - capture
      - FF
-     - +3.8
+     - +1.9
      - 0
      - 0
 
-Sign-off of the same layout found +21.1 ps at SS and +5.0 ps at FF. In func
-and capture at FF the binding path runs from ``pass_in[197]`` to its north
-register, and at SS, as in shift at both corners, a scan hop between two
-key-load registers (``u_key_load.key[18]`` to ``key[30]``). The handed-off
-constraints fix the port budgets' reference register, which at FF gives the
-bus input 1.2 ps less than sign-off's own pick. Hold at the macro pins rests
+Sign-off of the same layout found +20.1 ps at SS and +2.8 ps at FF. In func
+and capture at FF the binding paths run from ``pass_in`` bits to their
+north registers (``pass_in[417]`` +1.9 ps, ``pass_in[432]`` +1.9 ps), at SS
+from a scan hop between two key-load registers (``u_key_load.key[56]`` to
+``key[55]``), and in shift from a ``scan_in`` port to the first flop of its
+chain (``scan_in[22]`` at SS, ``scan_in[20]`` at FF). The
+handed-off constraints fix the port budgets' reference register, which at
+FF gives the bus inputs about 1 ps less than sign-off's own pick; these
+hold figures are under the 5 ps that the flow aims at, and the chip's
+timing of the bus with its own clock decides. Hold at the macro pins rests
 on the macros' typical-only views with a 10% derate, so its slack is an
 estimate.
 

@@ -353,6 +353,54 @@ and are estimates.
      -
      - 0
      - 52,318 placed cells, 2,913 hold cells, 660 spares
+   * - measure-2.0
+     - 16
+     - bank power of the release 2.0 layout from sign-off's power table
+       and activity (scripts/bank_power.py, power_banks_2_0.tsv)
+     -
+     -
+     -
+     -
+     -
+     - 9,373 flops, 16.47 mW
+   * - tree-1
+     - 16
+     - trial: release 2.0 RTL, tree sized by load, to the tree (4 threads)
+     - +39.1 (flow, after repair)
+     - 0
+     - -75.7 (flow, SS, before hold repair)
+     -
+     -
+     - 52.31 mW after the tree (flow estimate)
+   * - gate-1
+     - 16
+     - gated RTL, tree sized by load, whole flow at 0.8 ns (the release
+       2.1 layout)
+     - +49.3 (flow, SS)
+     - 0
+     - +5.8 (flow, FF)
+     - 0
+     - 0
+     - 53,071 placed cells; 41.85 mW (flow estimate)
+   * - gate-1250
+     - 16
+     - sign-off of gate-1 at 1.25 GHz with --record; all passed but the
+       stale pending row of the power goal, then removed
+     - +46.2 (sign-off, at 0.8 ns)
+     - 0
+     - +2.8 (sign-off, FF)
+     -
+     - 0
+     - 41.45 mW, 24,319 um2
+   * - gate-1125
+     - 16
+     - sign-off of gate-1 at 1.125 GHz with --record
+     - +132.4 (sign-off, at 0.889 ns)
+     - 0
+     - +2.8 (sign-off, FF)
+     -
+     - 0
+     - 37.74 mW, 24,319 um2
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
@@ -362,12 +410,14 @@ checks), r12_table_root.rst, release_1_1.rst, port_timing.rst (the flow's
 port budgets against sign-off) and change_1_2.rst (the functional change of
 release 1.2, change-1 to change-5), spares_1_3.rst (the spare field of
 release 1.3, spares-1), metal_1_3.rst (its metal-only ECO, metal-1 and
-metal-2) and release_2_0.rst (the 1.25 GHz speed grade, baseline-1 to
-release-2.0). A second full run
+metal-2), release_2_0.rst (the 1.25 GHz speed grade, baseline-1 to
+release-2.0) and release_2_1.rst (the power recovery at 1.25 GHz,
+measure-2.0 to release-2.1), with gating_checks.rst (the reset, key-residue
+and gate enable checks, and how each failed on a bad input). A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and
 by make hold-classes. The layout picture is alcor_dstx.png, of the release
-2.0 layout, and the hand-off excerpts with the drop maps are
-handoff_excerpts.txt and handoff_ir_*.png, now those of the release 2.0
+2.1 layout, and the hand-off excerpts with the drop maps are
+handoff_excerpts.txt and handoff_ir_*.png, now those of the release 2.1
 layout at 1.25 GHz.

@@ -1,31 +1,31 @@
 name,figure,value
 alcor_dstx,bench_pass_latency_cycles,2
 alcor_dstx,bench_underrun_blocks,0
-alcor_dstx,cell_area_um2,7580.05
+alcor_dstx,cell_area_um2,7714.39
 alcor_dstx,core_area_um2,24319.4
 alcor_dstx,die_area_um2,24319.4
 alcor_dstx,excepted_endpoints,3326
 alcor_dstx,exceptions,36
-alcor_dstx,hold_slack_ns,0.004976
+alcor_dstx,hold_slack_ns,0.002833
 alcor_dstx,max_delays_ns,7.22223
 alcor_dstx,period_ns,0.88889
-alcor_dstx,power_mw,48.6099
-alcor_dstx,setup_slack_ns,0.129352
-alcor_dstx,synth_cells,45129
-alcor_dstx,timed_endpoints,50274
-alcor_dstx,wire_length_um,448236
+alcor_dstx,power_mw,37.7368
+alcor_dstx,setup_slack_ns,0.132411
+alcor_dstx,synth_cells,45143
+alcor_dstx,timed_endpoints,50491
+alcor_dstx,wire_length_um,444988
 alcor_dstx_1250,bench_pass_latency_cycles,2
 alcor_dstx_1250,bench_underrun_blocks,0
-alcor_dstx_1250,cell_area_um2,7580.05
+alcor_dstx_1250,cell_area_um2,7714.39
 alcor_dstx_1250,core_area_um2,24319.4
 alcor_dstx_1250,die_area_um2,24319.4
 alcor_dstx_1250,excepted_endpoints,3326
 alcor_dstx_1250,exceptions,36
-alcor_dstx_1250,hold_slack_ns,0.004976
+alcor_dstx_1250,hold_slack_ns,0.002833
 alcor_dstx_1250,max_delays_ns,7.13334
 alcor_dstx_1250,period_ns,0.8
-alcor_dstx_1250,power_mw,53.487
-alcor_dstx_1250,setup_slack_ns,0.043132
-alcor_dstx_1250,synth_cells,45129
-alcor_dstx_1250,timed_endpoints,50274
-alcor_dstx_1250,wire_length_um,448236
+alcor_dstx_1250,power_mw,41.452
+alcor_dstx_1250,setup_slack_ns,0.046191
+alcor_dstx_1250,synth_cells,45143
+alcor_dstx_1250,timed_endpoints,50491
+alcor_dstx_1250,wire_length_um,444988
