@@ -249,6 +249,11 @@ Own checks on gate-1
 - Key residue: 0 of 1,568 key bits left after a zeroize, after a zeroize
   with the key load idle, and after a core reset.
 - Gate enables: 196 registers behind the 71 bank gates proved.
+- Pin order: the six pin order files of the hand-off (four edges and both
+  neighbours) are byte for byte those of release 2.0's hand-off.
+- Macro clock lead after the tree: at least 123.3 ps at SS and 71.1 ps at
+  FF against the 80 and 45 ps asked (release 2.0: 42.5 ps at FF on the
+  flow's timer); the flops behind the gates are clocked later.
 - Setup classes at SS: no endpoint under +25 ps in either grade (worst
   +41.4 ps at 1.25 GHz and +127.6 ps at 1.125 GHz on the flow's timer).
 

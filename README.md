@@ -116,7 +116,12 @@ stays. Power by group for each layout attempt is in runs/release_2_1.rst.
 ## Open items
 
 - Hold at FF is +2.8 ps at sign-off (`pass_in[432]`), under the 5 ps that
-  the flow aims at, which it read as +5.8 ps on the same layout.
+  the flow aims at, which it read as +5.8 ps on the same layout; the
+  hand-off's own hold reports read +1.9 ps there, since the handed-off
+  constraints fix the port budgets' reference register.
+- The four-state reset check covers the 1,239 gated flops that have a
+  synchronous reset; the other gated flops hold data without a reset, as
+  they did ungated, and are not expected to be known after reset.
 - The bank-hold assertions of the gated modules hold from the first reset
   on; from a random start they can fire in the cycles before the reset
   reaches a unit, so the bench's reset runs from random starts drop them
