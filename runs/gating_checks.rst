@@ -134,7 +134,10 @@ What is not covered
   a register that is cleared only by a functional clear, is not in the list.
   Such a register is covered by the key-residue unload where it holds key
   material.
-- No gated netlist from synthesis of the release 2.1 RTL has been run yet.
+- On the release 2.1 layout (gate-1) both reset runs checked 1,239 gated
+  flops with a synchronous reset (108 gates other than the shift gates in
+  the final netlist, 73 in the synthesized one), all known, and the key
+  residue found 0 of 1,568 key bits in all three passes.
 
 Gate enables
 ------------
