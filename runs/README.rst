@@ -401,6 +401,16 @@ and are estimates.
      -
      - 0
      - 37.74 mW, 24,319 um2
+   * - release-2.1
+     - 16
+     - make signoff from a clean checkout at 1851bdd: both grades and
+       --release on the 1.25 GHz configuration; SIGNOFF PASS all three
+     - +46.2 (sign-off, at 0.8 ns)
+     - 0
+     - +2.8 (sign-off, FF)
+     -
+     - 0
+     - 53,071 placed cells, 3,315 hold cells, 112 clock gates; 41.45 mW
 
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and

@@ -266,3 +266,18 @@ in func and capture (``pass_in[417]``, ``pass_in[432]``), +8.4 and +4.1 ps
 in shift. The passing bus window from the new views: the slice below may be
 clocked up to 80.4 ps after the slice above (FF, both grades) and up to
 273.7 ps (1.25 GHz) or 359.9 ps (1.125 GHz) before it (SS).
+
+Release run (release-2.1)
+-------------------------
+
+``make signoff`` in a clean clone of 1851bdd with an empty build folder and
+the lock folder beside it, on 8 threads: every step passed in 130 minutes
+(release_2_1.txt). The layout built from RTL has a final DEF byte-identical
+to that of gate-1. SIGNOFF PASS for ``signoff/alcor_dstx_1250.toml`` (29
+checks, record included), for ``signoff/alcor_dstx.toml`` (29 checks) and
+for ``--release`` on the 1.25 GHz configuration; every own step passed
+(floorplan, SLVT, passing bus, bumps, gate enables, spare field, chains
+placed and final, scan shift simulation, reset simulation of the netlist
+and the RTL, key residue, IR in both grades, setup classes, hand-off with
+all its checks and the passing bus window). CI on a clean clone of the same
+commit with an empty HOME: 16 passed, 0 failed in 15 minutes.

@@ -23,10 +23,13 @@ The one final layout is signed off in both grades:
 `signoff/alcor_dstx_1250.toml` (with the power goal) and
 `signoff/alcor_dstx.toml` (runs gate-1250 and gate-1125 in
 runs/release_2_1.rst, on the layout built from the inputs of commit
-2c41142, which later commits keep).
-The run of `make signoff` from a clean checkout that names the release
-commit is recorded in runs/release_2_1.rst once made; until then release
-2.0 (commit 2e3969d) is the last release so built.
+2c41142, which later commits keep). **Release 2.1** is commit 1851bdd: from
+a clean checkout with an empty build folder, `make signoff` built the layout
+(its final DEF byte-identical to that of gate-1250), passed every step in
+130 minutes on 8 threads, and gave SIGNOFF PASS in both grades (29
+checks each, record included) and for `--release` on the 1.25 GHz
+configuration (run release-2.1). Later commits touch only README, runs/ and
+the integration notes.
 
 Releases 1.0 to 2.0 build from their own commits (see Building).
 
@@ -187,6 +190,7 @@ link to a folder outside the checkout if you want results kept apart.
 
 | Release | Commit | Command, in a checkout of its own with an empty build folder |
 |---|---|---|
+| 2.1 | 1851bdd | `make signoff` |
 | 2.0 | 2e3969d | `make signoff` |
 | 1.3 | c38eae8 | `make signoff` (or `make metal-gds`) |
 | 1.2 | b646bca | `make signoff` (or `make change-gds`) |
