@@ -19,7 +19,7 @@ equivalence: place
 	@STAGE_DB=$(BUILD)/place/$(TOP).odb NETLIST_OUT=$(EQ_RUN)/placed.v $(call layout,flow/netlist.tcl) > $(EQ_RUN)/netlist.log 2>&1
 	@$(SYNTHESIS) ref --top $(TOP) --all-boxes $(foreach lib,$(EQ_LIBERTY),--lib $(lib)) -o $(EQ_RUN)/reference.v \
 	  --findings $(EQ_RUN)/findings.txt $(RTL) > $(EQ_RUN)/reference.log 2>&1
-	@$(call EQ_JOB,rtl) --golden $(EQ_RUN)/reference.v --candidate $(NETLIST) --hints $(realpath $(BUILD))/synth/stages \
+	@$(call EQ_JOB,rtl) --golden $(EQ_RUN)/reference.v --candidate $(NETLIST) --hints $(realpath $(SHARED_BUILD))/synth/stages \
 	  --wall 600
 	@$(call EQ_JOB,layout) --golden $(NETLIST) --candidate $(EQ_RUN)/placed.v --wall 300
 	@failed=0; \
