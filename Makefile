@@ -3,7 +3,19 @@ include tools/equivalence.mk
 include tools/simulation.mk
 
 TOP := alcor_dstx
-BUILD := build
+
+# SLICE
+# Each slice outline builds in a build folder of its own: the standard slice in build, the narrow one in
+# build/narrow. Both place the one synthesized netlist, which stays in build/synth.
+DESIGN := standard
+DESIGNS := standard narrow
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN is $(DESIGN), not one of $(DESIGNS))
+endif
+SHARED_BUILD := build
+BUILD := $(if $(filter standard,$(DESIGN)),build,build/$(DESIGN))
+SLICE_SETTINGS := flow/slice_$(DESIGN).tcl
+PIN_SITES := flow/$(if $(filter standard,$(DESIGN)),pin_sites.tsv,pin_sites_$(DESIGN).tsv)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x128 fakeram7_256x34
@@ -20,11 +32,11 @@ SYNTH_PARAMETERS :=
 
 RTL := $(sort $(wildcard rtl/*.sv))
 FUNC_CONSTRAINTS := constraints/func.sdc constraints/grade.tcl constraints/common.sdc /opt/signoff/sdc.tcl
-SETUP := flow/setup.tcl flow/settings.tcl $(LAYOUT_HOOKS)
+SETUP := flow/setup.tcl flow/settings.tcl $(SLICE_SETTINGS) $(LAYOUT_HOOKS)
 SCENES := flow/scenes.tcl $(wildcard constraints/*.sdc) constraints/grade.tcl /opt/signoff/sdc.tcl
 SCAN := $(filter-out flow/scan_reorder.tcl,$(sort $(wildcard flow/scan_*.tcl flow/scan_*.py)))
 
-export TOP PLATFORM_DIR MACROS VTS THREADS SYNTH_PARAMETERS GRADE
+export TOP DESIGN PLATFORM_DIR MACROS VTS THREADS SYNTH_PARAMETERS GRADE
 export CONSTRAINTS_DIR := constraints
 export RTL_FILES := $(RTL)
 
@@ -35,24 +47,26 @@ STAMP = $(PYTHON) flow/stamp.py $(BUILD)/$(1)/inputs.sha256 $(BUILD)/$(1)/$(1).l
 all: place
 
 # SYNTHESIS
-NETLIST := $(BUILD)/synth/$(TOP).v
+NETLIST := $(SHARED_BUILD)/synth/$(TOP).v
 
 synth:
-	@mkdir -p $(BUILD)/synth
-	@SYNTH_DIR=$(BUILD)/synth SYNTH_SDC=constraints/func.sdc \
-	$(call STAMP,synth) --inputs $(RTL) $(SYNTHESIS_SCRIPT) $(FUNC_CONSTRAINTS) \
+	@mkdir -p $(SHARED_BUILD)/synth
+	@SYNTH_DIR=$(SHARED_BUILD)/synth SYNTH_SDC=constraints/func.sdc \
+	$(PYTHON) flow/stamp.py $(SHARED_BUILD)/synth/inputs.sha256 $(SHARED_BUILD)/synth/synth.log --inputs $(RTL) $(SYNTHESIS_SCRIPT) $(FUNC_CONSTRAINTS) \
 	  --outputs $(NETLIST) --settings "$(SYNTHESIS_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(SYNTH_PARAMETERS)" "$(GRADE)" \
 	  -- $(synthesize)
-	@$(PYTHON) flow/cell_counts.py $(NETLIST) > $(BUILD)/synth/units.txt
-	@cat $(BUILD)/synth/units.txt
+	@$(PYTHON) flow/cell_counts.py $(NETLIST) > $(SHARED_BUILD)/synth/units.txt
+	@cat $(SHARED_BUILD)/synth/units.txt
 
 # FLOORPLAN
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 
+# Every edge must have a free pin site for each of its pins between the straps, or the floorplan stops here.
 floorplan: synth
 	@mkdir -p $(BUILD)/floorplan
+	@$(PYTHON) scripts/pin_sites.py count
 	@NETLIST=$(NETLIST) STAGE_DIR=$(BUILD)/floorplan \
-	$(call STAMP,floorplan) --inputs $(NETLIST) $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pin_sites.tsv flow/power_grid.tcl \
+	$(call STAMP,floorplan) --inputs $(NETLIST) $(SETUP) flow/floorplan.tcl flow/pins.tcl $(PIN_SITES) flow/power_grid.tcl \
 	  $(FUNC_CONSTRAINTS) --outputs $(FLOORPLAN_DB) $(BUILD)/floorplan/$(TOP).def \
 	  --settings "$(LAYOUT_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(GRADE)" \
 	  -- $(call layout,flow/floorplan.tcl)
@@ -143,7 +157,7 @@ checks: place
 ci-flow: checks
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/checks $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
+	rm -rf $(SHARED_BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/checks $(BUILD)/cts $(BUILD)/route $(BUILD)/eco \
 	  $(FINAL)
 
 # HAND-OFF
@@ -169,6 +183,9 @@ model-test:
 spare-field-test:
 	@$(PYTHON) -m pytest -q -p no:cacheprovider tests/spare_field
 
+pin-sites-test:
+	@$(PYTHON) -m pytest -q -p no:cacheprovider tests/pin_sites
+
 # SPARE FIELD
 # The placement stage puts the field in (flow/spares.tcl). Its check measures the farthest standard-cell site from
 # an unused spare of each function, and the field's share of the placed instances (plan, Spare field), on the
@@ -186,10 +203,12 @@ spare-field-placed: place
 	  --report $(BUILD)/place/spare_field.txt
 
 # CI
-CI_STEPS := ci-flow equivalence scan-chains spare-field-placed model-test spare-field-test reset-random reset-sim-rtl \
-  check-gate-enables check-floorplan check-slvt check-pass-bus check-bumps check-grade-design signoff-early
+CI_STEPS := ci-flow equivalence scan-chains spare-field-placed model-test spare-field-test pin-sites-test reset-random \
+  reset-sim-rtl check-gate-enables check-floorplan check-slvt check-pass-bus check-bumps check-grade-design signoff-early \
+  $(addprefix narrow:,ci-flow scan-chains spare-field-placed check-floorplan check-slvt check-pass-bus check-bumps \
+  signoff-early)
 
-.PHONY: ci model-test spare-field-test
+.PHONY: ci model-test spare-field-test pin-sites-test
 ci: ci-checks
 
 # SCAN CHECKS

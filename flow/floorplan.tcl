@@ -38,11 +38,16 @@ if {[llength $tables] != 9} {
 }
 lassign [master_size $table_master] table_width table_height
 set table_field_x [expr {$die_width - $line_band_width - 3 * $table_width - 2 * $table_channel}]
+switch -- $table_field_align {
+    south { set table_field_y 0.0 }
+    centre { set table_field_y [on_grid [expr {($die_height - 3 * $table_height - 2 * $table_gap) / 2}] 0.048] }
+    default { error "table_field_align must be south or centre, not $table_field_align" }
+}
 set index 0
 foreach name $tables {
     set column [expr {$index / 3}]
     set x [on_grid [expr {$table_field_x + $column * ($table_width + $table_channel)}] $site_width]
-    set y [expr {($index % 3) * ($table_height + $table_gap)}]
+    set y [expr {$table_field_y + ($index % 3) * ($table_height + $table_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0
     incr index
 }

@@ -81,15 +81,15 @@ proc pin_track {edge layer want} {
 set bus_width [llength [get_ports pass_in*]]
 set bus_step [expr {$die_width / $bus_width}]
 for {set bit 0} {$bit < $bus_width} {incr bit} {
-    set x [pin_track top $bus_pin_layer [expr {($bit + 0.5) * $bus_step}]]
+    set x [pin_track north $bus_pin_layer [expr {($bit + 0.5) * $bus_step}]]
     place_pin -pin_name pass_in\[$bit\] -layer $bus_pin_layer -location [list $x $die_height] -force_to_die_boundary
     place_pin -pin_name pass_out\[$bit\] -layer $bus_pin_layer -location [list $x 0.0] -force_to_die_boundary
 }
 
 # CORE CLOCK AND RESET
-set centre [pin_track top $top_pin_layer [expr {$die_width / 2}]]
+set centre [pin_track north $top_pin_layer [expr {$die_width / 2}]]
 place_pin -pin_name clk_core -layer $top_pin_layer -location [list $centre $die_height] -force_to_die_boundary
-set x [pin_track top $top_pin_layer [expr {$centre + 10 * $top_track_pitch}]]
+set x [pin_track north $top_pin_layer [expr {$centre + 10 * $top_track_pitch}]]
 place_pin -pin_name rst_core_n -layer $top_pin_layer -location [list $x $die_height] -force_to_die_boundary
 
 # SCAN PORTS
@@ -100,10 +100,10 @@ for {set group 0} {$group < 4} {incr group} {
     set x [expr {($group + 0.5) * $die_width / 4 - 8 * $scan_step}]
     for {set chain 0} {$chain < 8} {incr chain} {
         set bit [expr {8 * $group + $chain}]
-        set at [pin_track top $top_pin_layer $x]
+        set at [pin_track north $top_pin_layer $x]
         place_pin -pin_name scan_in\[$bit\] -layer $top_pin_layer -location [list $at $die_height] -force_to_die_boundary
         set x [expr {$x + $scan_step}]
-        set at [pin_track top $top_pin_layer $x]
+        set at [pin_track north $top_pin_layer $x]
         place_pin -pin_name scan_out\[$bit\] -layer $top_pin_layer -location [list $at $die_height] -force_to_die_boundary
         set x [expr {$x + $scan_step}]
     }
@@ -117,19 +117,23 @@ lassign [macro_span $frame_buffer_master] - buffer_low - buffer_high
 set frame_step [expr {($buffer_high - $buffer_low) / [llength $frame_ports]}]
 set y [expr {$buffer_low + $frame_step / 2}]
 foreach name $frame_ports {
-    set at [pin_track left $side_pin_layer $y]
+    set at [pin_track west $side_pin_layer $y]
     place_pin -pin_name $name -layer $side_pin_layer -location [list 0.0 $at] -force_to_die_boundary
     set y [expr {$y + $frame_step}]
 }
 
 # LINE, AHB AND TEST PINS
-# The slice's site on the line card fixes these. They keep the places that the pin placer gave them in release 1.3,
-# listed in pin_sites.tsv, so that the neighbours see the same pin order at every edge.
-set sites [open [file join [file dirname [info script]] pin_sites.tsv]]
+# The slice's site on the line card fixes these, in the slice's site table. The standard slice keeps the places
+# that the pin placer gave them in release 1.3, so that the neighbours see the same pin order at every edge. The
+# narrow slice's table gives wanted places, and each pin takes the free track nearest to its place.
+set sites [open [file join [file dirname [info script]] $pin_sites]]
 set placed 0
 foreach line [split [read $sites] \n] {
     if {$line eq "" || [string match #* $line]} continue
     lassign [split $line \t] name side layer at
+    if {!$pin_sites_exact} {
+        set at [pin_track $side $layer $at]
+    }
     switch -- $side {
         north { set location [list $at $die_height] }
         south { set location [list $at 0.0] }

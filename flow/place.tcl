@@ -20,7 +20,7 @@ buffer_ports -inputs -outputs
 
 # PASSING BUS REGISTERS
 # The register behind each pass_in pin and the one before each pass_out pin are held in the first rows inside
-# their edge. Along the south edge the table macros take the middle of the strip.
+# their edge. Where the table field reaches the south edge, its macros take the middle of that strip.
 proc edge_registers {name boxes registers} {
     set region [odb::dbRegion_create $::block $name]
     $region setRegionType INCLUSIVE
@@ -47,10 +47,14 @@ set south [lmap cell [get_fanin -to [get_ports pass_out*] -startpoints_only -onl
 set strip [expr {$bus_rows * $row_height}]
 edge_registers pass_north [list [list 0 [expr {$die_height - $strip}] $die_width $die_height]] $north
 
-lassign [macro_span $table_master] field_west - field_east
+lassign [macro_span $table_master] field_west field_south field_east
 set field_west [expr {$field_west - $macro_halo}]
 set field_east [expr {$field_east + $macro_halo}]
-edge_registers pass_south [list [list 0 0 $field_west $strip] [list $field_east 0 $die_width $strip]] $south
+if {$field_south - $macro_halo < $strip} {
+    edge_registers pass_south [list [list 0 0 $field_west $strip] [list $field_east 0 $die_width $strip]] $south
+} else {
+    edge_registers pass_south [list [list 0 0 $die_width $strip]] $south
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

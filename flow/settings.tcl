@@ -6,23 +6,10 @@ set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
 
-# OUTLINE
-# Synthesis with GHASH_DIGIT 16 gives 12,153.4 um2, of which the macros' Liberty views take 6,041.2, so the cells
-# take 6,112.2 um2. Each of the 9,238 flops that the scan step swaps grows by 0.0729 um2 (SDFHx1 against
-# DFFHQNx1), which adds 673.5 um2. With the 6,184.5 um2 that the macros' outlines cover, 53% utilization needs a
-# core of (6,785.7 + 6,184.5) / 0.53 = 24,472.1 um2.
-#
-# The height is 150.12 um (556 rows). The bumps lie on a 50 um checkerboard from the die origin, so rows of bumps
-# at y = 0, 50, 100 and 150 all fall on the die and no corner is far from a feed. Slices stack with a 49.88 um
-# routing channel, which makes the slice pitch 200 um, four bump pitches, so every slice sees the bumps as this one
-# does. The width is fixed at 162.00 um (3,000 sites), which the same sum gave at the first synthesis with
-# GHASH_DIGIT 16. The netlist has grown since, so the starting utilization is 12,970.2 / (162.00 x 150.12) = 53.3%.
-# The aspect ratio is 1.08. Core and die are the same box.
-set die_height 150.12
-set die_width 162.00
-
-# Slices stack with this channel between them, so that die height and channel make a pitch of 200 um.
-set channel_height 49.88
+# SLICE
+# The outline, macro field, bumps and pin sites of the slice that DESIGN names: standard (162.00 x 150.12 um) or
+# narrow (136.89 x 177.66 um, for slice columns at most 137 um wide).
+source [file join [file dirname [info script]] slice_$::env(DESIGN).tcl]
 
 # MACROS
 # Frame buffer, band 0: FB0 flush with the west edge, FB1 east of it beyond a channel for FB0's pins. Both are
@@ -31,14 +18,13 @@ set channel_height 49.88
 set frame_buffer_master fakeram_256x128
 set frame_buffer_channel 10.0
 
-# Association table, band 2: three columns of three macros flush with the south edge, pins facing west. Each
-# column's pins face an 8 um channel, or the rows of band 1 for the first column. The field ends the width of
-# band 3 short of the east edge. Macros of a column stand three rows apart, because the clock pin sits in the top
+# Association table, band 2: three columns of three macros, pins facing west. Each column's pins face an 8 um
+# channel, or the rows of band 1 for the first column. The field ends the width of band 3 short of the east edge,
+# and the slice sets its height. Macros of a column stand three rows apart, because the clock pin sits in the top
 # corner of each macro and abutting macros left wires at one pin too close to the next macro.
 set table_master fakeram7_256x34
 set table_channel 8.0
 set table_gap 0.81
-set line_band_width 25.0
 
 # Macros keep rows this far away. Row pieces narrower or lower than the row limit get no tap, so they are dropped
 # and the channels between macros stay free of cells.
@@ -76,15 +62,19 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 2.7
+set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
+set m6_offset 0.513
 set m7_width 0.288
 set m7_spacing 0.096
 set m7_pitch 10.8
+set m7_offset 1.2
 set mesh_width 0.48
 set mesh_spacing 0.04
 set mesh_pitch 1.04
+set mesh_offset 0.02
 
 # pdngen's default cut pitches break the via spacing rules above M6.
 set m6_m7_cut_pitch {0.34 0.08}

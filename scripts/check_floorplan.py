@@ -55,6 +55,11 @@ def check_outline(verdicts, design, settings):
     aspect = max(width, height) / min(width, height)
     verdicts.item("aspect", aspect <= MOST_ASPECT, f"{aspect:.3f}, at most {MOST_ASPECT}")
 
+    most_width = settings.get("most_die_width")
+    if most_width is not None:
+        verdicts.item("width", isinstance(most_width, float) and width <= most_width + EPSILON,
+                      f"{width:.3f} um, at most {most_width} um for the slice column")
+
     channel = settings.get("channel_height")
     if not isinstance(channel, float):
         verdicts.item("slice_pitch", False, "flow settings give no channel_height")
@@ -160,6 +165,9 @@ def check_macros(verdicts, design, masters, settings):
 
     # ASSOCIATION TABLE
     faults = []
+    align = settings.get("table_field_align")
+    if align not in ("south", "centre"):
+        faults.append(f"flow settings give table_field_align {align}, not south or centre")
     columns = defaultdict(list)
     for name in tables:
         columns[round(boxes[name][0], 3)].append(name)
@@ -174,10 +182,16 @@ def check_macros(verdicts, design, masters, settings):
             if any(abs(upper[1] - lower[3] - gap) > 0.01 for lower, upper in zip(stack, stack[1:])):
                 faults.append(f"column at x {x:.3f} is not one stack with {gap:g} um between its macros")
             bottom, top = stack[0][1], stack[-1][3]
-            if near(bottom, die[1]):
-                other = die[3] - top
+            below, above = bottom - die[1], die[3] - top
+            if align == "centre":
+                if abs(below - above) > 0.1:
+                    faults.append(f"column at x {x:.3f} leaves {below:.2f} um below and {above:.2f} um above, not centred")
+                    continue
+                other = min(below, above)
+            elif near(bottom, die[1]):
+                other = above
             elif near(top, die[3]):
-                other = bottom - die[1]
+                other = below
             else:
                 faults.append(f"column at x {x:.3f} touches neither the north nor the south edge")
                 continue
@@ -190,7 +204,8 @@ def check_macros(verdicts, design, masters, settings):
         for name in tables:
             if sides[name] != "west":
                 faults.append(f"{name} has its pins facing {sides[name]}")
-    verdicts.item("table", not faults, "; ".join(faults[:4]) or "three columns of three, flush with an edge, pins west, channels as set")
+    placed = "centred in height" if align == "centre" else "flush with an edge"
+    verdicts.item("table", not faults, "; ".join(faults[:4]) or f"three columns of three, {placed}, pins west, channels as set")
 
     # OVERLAP AND DIE
     faults = [f"{name} outside the die" for name, box in boxes.items()

@@ -1,11 +1,13 @@
 # SIGN-OFF CONFIGURATIONS
-# One for each speed grade, on the same layout: alcor_dstx_1250.toml at 1.25 GHz, the grade that the layout is
-# built for, and alcor_dstx.toml at 1.125 GHz. grade_config and grade_signoff_out name a grade's file and run folder.
-grade_config = signoff/$(TOP)$(if $(filter 1250,$(1)),_1250).toml
-grade_signoff_out = $(BUILD)/signoff/$(TOP)$(if $(filter 1250,$(1)),_1250)
+# One for each slice and speed grade, on the slice's one layout: alcor_dstx_1250.toml at 1.25 GHz, the grade that
+# the layout is built for, and alcor_dstx.toml at 1.125 GHz, with _narrow after the top's name for the narrow
+# slice. grade_config and grade_signoff_out name a grade's file and run folder.
+SLICE_NAME := $(TOP)$(if $(filter standard,$(DESIGN)),,_$(DESIGN))
+grade_config = signoff/$(SLICE_NAME)$(if $(filter 1250,$(1)),_1250).toml
+grade_signoff_out = $(BUILD)/signoff/$(SLICE_NAME)$(if $(filter 1250,$(1)),_1250)
 SIGNOFF_CONFIG := $(call grade_config,$(GRADE))
-# Ports, macros, power sources, scan and crossings, shared by both grades
-SIGNOFF_COMMON := signoff/$(TOP).common.toml
+# The slice's bump feeds, which both grades share
+SIGNOFF_SOURCES := signoff/$(SLICE_NAME).sources.toml
 SIGNOFF_CORES ?= 4
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(TOP).def
 PLACED_DEF := $(BUILD)/place/$(TOP).def
@@ -17,9 +19,9 @@ LAYOUT_DEF ?= $(PLACED_DEF)
 
 # MACRO VIEWS FOR POWER
 # Copies of the kit's SRAM views with internal and leakage power at zero, for sign-off's power and IR checks.
-MACRO_LIBS := $(BUILD)/lib/fakeram_256x128.lib $(BUILD)/lib/fakeram7_256x34.lib
+MACRO_LIBS := $(SHARED_BUILD)/lib/fakeram_256x128.lib $(SHARED_BUILD)/lib/fakeram7_256x34.lib
 
-$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_liberty.py
+$(SHARED_BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_liberty.py
 	@$(PYTHON) scripts/macro_liberty.py $< $@
 
 macro-liberty: $(MACRO_LIBS)
@@ -35,7 +37,7 @@ check-pass-bus:
 	@$(PYTHON) scripts/check_pass_bus.py $(LAYOUT_DEF)
 
 check-bumps:
-	@$(PYTHON) scripts/power_sources.py --settings flow/settings.tcl --def $(FLOORPLAN_DEF) --check $(SIGNOFF_COMMON)
+	@$(PYTHON) scripts/power_sources.py --settings flow/settings.tcl --def $(FLOORPLAN_DEF) --check $(SIGNOFF_SOURCES)
 
 # The 1.25 GHz grade's design description is made from design.json (make grade-design), and must match it.
 check-grade-design:
@@ -65,8 +67,9 @@ signoff-early: macro-liberty
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
 
 # CI
-# Every step runs even when an earlier one failed, and the last line counts them. Steps in CI_BACKGROUND need no
-# layout, so they run beside the flow, and their output is printed once they end.
+# Every step runs even when an earlier one failed, and the last line counts them. A step written as design:target
+# runs for that slice. Steps in CI_BACKGROUND need no layout, so they run beside the flow, and their output is
+# printed once they end.
 CI_BACKGROUND ?= signoff-design
 CI_STEPS ?= check-floorplan check-slvt check-pass-bus check-bumps signoff-early
 CI_LOGS := $(BUILD)/ci
@@ -79,7 +82,9 @@ ci-checks:
 	done; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	  case $$step in *:*) design=$${step%%:*}; target=$${step#*:};; *) design=$(DESIGN); target=$$step;; esac; \
+	  if $(MAKE) --no-print-directory DESIGN=$$design $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	wait; \
 	for step in $(CI_BACKGROUND); do \

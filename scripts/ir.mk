@@ -9,7 +9,7 @@ IR_SIGNOFF_RUN ?= $(call grade_signoff_out,$(IR_GRADE))
 IR_SHIFT_DIR := $(BUILD)/ir_shift_sim
 IR_SHIFT_VCD := $(IR_SHIFT_DIR)/shift.vcd
 IR_LIBERTY := $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_*))) \
-              $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
+              $(foreach m,$(MACROS),$(SHARED_BUILD)/lib/$(m).lib)
 
 
 ir_check = $(PYTHON) scripts/ir_check.py --settings flow/settings.tcl --def $(BUILD)/floorplan/$(TOP).def \
@@ -37,7 +37,7 @@ $(SCAN_SIM_DIR)/scan_sim_tb.sv:
 
 ir-shift-vcd: $(IR_SHIFT_VCD)
 
-ir-check: $(IR_SHIFT_VCD) $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
+ir-check: $(IR_SHIFT_VCD) $(foreach m,$(MACROS),$(SHARED_BUILD)/lib/$(m).lib)
 	$(ir_check)
 
 ir-check-%:
@@ -48,7 +48,7 @@ ir-check-%:
 define ir_report_rule
 $(BUILD)/ir_$(1)/ir_check.rpt: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef $(call grade_config,$(1)) \
   $(call grade_signoff_out,$(1))/power/instances.tsv scripts/ir_check.py scripts/ir_check.tcl $(IR_SHIFT_VCD) \
-  $(foreach m,$(MACROS),$(BUILD)/lib/$(m).lib)
+  $(foreach m,$(MACROS),$(SHARED_BUILD)/lib/$(m).lib)
 	@$$(MAKE) --no-print-directory ir-check IR_GRADE=$(1)
 endef
 $(foreach grade,$(GRADES),$(eval $(call ir_report_rule,$(grade))))

@@ -56,7 +56,7 @@ def write_sources(settings_path, def_path, out):
     files = []
     for phase in PHASES:
         points = {"VDD": [], "VSS": []}
-        for net, x, y in bumps(width, height):
+        for net, x, y in bumps(settings):
             if phase == "swapped":
                 net = "VSS" if net == "VDD" else "VDD"
             found = nearest_on_wires(design.special.get(net, []), x, y)

@@ -155,9 +155,23 @@ def placed_point(component, master, x, y):
 
 # FLOW SETTINGS
 
+# The flow settings read the slice's own settings from the file that DESIGN names, as Tcl does.
+SLICE_SOURCE = re.compile(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\w+)\$::env\(DESIGN\)\.tcl\]\s*$")
+
+
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        slice_file = SLICE_SOURCE.match(line)
+        if slice_file:
+            design = os.environ.get("DESIGN")
+            if not design:
+                raise SystemExit(f"{path} reads the slice's settings from DESIGN, which is not set")
+            slice_path = Path(path).parent / f"{slice_file[1]}{design}.tcl"
+            if not slice_path.exists():
+                raise SystemExit(f"{path}: no settings for the slice {design} ({slice_path})")
+            settings.update(read_settings(slice_path))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
         if match:
             value = match[2].strip("{}")

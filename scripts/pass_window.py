@@ -7,6 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from own_check import read_settings
+
 WIDTH = 576
 CLOCK = "clk_core"
 CLOCK_SLEW = 20.0           # ps at the clk_core pin
@@ -245,10 +247,10 @@ def layer_rc(path, layer):
 
 
 def tcl_variable(path, name):
-    match = re.search(rf"^\s*set\s+{name}\s+(\S+)\s*$", Path(path).read_text(), re.M)
-    if not match:
+    value = read_settings(path).get(name)
+    if not isinstance(value, float):
         raise Fault(f"{path}: {name} is not set")
-    return float(match[1])
+    return value
 
 
 def grade_period(path, grade):

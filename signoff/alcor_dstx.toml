@@ -1,7 +1,7 @@
 # THE 1.125 GHz GRADE
 # The release 2.0 layout, built at 1.25 GHz, judged at 1.125 GHz: its constraints (GRADE 1125), the bench with the
 # core at 0.889 ns, and the macros at the requirements' figures for a read every cycle.
-include = ["signoff/alcor_dstx.limits.toml", "signoff/alcor_dstx.common.toml"]
+include = ["signoff/alcor_dstx.limits.toml", "signoff/alcor_dstx.common.toml", "signoff/alcor_dstx.sources.toml"]
 design = "design.json"
 
 # The bench alone took 15 minutes to compile on the RTL, and gate simulation builds two netlists of over 50,000 cells.
