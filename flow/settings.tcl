@@ -90,7 +90,6 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.62
-set bus_rows 8
 
 # CLOCK TREE
 # Clock wires are estimated with M5's resistance, where the tree is routed, rather than the platform's average.

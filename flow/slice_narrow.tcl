@@ -24,6 +24,12 @@ set bump_offset_y 13.83
 set table_field_align centre
 set line_band_width 16.0
 
+# PLACEMENT
+# The 576 registers of each edge need about 778 um of row. Eight rows across 136.89 um hold them at 71%, and with
+# their port buffers and the pass_in hold cells those rows filled up, so that the hold repair found no room for the
+# cells that the scan inputs need at the first flop of each chain. Ten rows leave the room.
+set bus_rows 10
+
 # PINS
 # The line, AHB and test pins keep the standard slice's order along each edge, scaled to this outline, and each
 # takes the free track nearest to its place.

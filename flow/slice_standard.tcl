@@ -26,6 +26,10 @@ set bump_offset_y 0.0
 set table_field_align south
 set line_band_width 25.0
 
+# PLACEMENT
+# The passing bus registers of each edge stay in this many rows inside it.
+set bus_rows 8
+
 # PINS
 # Line, AHB and test pins stand exactly where release 1.3 placed them.
 set pin_sites pin_sites.tsv

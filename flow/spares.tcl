@@ -44,6 +44,32 @@ proc spare_row_under {x y} {
     return 0
 }
 
+# Where a macro covers the point but rows cover at least a quarter of its tile, as beside the narrow slice's frame
+# buffers and table field, the module stands at the centre of those rows instead, so that no such tile is left
+# without one.
+proc spare_row_centre {x y} {
+    set half [expr {$::spare_pitch / 2}]
+    set area 0.0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set x0 [expr {max([$box xMin], $x - $half)}]
+        set x1 [expr {min([$box xMax], $x + $half)}]
+        set y0 [expr {max([$box yMin], $y - $half)}]
+        set y1 [expr {min([$box yMax], $y + $half)}]
+        if {$x1 <= $x0 || $y1 <= $y0} continue
+        set piece [expr {double($x1 - $x0) * ($y1 - $y0)}]
+        set area [expr {$area + $piece}]
+        set sum_x [expr {$sum_x + $piece * ($x0 + $x1) / 2}]
+        set sum_y [expr {$sum_y + $piece * ($y0 + $y1) / 2}]
+    }
+    if {$area < 0.25 * $::spare_pitch * $::spare_pitch} {
+        return {}
+    }
+    list [expr {round($sum_x / $area)}] [expr {round($sum_y / $area)}]
+}
+
 set spare_die [$spare_block getDieArea]
 set spare_points {}
 for {set row 0} {$spare_origin + $row * $spare_pitch < [$spare_die yMax]} {incr row} {
@@ -52,6 +78,8 @@ for {set row 0} {$spare_origin + $row * $spare_pitch < [$spare_die yMax]} {incr 
         set y [expr {$spare_origin + $row * $spare_pitch}]
         if {[spare_row_under $x $y]} {
             lappend spare_points [list $column $row $x $y]
+        } elseif {[set centre [spare_row_centre $x $y]] ne ""} {
+            lappend spare_points [list $column $row {*}$centre]
         }
     }
 }
