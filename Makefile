@@ -20,7 +20,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x128 fakeram7_256x34
 VTS := LVT SLVT
-THREADS := 8
+# Synthesis and the standard slice's flow run on 8 threads and the narrow slice's flow on 6, so that make signoff
+# can build and judge both slices side by side on 15 cores. Each count is pinned, because the router's results
+# depend on it.
+SYNTH_THREADS := 8
+THREADS := $(if $(filter narrow,$(DESIGN)),6,8)
 PYTHON := python3
 
 # The speed grade that the layout is built for, and the grades that sign-off judges it in (constraints/grade.tcl)
@@ -51,9 +55,9 @@ NETLIST := $(SHARED_BUILD)/synth/$(TOP).v
 
 synth:
 	@mkdir -p $(SHARED_BUILD)/synth
-	@SYNTH_DIR=$(SHARED_BUILD)/synth SYNTH_SDC=constraints/func.sdc \
+	@SYNTH_DIR=$(SHARED_BUILD)/synth SYNTH_SDC=constraints/func.sdc THREADS=$(SYNTH_THREADS) \
 	$(PYTHON) flow/stamp.py $(SHARED_BUILD)/synth/inputs.sha256 $(SHARED_BUILD)/synth/synth.log --inputs $(RTL) $(SYNTHESIS_SCRIPT) $(FUNC_CONSTRAINTS) \
-	  --outputs $(NETLIST) --settings "$(SYNTHESIS_VERSION)" "$(VTS)" "$(MACROS)" "$(THREADS)" "$(SYNTH_PARAMETERS)" "$(GRADE)" \
+	  --outputs $(NETLIST) --settings "$(SYNTHESIS_VERSION)" "$(VTS)" "$(MACROS)" "$(SYNTH_THREADS)" "$(SYNTH_PARAMETERS)" "$(GRADE)" \
 	  -- $(synthesize)
 	@$(PYTHON) flow/cell_counts.py $(NETLIST) > $(SHARED_BUILD)/synth/units.txt
 	@cat $(SHARED_BUILD)/synth/units.txt

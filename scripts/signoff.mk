@@ -1,11 +1,14 @@
 # FULL SIGN-OFF
-# The release 2.0 layout is built to GDS and judged in both speed grades: the sign-off command on the 1.25 GHz
-# configuration and on the 1.125 GHz one, then the project's own scripts on the same layout, with an IR check for
-# each grade. Every step runs after a failure, each against what the flow left, and the summary lists the failed
-# ones. The sign-off command exits 0 for OPEN (every failure pending), so each verdict line is read beside the
-# summary, and both grades and the release run must read SIGNOFF PASS.
-SIGNOFF_JOBS := 8
+# Both slices are built to GDS from the one synthesized netlist, side by side, and each is judged in both speed
+# grades: the sign-off command on its 1.25 GHz configuration and on its 1.125 GHz one, then the project's own scripts
+# on the same layout, with an IR check for each grade, the hand-off, and the release run of its 1.25 GHz
+# configuration. Every step runs after a failure, each against what the flow left, and each slice's summary lists
+# the failed ones. The sign-off command exits 0 for OPEN (every failure pending), so each verdict line is read beside
+# the summary, and every run must read SIGNOFF PASS. The standard slice's runs take 8 jobs and the narrow slice's 7,
+# so that the two fit 15 cores.
+SIGNOFF_JOBS := $(if $(filter narrow,$(DESIGN)),7,8)
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
+SIGNOFF_ALL := $(SHARED_BUILD)/signoff_all
 SIGNOFF_STEPS := picture macro-liberty signoff-run-1250 signoff-run-1125 own-checks-final check-gate-enables spare-field \
   scan-chains scan-chains-final scan-sim reset-sim reset-sim-rtl key-residue ir-check-1250 ir-check-1125 setup-classes \
   handoff release
@@ -17,7 +20,7 @@ SIGNOFF_BUILDS := picture
 # Verdicts that must read SIGNOFF PASS: each grade's run and the release run of the 1.25 GHz grade
 SIGNOFF_VERDICTS := signoff-run-1250 signoff-run-1125 release
 
-.PHONY: signoff signoff-run release own-checks-final
+.PHONY: signoff signoff-slice signoff-run release own-checks-final
 
 # SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv, which the record check compares with.
 SIGNOFF_FLAGS :=
@@ -34,6 +37,27 @@ own-checks-final:
 	@$(MAKE) --no-print-directory own-checks LAYOUT_DEF=$(FINAL)/$(TOP).def
 
 signoff:
+	@rm -rf $(SIGNOFF_ALL) && mkdir -p $(SIGNOFF_ALL)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory synth macro-liberty > $(SIGNOFF_ALL)/synth.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_ALL)/synth.log; echo "signoff: synthesis failed, see $(SIGNOFF_ALL)/synth.log"; exit 1; }; \
+	for design in $(DESIGNS); do \
+	  echo "=== $$design slice: log in $(SIGNOFF_ALL)/$$design.log"; \
+	  ( $(MAKE) --no-print-directory DESIGN=$$design signoff-slice > $(SIGNOFF_ALL)/$$design.log 2>&1; \
+	    echo $$? > $(SIGNOFF_ALL)/$$design.status ) & \
+	done; \
+	wait; \
+	failures=""; \
+	for design in $(DESIGNS); do \
+	  echo "=== $$design slice"; \
+	  sed -n '/^=== summary/,$$p' $(SIGNOFF_ALL)/$$design.log; \
+	  [ "$$(cat $(SIGNOFF_ALL)/$$design.status 2>/dev/null)" = 0 ] || failures="$$failures $$design"; \
+	done; \
+	echo "signoff: both slices in $$(( ($$(date +%s) - start + 30) / 60 )) min"; \
+	if [ -n "$$failures" ]; then echo "signoff: failed slices:$$failures"; exit 1; fi; \
+	echo "signoff: every step of both slices passed"
+
+signoff-slice:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); \
 	failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
