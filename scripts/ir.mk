@@ -52,3 +52,13 @@ $(BUILD)/ir_$(1)/ir_check.rpt: $(FINAL)/$(TOP).odb $(FINAL)/$(TOP).v $(FINAL)/$(
 	@$$(MAKE) --no-print-directory ir-check IR_GRADE=$(1)
 endef
 $(foreach grade,$(GRADES),$(eval $(call ir_report_rule,$(grade))))
+
+# DROP BEFORE ROUTING
+# The functional drop of one stage's database at 1.25 times the flow's power estimate of that stage (make
+# power-estimate POWER_STAGE=cts first), with the slice's bumps in both phases, to judge a layout before routing.
+.PHONY: ir-estimate
+
+ir-estimate:
+	$(PYTHON) scripts/ir_check.py --settings flow/settings.tcl --def $(BUILD)/floorplan/$(TOP).def \
+	  --db $(POWER_DB) --netlist $(POWER_DIR)/$(TOP).v --power $(POWER_DIR)/instances.tsv --config $(POWER_CONFIG) \
+	  --liberty $(IR_LIBERTY) --tool "$(call layout,scripts/ir_check.tcl)" --out $(POWER_DIR)/ir

@@ -314,17 +314,21 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the layout")
     parser.add_argument("--power", required=True, help="sign-off's power/instances.tsv of the same layout")
     parser.add_argument("--config", default="signoff/alcor_dstx.common.toml")
-    parser.add_argument("--vcd", required=True, help="dump of the scan shift simulation")
+    parser.add_argument("--vcd", help="dump of the scan shift simulation; without it only functional power is solved, "
+                                      "as for an estimate before routing")
     parser.add_argument("--scope", default="scan_sim_tb/dut")
     parser.add_argument("--sdc", default="constraints/shift.sdc")
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", help="parasitics for the shift activity")
     parser.add_argument("--liberty", nargs="+", required=True, help="TT views, macros' last")
     parser.add_argument("--tool", required=True, help="command that runs scripts/ir_check.tcl in the layout tool")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    for name in [arguments.def_path, arguments.db, arguments.netlist, arguments.power, arguments.config, arguments.vcd,
-                 arguments.sdc, arguments.spef] + arguments.liberty:
+    activities = ACTIVITIES if arguments.vcd else ("functional",)
+    if arguments.vcd and not arguments.spef:
+        fail("the shift activity needs --spef")
+    for name in [arguments.def_path, arguments.db, arguments.netlist, arguments.power, arguments.config] \
+            + ([arguments.vcd, arguments.sdc, arguments.spef] if arguments.vcd else []) + arguments.liberty:
         if not Path(name).is_file():
             fail(f"input {name} is missing")
     out = Path(arguments.out).resolve()
@@ -338,11 +342,13 @@ def main():
     sources = write_sources(arguments.settings, arguments.def_path, out)
     functional, total = functional_power(arguments.power, arguments.config, out)
     print(f"functional: {total * 1e3:.2f} mW, {FUNCTIONAL_SCALE} times sign-off's workload power")
-    shift = shift_power(arguments.vcd, arguments.config, arguments.netlist, out)
-
     run(arguments.tool, arguments.db, "functional", functional, sources, out, arguments.liberty)
-    share = run(arguments.tool, arguments.db, "shift", shift, sources, out, arguments.liberty,
-                vcd=str(Path(arguments.vcd).resolve()), scope=arguments.scope, sdc=arguments.sdc, spef=arguments.spef)
+    share = 0.0
+    if arguments.vcd:
+        shift = shift_power(arguments.vcd, arguments.config, arguments.netlist, out)
+        share = run(arguments.tool, arguments.db, "shift", shift, sources, out, arguments.liberty,
+                    vcd=str(Path(arguments.vcd).resolve()), scope=arguments.scope, sdc=arguments.sdc,
+                    spef=arguments.spef)
 
     # REPORTS
     headings = {
@@ -353,7 +359,7 @@ def main():
              "-" * 100]
     cells = netlist_cells(arguments.netlist)
     failed, count = 0, 0
-    for activity in ACTIVITIES:
+    for activity in activities:
         rails, over = activity_report(out, settings["design"], activity, headings[activity], sources, cells,
                                       settings["die_width"], settings["die_height"])
         failed += over
