@@ -372,7 +372,8 @@ def main():
     report = "\n".join(lines) + "\n"
     (out / "ir_check.rpt").write_text(report)
     print(report, end="")
-    print(f"ir_check.py: reports ir_functional.rpt and ir_shift.rpt with their drop maps in {out}")
+    reports = " and ".join(f"ir_{activity}.rpt" for activity in activities)
+    print(f"ir_check.py: reports {reports} with their drop maps in {out}")
     if failed:
         print(f"ir_check.py: FAIL, {failed} of {count} over the limit")
         return 1

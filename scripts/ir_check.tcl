@@ -16,7 +16,7 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 
 # ACTIVITY
 # With a dump, cells take the power that its activity gives, and the power file overrides only the instances it
-# names. Without one, the power file must name every instance that draws current.
+# names. Without one, the power file must name every instance whose cell has a Liberty view.
 if {$::env(IR_VCD) ne ""} {
     read_sdc $::env(IR_SDC)
     read_spef $::env(IR_SPEF)
@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
         set_pdnsim_inst_power -inst [$inst getName] -power [dict get $power $name]
         dict unset power $name
         incr given
-    } elseif {$::env(IR_VCD) eq ""} {
+    } elseif {$::env(IR_VCD) eq "" && [get_lib_cells -quiet */[[$inst getMaster] getName]] ne ""} {
         lappend missing $name
     }
 }
