@@ -118,11 +118,13 @@ def main():
     parser = argparse.ArgumentParser(description="Compare a block's LEF abstract with the DEF it was written from.")
     parser.add_argument("lef")
     parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--cell", help="the abstract's cell name, by default the DEF's design")
     arguments = parser.parse_args()
     name = Path(arguments.lef).name
 
     try:
         design, units, die, def_pins = read_def(arguments.def_file)
+        design = arguments.cell or design
         macros = read_lef(arguments.lef, units)
         if design not in macros:
             raise Fault(f"no MACRO {design}, only {listed(macros) or 'none'}")

@@ -42,7 +42,7 @@ set ends [lrange $ends 0 [expr {$worst - 1}]]
 
 set file $::env(REPORT)
 set stream [open $file w]
-puts $stream "$design hold, view $view at $corner, [file tail $::env(SDC)] on the final layout with\
+puts $stream "$::env(HANDOFF_CELL) hold, view $view at $corner, [file tail $::env(SDC)] on the final layout with\
     [file tail $::env(SPEF)]"
 puts $stream $summary
 puts $stream "worst [llength $ends] paths, one for each endpoint"

@@ -25,9 +25,20 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 extract_wires $platform/rcx_patterns.rules
-set spef [expr {$::env(SPEF_OUT) ne "" ? $::env(SPEF_OUT) : "$work/$design.spef"}]
+set spef $work/$design.spef
 write_spef $spef
 read_spef $spef
+
+# The handed-off copy names the slice's cell, which differs from the top module's on the narrow slice.
+set cell $::env(HANDOFF_CELL)
+if {$::env(SPEF_OUT) ne ""} {
+    set stream [open $spef]
+    set text [read $stream]
+    close $stream
+    set stream [open $::env(SPEF_OUT) w]
+    puts -nonewline $stream [regsub -line "^\\*DESIGN \"$design\"\$" $text "*DESIGN \"$cell\""]
+    close $stream
+}
 
 # CONSTRAINTS WITHOUT INPUT DRIVERS
 # The views are written from copies of the constraints that drop set_driving_cell. A driver on the clock ports
@@ -52,7 +63,7 @@ read_sdc [file join $work $mode.sdc]
 set_propagated_clock [all_clocks]
 puts [format "%-10s setup_wns %8.1f hold_wns %8.1f" $scene [worst_slack -max -scene $scene] \
     [worst_slack -min -scene $scene]]
-write_timing_model -scene $scene -library_name ${design}_$scene -cell_name $design $out/${design}_$scene.lib
+write_timing_model -scene $scene -library_name ${cell}_$scene -cell_name $cell $out/${cell}_$scene.lib
 
 # OPERATING POINT
 # The writer gives every view 0.70 V and 25 C. The corner's own supply and temperature are copied from its cell
@@ -62,7 +73,7 @@ set cells [read $stream 20000]
 close $stream
 regexp {nom_voltage\s*:\s*([-\d.]+)} $cells -> voltage
 regexp {nom_temperature\s*:\s*([-\d.]+)} $cells -> temperature
-set model $out/${design}_$scene.lib
+set model $out/${cell}_$scene.lib
 set stream [open $model]
 set text [read $stream]
 close $stream

@@ -23,7 +23,7 @@ set_layer_rc -layer M9 -resistance $m9_resistance
 read_spef $::env(FINAL_SPEF)
 read_sdc [file join $::env(CONSTRAINTS_DIR) $mode.sdc]
 set_propagated_clock [all_clocks]
-set file $out/${design}_$view.sdc
+set file $out/$::env(HANDOFF_CELL)_$view.sdc
 write_mode_sdc $view $file
 
 # The writer names the slow library in every set_driving_cell. That option is taken out, so that the file reads

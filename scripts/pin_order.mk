@@ -11,4 +11,4 @@ PIN_ORDER_DEF ?= $(BUILD)/place/$(TOP).def
 pin-order: $(PIN_ORDER_STAGE)
 	@mkdir -p $(HANDOFF_DIR)
 	@$(PYTHON) scripts/pin_order.py $(PIN_ORDER_DEF) --ports rtl/$(TOP).sv --settings flow/settings.tcl \
-	  --out $(HANDOFF_DIR)
+	  --cell $(HANDOFF_CELL) --out $(HANDOFF_DIR)

@@ -435,6 +435,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--ports", required=True, help="Verilog file that declares the top module's ports")
     parser.add_argument("--top", help="top module, by default the DEF's design")
+    parser.add_argument("--cell", help="cell name that the files give the slice, by default the top module's")
     parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings that give channel_height")
     parser.add_argument("--out", required=True, help="folder for the pin order files")
     parser.add_argument("--check", action="store_true",
@@ -480,10 +481,10 @@ def main():
         edge = edge_pins(signals, side)
         if kind == "edge":
             rows[name] = edge_rows(side, edge, units, die)
-            texts[name] = edge_text(top, side, rows[name], die, units, arguments.def_file)
+            texts[name] = edge_text(arguments.cell or top, side, rows[name], die, units, arguments.def_file)
         else:
             rows[name] = neighbour_rows(side, edge, units, die)
-            texts[name] = neighbour_text(top, side, rows[name], die, units, pitch, arguments.def_file)
+            texts[name] = neighbour_text(arguments.cell or top, side, rows[name], die, units, pitch, arguments.def_file)
 
     if arguments.check:
         failed = 0
@@ -504,7 +505,7 @@ def main():
         path.write_text(texts[name])
     counts = [f"{side} {len(edge_pins(signals, side))}" for side in SIDES]
     bus = sum(1 for pin in signals if pin.name.startswith(f"{BUS_IN}["))
-    print(f"pin_order.py: {top}, {len(signals)} pins ({', '.join(counts)}), "
+    print(f"pin_order.py: {arguments.cell or top}, {len(signals)} pins ({', '.join(counts)}), "
           f"{bus} bus bits straight from north to south, written to {arguments.out} for each edge and both neighbours")
     return 0
 
