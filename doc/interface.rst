@@ -333,7 +333,9 @@ fourth rising edge of ``clk_line`` after ``rst_core_n`` falls.
 
 With the core running on its functional clock, the first word after a line
 reset is on ``tx_data`` after the tenth rising edge of ``clk_line`` that
-samples ``rst_line_n`` high.
+samples ``rst_line_n`` high. This holds also where ``clk_core`` stopped
+during the line reset, with the core out of reset, and runs again before
+the release.
 That word starts an idle block. The ten edges are made up as follows:
 
 .. list-table::
