@@ -1031,3 +1031,134 @@ them right. It noted that the 720 AHB-clock flops draw only 0.68 mW in
 all (0.6 of the core's edges), so the estimate credited them 0.26 to
 0.37 mW too much, and that the gates cloned for each scan group add to the
 gate count.
+
+Narrow slice derivative (release 2.2)
+-------------------------------------
+
+The plan's section on the narrow slice was reviewed against the budgets of
+the new outline (area, pins per edge, the macro field and bands, the
+channel, IR with 12 bumps, the clock span, scan, spares and the build time).
+The first four findings (N1 to N4) came with the plan; the rest (N5 to N10)
+were found on the written section by a reviewer who read only the
+requirements, the interface specification and that section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The M5 straps (a 0.312 um pair every 2.7 um, pins 0.2 um clear)
+       leave a 1.988 um window a period. At every fourth track the north
+       edge of the narrow slice holds 554 to 558 sites for the 576
+       ``pass_in`` bits, and the south edge the same for ``pass_out``. The
+       integration notes said that the standard slice's bus takes every
+       sixth M5 track; between the straps it takes every fourth or fifth.
+     - high
+     - The bus takes the nearest free track at a spacing of three tracks
+       (706 sites on 136.89 um). ``scripts/pin_sites.py count`` counts the
+       free sites of every edge and layer with the strap clearance ahead of
+       every floorplan and stops it where an edge has fewer sites than
+       pins. The integration notes were corrected.
+     - ``tests/pin_sites`` (fails on a 110 um edge and on a four-track
+       spacing); the floorplan check's pin sides; sign-off's pin and routing
+       checks; the pin order files of the hand-off
+   * - N2
+     - With the 3 x 3 table field (42.79 um wide with halos 44.79 um, 127.62
+       um tall) flush with one edge, that edge keeps 92.1 um of row, and
+       eight bus rows give 736.8 um for 576 registers that need 777.6 um:
+       105% full.
+     - medium
+     - The field is centred in height, with 92 full rows above and below
+       it, so both edges keep full-width rows for the bus registers.
+     - the floorplan check (table field centred, rows, keep-outs); the
+       placement of narrow-1
+   * - N3
+     - The M8 and M9 mesh is already at minimum spacing (0.48 um at 0.04 um
+       on a 1.04 um pitch), so strap width and pitch there are no IR lever.
+       An array placed at the die origin leaves the far edges much further
+       from their feeds.
+     - low
+     - The levers are the bump offset, the M5 to M7 straps and placement.
+       The array is centred (VDD at 18.45, 13.83 um).
+     - sign-off IR in both grades; the own IR check at both activities and
+       both bump phases in both grades; ``make ir-estimate`` after the tree
+   * - N4
+     - Release 2.1 ran one build and three overlapping sign-off runs in 130
+       minutes on 8 threads; release 2.2 has two builds and six runs, and
+       the plan gave no measured time.
+     - low
+     - Each stage's thread use was measured, each slice has a share of the
+       threads (8 and 6 in the flow, 8 and 7 jobs in sign-off), and the
+       expected time is stated.
+     - the release run's time in its record
+   * - N5
+     - The section gave 53% and 54.2% for the same cells on the same area;
+       the outline cannot grow to bring 54.2% down (2,537 sites by 659 rows
+       still read about 54.0%, and the aspect would pass 1.3).
+     - medium
+     - One definition each: the synthesized cells and macros take 53.3% of
+       either outline (the figure the outline was fixed by), and the
+       floorplan check, with every flop at its scan twin's size, reads
+       54.1% and 54.2% (band 51 to 55%). Both outlines hold the same area,
+       and 2,537 by 659 would break the area goal.
+     - the floorplan check on both slices; the outline goals at sign-off
+   * - N6
+     - The two run-time estimates described one case (150 minutes and 4.5
+       hours); one after the other the run takes about 4.9 hours, and the
+       memory sentence described more threads than cores.
+     - low
+     - The schedule is written down: steps one at a time within a slice,
+       slices side by side, at most two stages sharing the machine.
+       Expected 100 to 165 minutes; 4.9 hours one after the other.
+     - the release run's time and load in its record
+   * - N7
+     - The section gave no shift IR for 12 bumps, where the nearest bump
+       row feeds the north edge's VDD and the south edge's VSS with one bump
+       each, and the 1,152 bus flops shift in those rows.
+     - low
+     - The own IR check runs both activities in both bump phases and both
+       grades on the narrow layout, as on the standard slice.
+     - ``make ir-check-1250`` and ``make ir-check-1125`` on the narrow
+       slice; the hand-off's IR reports
+   * - N8
+     - The 200 um pitch keeps the bump phase within a column, but not
+       between columns: at a column pitch of 150 um the next column has
+       VSS where the sources file puts VDD, and at 175 um the array moves
+       25 um off its centre.
+     - low
+     - The integration notes require every column's pitch to be a multiple
+       of 100 um with VDD at (18.45, 13.83) um of each slice, or an IR run
+       for each other offset.
+     - the integration notes; the own IR check's swapped phase
+   * - N9
+     - The section described no CI for the narrow slice, so a pin or strap
+       change could drop the north M5 sites under 576 unseen until the next
+       full run.
+     - low
+     - CI places the narrow slice and runs its pin site count, floorplan,
+       spare, chain and bus checks and ``signoff run --early``.
+     - ``make ci``; ``tests/pin_sites``
+   * - N10
+     - Figures did not reproduce: the rows beside the field are 92 rows
+       (24.84 um), not 24.9 and 25.0 um, and the spare distance was given
+       without its metric.
+     - low
+     - Row counts are given, and the spare distance as the field check's
+       Manhattan distance (24.4 um at worst, limit 25 um).
+     - the spare field check on the placed and final narrow layout
+
+The reviewer also recomputed the outline, the channel's tracks, the pin
+counts and free sites of every edge, the bus rows, the band widths, the row
+rule, the bump offsets and distances, the clock span, the scan groups and
+chain lengths, and the spare count and share, and found them right. Its
+questions were answered in the section: the strap pair is two 0.12 um
+straps 0.072 um apart, the channels between macros carry no rows, a column
+of four table macros is 170.4 um tall, and the groups are cut at quartiles
+of the flops rather than at equal widths.
+
+No target was relaxed.

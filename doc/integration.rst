@@ -178,8 +178,9 @@ one that was signed off.
 The channel above a slice carries the 157 north pins of that slice other than
 the bus (89 AHB pins with ``clk_ahb`` and ``rst_ahb_n``, 66 test pins, and
 ``clk_core`` with ``rst_core_n``). It has room for 1,039 horizontal wires on
-M4 and 779 on M6. The bus crosses it on M5, using every sixth M5 track, and
-the other M5 tracks and all of M7 are left for the drops to the pins.
+M4 and 779 on M6. The bus crosses it on M5, on every fourth or fifth M5
+track of the windows between the straps, and the other M5 tracks and all of
+M7 are left for the drops to the pins.
 
 Pins
 ----

@@ -971,3 +971,268 @@ should come near 40 mW. Lower power lowers the drop in both grades. Each
 layout attempt is judged at placement and after the tree by the flow's own
 power estimate with the workload's activity, and by sign-off's power once it
 looks closed.
+
+Narrow slice derivative (release 2.2)
+-------------------------------------
+
+Release 2.2 adds a second outline of the release 2.1 block for a line card
+chip whose slice columns are at most 137 um wide. The RTL, bench,
+constraints, clocks, modes, port budgets, macros, scan rules, GHASH digit
+(16) and clock gates are release 2.1's, and both outlines place the one
+synthesized netlist. The narrow slice is signed off in both grades by
+``signoff/alcor_dstx_narrow_1250.toml`` and ``signoff/alcor_dstx_narrow.toml``
+against the same targets as the standard slice (setup and hold in every mode,
+the 5 ps hold aim, at most 48.6 mW at the workload at 1.25 GHz, IR within 3%,
+SLVT at most 28%, chains, spares, clock slew, port skew and macro lead), plus
+the outline goals of its limits. The standard slice stays as released: its
+final DEF must stay byte-identical to release 2.1's.
+
+The flow takes the slice from ``DESIGN`` (``standard`` or ``narrow``). Each
+slice's outline, table field, bump offset and pin site table stand in
+``flow/slice_standard.tcl`` and ``flow/slice_narrow.tcl``, and each builds in
+its own folder (``build`` and ``build/narrow``). Everything else in the flow
+finds its objects by query, as before.
+
+Outline
+~~~~~~~
+
+The narrow slice keeps the standard slice's area, so that the same netlist
+starts at the same utilization: the synthesized cells and the macros take
+53.3% of it, the figure the outline was fixed by at RTL freeze, and the
+floorplan check, which counts every flop at the size of its scan twin,
+reads 54.1% on the standard slice and 54.2% on the narrow one (band 51 to
+55%). At the 137 um limit the width is 2,535 sites (136.89 um), and the
+locked area of 24,320 um2 over 136.89 um leaves 658 rows (177.66 um). That
+is 24,319.9 um2 at an aspect of 1.298 (limit 1.3). 2,537 sites and 659 rows
+would break the area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard slice
+     - Narrow slice
+   * - Die
+     - 162.00 x 150.12 um
+     - 136.89 x 177.66 um
+   * - Sites, rows
+     - 3,000, 556
+     - 2,535, 658
+   * - Routing channel to the next slice
+     - 49.88 um
+     - 22.34 um
+   * - Bumps on the die
+     - 16 (8 VDD, 8 VSS), from the die origin
+     - 12 (6 VDD, 6 VSS), centred
+   * - Band 1 (framer, AES, GHASH)
+     - 48.8 um
+     - 32.7 um
+   * - Band 3 (line path)
+     - 25.0 um
+     - 16.0 um
+   * - Table field
+     - flush with the south edge
+     - centred in height
+
+The slice pitch stays 200 um, four bump pitches, so every slice of the column
+sees the bumps in the same phase. The channel above a slice carries its 157
+north pins other than the bus across on M4 and M6, and 22.34 um holds about
+465 M4 and 349 M6 tracks.
+
+Floorplan
+~~~~~~~~~
+
+The data flow keeps its four bands from west to east.
+
+- Band 0: FB0 flush with the west edge and FB1 10 um east of it, both
+  mirrored so that their pins face east and centred in height, which leaves
+  46.8 um of rows above and below them.
+- Band 1: framer, AES and GHASH between FB1 and the table field.
+- Band 2: the nine table macros in three columns of three (42.79 um wide,
+  127.62 um tall), pins facing west, ending 16 um short of the east edge.
+  The field is centred in height at y = 25.008 um, which leaves 92 full
+  rows (24.84 um) below and above it, clear of the 1 um halo. Flush with one edge, that
+  edge would keep 92.1 um of row for the 576 bus registers, which need about
+  777.6 um of row in eight rows (105% full). Centred, each edge keeps the
+  whole width, 71% full.
+- Band 3: the line path at the east edge, under the ``tx_*`` pins.
+- The bus registers fill the first eight rows inside the north and south
+  edges, and ``pass_out[i]`` stays at the x of ``pass_in[i]``. The internal
+  cycle from the north to the south register now spans about 177 um.
+
+A column of four table macros is 170.4 um tall, which leaves under 14 um of
+rows at the edges, and a column of five does not fit the height. Three
+columns of three is therefore the only arrangement that keeps full-width
+rows at both edges. The 10 um channel between FB0 and FB1 and the 8 um
+channels between table columns are narrower than the 14 um row rule, so
+they carry no rows.
+
+Pins
+~~~~
+
+The M5 straps stand in VDD and VSS pairs every 2.7 um, each pair two
+0.12 um straps 0.072 um apart (0.312 um in all), and a pin stays 0.2 um
+clear of a strap's edge, which leaves a 1.988 um window each
+period. At every fourth M5 track the north edge holds only 554 to 558 sites
+for 576 bits, so the bus takes the nearest free track at a spacing of three
+tracks (0.144 um), as ``flow/pins.tcl`` already places pins. The line, AHB
+and test pins keep the standard slice's order along each edge, scaled to the
+narrow outline (``flow/pin_sites_narrow.tsv``, written by ``scripts/pin_sites.py
+derive``), and each takes the free track nearest to its place.
+
+``scripts/pin_sites.py count`` runs ahead of every floorplan and stops it
+where an edge and layer have fewer free sites than pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and layer
+     - Pins
+     - Sites, standard
+     - Sites, narrow
+   * - North M5 (``pass_in``)
+     - 576
+     - 838
+     - 706
+   * - South M5 (``pass_out``)
+     - 576
+     - 838
+     - 706
+   * - North M7 (AHB, test, clock and scan)
+     - 157
+     - 764
+     - 643
+   * - East M6 (line)
+     - 66
+     - 637
+     - 754
+   * - West M6 (frame input)
+     - 95
+     - 637
+     - 754
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the standard slice's: M1 and M2 rails, M5 to M7 straps and the
+M8 and M9 mesh at minimum spacing (0.48 um at 0.04 um on a 1.04 um pitch),
+so the mesh has no width left to give. The levers are the bump offset, the
+M5 to M7 straps and where the dense power sits. Three columns by four rows
+of the checkerboard fall on the die, six feeds per net against eight. With
+the array centred (VDD nearest the origin at x = 18.45 um, y = 13.83 um,
+then every 50 um) the corners are 66.4 um from a feed of their own net
+against 51.4 um on the standard slice, and the north edge's VDD and the
+south edge's VSS each have one bump in the nearest bump row against two.
+An array at the die origin would leave the east and north edges further
+still from their feeds. The flow's own drop of each attempt after the tree
+(``make ir-estimate``) and the own IR check at both activities, both bump
+phases and both grades on the final layout judge the array; the first
+narrow layout read 14.28 mV at 1.25 times the workload after the tree,
+against 15.33 mV for the standard slice's final layout. The chip must give
+every slice this offset, and every column a pitch that is a multiple of
+100 um, so that each slice sees VDD where it was signed off; the
+integration notes say so. ``scripts/power_sources.py`` writes the feed points of each slice into
+its sources file from the offset and the floorplan's M9 straps.
+
+Clock trees
+~~~~~~~~~~~
+
+The plan of release 2.1 holds across the taller die, and the clock's
+longest path from the root to a sink grows from about 227 um to 242 um of
+Manhattan length. The root multiplexers
+stand 3 um under the ``clk_core`` pin at the middle of the north edge. The
+bank gates are placed with their banks, and the tree builder sizes buffers
+by load for a 50 ps slew and 20 ps skew aim at SS. The table's root buffer
+stands in band 1 half-way up the centred field, and the macro branches are
+built again for its new place. Leaves whose sinks are at least half
+``pass_in`` registers are raised one level, as on the standard slice. The
+``pass_in`` and ``pass_out`` registers lie about 177 um apart and must stay
+within the port skew that sign-off allows (40 ps at 1.25 GHz, 30 ps from
+the mean), and the macros must lead their drivers by 45 ps at FF. On the
+signed-off narrow layout the flow read the macros' lead after the tree at
+138.0 ps or more at SS and 79.7 ps or more at FF (aims 80 and 45 ps), and
+sign-off read a port skew of 27.9 ps at SS, with the ``pass_in`` registers
+27.9 ps ahead of the mean.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The four shift groups stay four vertical slices of the die, cut after the
+first placement where each holds a quarter of the flops (about 34 um wide on
+average), with 32 chains of 292 or 293 flops and a lockup latch where a
+chain changes tree. The spare lattice keeps its 20 um pitch: on 136.89 x
+177.66 um it gives 63 tiles, and a module goes to every tile whose centre
+has rows. Above and below the frame buffers and the field, the centres of
+some tiles with rows over a quarter of their area fall on a macro, and there
+the module stands at the centre of the tile's rows instead (a rule that
+leaves the standard slice's field as it was). That gives 45 modules, 675
+cells (1.37%). The field check measures the Manhattan distance from every
+standard-cell site to the nearest free spare of each function, and read
+24.4 um at worst on the first placement with this rule (limit 25 um). The
+tiles just below the field hold 24% rows and get none.
+
+Build and run time
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` synthesizes once, then builds and judges both slices side
+by side, each with its own steps and logs: the flow to GDS, both grades'
+sign-off runs, every own step, the hand-off and ``--release`` on the slice's
+1.25 GHz configuration. The standard slice's flow runs on 8 threads and its
+sign-off runs on 8 jobs; the narrow slice's flow runs on 6 threads and its
+runs on 7 jobs, so that the two together fit the 15 cores. Both thread
+counts are pinned; the narrow slice's flow gave the same database at 6 and 8
+threads.
+
+We measured each stage's thread use on the standard slice, the release 2.1
+layout, from the CPU time over the wall time of one run, with the load and
+memory of the machine sampled every 10 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Threads in use, mean
+     - Memory
+   * - Synthesis
+     - 6 s
+     - 3.2 of 8
+     - 0.6 GB
+   * - Flow, floorplan to GDS and picture
+     - 4.9 min
+     - 3.3 of 8
+     - under 12 GB
+   * - One sign-off run (1.25 GHz, 8 jobs)
+     - 24 min
+     - 6.5
+     - 7 GB in its largest process
+   * - Own steps (floorplan, gate enables, spares, chains, scan, reset, key
+       residue, IR of both grades, setup classes)
+     - 2.9 min
+     - 1.7
+     - 2.2 GB in its largest process
+   * - Hand-off of both grades
+     - 2.7 min
+     - 2.7
+     - 1.0 GB in its largest process
+
+The own steps ran with the simulator's compiled models at hand; from an
+empty build folder, release 2.1's run gave each under a minute but the IR
+checks and the hand-off (about 4 minutes). That run took 130 minutes for one
+slice, with three sign-off runs of 35 to 44 minutes.
+
+Within each slice the steps run one at a time: the flow, the two grades'
+sign-off runs, the own steps, the hand-off and the release run. The slices
+run side by side, so at most two stages share the machine: both flows (14
+threads), a flow and a sign-off run (14 or 15), or two sign-off runs (15).
+Two sign-off runs and the narrow slice's flow held under 30 GB of the 47 GB.
+With sign-off runs of 24 to 28 minutes, as measured here, we expect about
+100 minutes for ``make signoff``; with release 2.1's run lengths, scaled by
+8/7 for the narrow slice's 7 jobs, about 165 minutes. Run one slice after
+the other, the same run would take about 4.9 hours. Each fits the six
+hours.
+
+CI places the narrow slice as well, after the standard slice's steps, and
+runs its floorplan, pin site, spare field, chain and passing bus checks and
+``signoff run --early`` on its 1.25 GHz configuration. CI with both slices
+took 11 minutes.
