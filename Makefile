@@ -46,7 +46,7 @@ export RTL_FILES := $(RTL)
 
 STAMP = $(PYTHON) flow/stamp.py $(BUILD)/$(1)/inputs.sha256 $(BUILD)/$(1)/$(1).log
 
-.PHONY: all synth floorplan place checks ci-flow cts route eco finish gds picture clean
+.PHONY: all synth floorplan place checks ci-flow cts route eco finish gds picture picture-pair clean
 
 all: place
 
@@ -145,6 +145,13 @@ gds: finish
 # PICTURE
 picture: gds
 	@$(call layout_view,flow/picture.py) $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png
+
+# BOTH SLICES
+# The standard slice's final GDS beside the narrow slice's hand-off GDS, whose top cell has its own name, at one
+# scale.
+picture-pair:
+	@$(call layout_view,flow/picture_pair.py) $(SHARED_BUILD)/final/$(TOP).gds \
+	  $(SHARED_BUILD)/narrow/handoff/$(TOP)_narrow.gds $(SHARED_BUILD)/slices.png
 
 # CHECKS
 MODES := func shift capture
