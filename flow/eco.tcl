@@ -58,6 +58,29 @@ set limits_before [limit_violations]
 # platform bars with the other small cells, since one of them does the work of several buffers.
 trial_begin
 unset_dont_use $hold_cells
+
+# SCAN INPUT DELAY
+# The hand-off's resolved shift constraints time each group's scan inputs against one register clock pin, which
+# on the narrow slice stands up to 33 ps ahead of the group's mean at FF, where sign-off takes the mean. A slice
+# that sets scan_in_delay gives every scan input a string of delay cells beside its first load ahead of the
+# repair, long enough that the repair adds none there and the margin stays.
+lassign $scan_in_delay scan_in_delay_cell scan_in_delay_count
+if {$scan_in_delay_cell ne ""} {
+    foreach port [get_ports scan_in*] {
+        set net [get_nets -of_objects $port]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        set box [[[sta::sta_to_db_pin [lindex $loads 0]] getInst] getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        for {set cell 0} {$cell < $scan_in_delay_count} {incr cell} {
+            insert_buffer -buffer_cell $scan_in_delay_cell -net [get_name $net] -buffer_name scan_in_delay \
+                -location $location
+        }
+    }
+    set scan_in_cells [get_cells scan_in_delay*]
+    set_dont_touch $scan_in_cells
+    puts "scan inputs: [llength $scan_in_cells] delay cells $scan_in_delay_cell"
+}
+
 repair_on_routes $setup_margin $hold_margin $extraction
 set_dont_use $hold_cells
 mend_routes

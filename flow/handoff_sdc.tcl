@@ -27,10 +27,13 @@ set file $out/$::env(HANDOFF_CELL)_$view.sdc
 write_mode_sdc $view $file
 
 # The writer names the slow library in every set_driving_cell. That option is taken out, so that the file reads
-# at any corner and the driver comes from the libraries loaded there.
+# at any corner and the driver comes from the libraries loaded there. current_design names the slice's cell,
+# which differs from the top module's on the narrow slice.
 set stream [open $file]
 set text [read $stream]
 close $stream
+set text [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+set text [regsub -line "^current_design $design\$" $text "current_design $::env(HANDOFF_CELL)"]
 set stream [open $file w]
-puts -nonewline $stream [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+puts -nonewline $stream $text
 close $stream

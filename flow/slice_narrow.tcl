@@ -35,3 +35,9 @@ set bus_rows 10
 # takes the free track nearest to its place.
 set pin_sites pin_sites_narrow.tsv
 set pin_sites_exact 0
+
+# HOLD
+# Each scan input takes four HB4 delay cells ahead of the hold repair, about 120 ps at FF. The worst scan input
+# needs about 83 ps in the flow's timing, and the hand-off's resolved shift constraints time group 2's scan inputs
+# against a register clock pin 33 ps ahead of the group's mean at FF; its hold reports read -4.3 ps without them.
+set scan_in_delay {HB4xp67_ASAP7_75t_L 4}

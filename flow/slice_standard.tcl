@@ -34,3 +34,7 @@ set bus_rows 8
 # Line, AHB and test pins stand exactly where release 1.3 placed them.
 set pin_sites pin_sites.tsv
 set pin_sites_exact 1
+
+# HOLD
+# No extra delay on the scan inputs.
+set scan_in_delay {}
