@@ -32,32 +32,32 @@ alcor_dstx_1250,wire_length_um,444988
 alcor_dstx_narrow,aspect,1.29783
 alcor_dstx_narrow,bench_pass_latency_cycles,2
 alcor_dstx_narrow,bench_underrun_blocks,0
-alcor_dstx_narrow,cell_area_um2,7756.3
+alcor_dstx_narrow,cell_area_um2,7760.54
 alcor_dstx_narrow,core_area_um2,24319.9
 alcor_dstx_narrow,die_area_um2,24319.9
 alcor_dstx_narrow,excepted_endpoints,3326
 alcor_dstx_narrow,exceptions,36
-alcor_dstx_narrow,hold_slack_ns,0.008175
+alcor_dstx_narrow,hold_slack_ns,0.00827
 alcor_dstx_narrow,max_delays_ns,7.22223
 alcor_dstx_narrow,period_ns,0.88889
-alcor_dstx_narrow,power_mw,37.7055
-alcor_dstx_narrow,setup_slack_ns,0.111369
+alcor_dstx_narrow,power_mw,37.7044
+alcor_dstx_narrow,setup_slack_ns,0.111863
 alcor_dstx_narrow,synth_cells,45143
 alcor_dstx_narrow,timed_endpoints,50480
-alcor_dstx_narrow,wire_length_um,449727
+alcor_dstx_narrow,wire_length_um,449899
 alcor_dstx_narrow_1250,aspect,1.29783
 alcor_dstx_narrow_1250,bench_pass_latency_cycles,2
 alcor_dstx_narrow_1250,bench_underrun_blocks,0
-alcor_dstx_narrow_1250,cell_area_um2,7756.3
+alcor_dstx_narrow_1250,cell_area_um2,7760.54
 alcor_dstx_narrow_1250,core_area_um2,24319.9
 alcor_dstx_narrow_1250,die_area_um2,24319.9
 alcor_dstx_narrow_1250,excepted_endpoints,3326
 alcor_dstx_narrow_1250,exceptions,36
-alcor_dstx_narrow_1250,hold_slack_ns,0.008175
+alcor_dstx_narrow_1250,hold_slack_ns,0.00827
 alcor_dstx_narrow_1250,max_delays_ns,7.13334
 alcor_dstx_narrow_1250,period_ns,0.8
-alcor_dstx_narrow_1250,power_mw,41.4162
-alcor_dstx_narrow_1250,setup_slack_ns,0.025149
+alcor_dstx_narrow_1250,power_mw,41.4151
+alcor_dstx_narrow_1250,setup_slack_ns,0.025642
 alcor_dstx_narrow_1250,synth_cells,45143
 alcor_dstx_narrow_1250,timed_endpoints,50480
-alcor_dstx_narrow_1250,wire_length_um,449727
+alcor_dstx_narrow_1250,wire_length_um,449899
