@@ -12,7 +12,6 @@ from own_check import read_settings
 WIDTH = 576
 CLOCK = "clk_core"
 CLOCK_SLEW = 20.0           # ps at the clk_core pin
-LOAD = 9.5                  # fF of wire and pass_in pin on each bit
 WIRE_LAYER = "M5"
 EDGES = ("rise", "fall")
 
@@ -195,7 +194,7 @@ class View:
         if len(early) != 1 or len(late) != 1:
             raise Fault(f"{self.name}: {pin} has {len(early)} early and {len(late)} late arcs from {CLOCK}, "
                         "expected one of each")
-        load = self.capacitance(pin) + LOAD
+        load = self.capacitance(pin) + self.load
         result = {}
         for timing, arc in (("early", early[0]), ("late", late[0])):
             for edge in EDGES:
@@ -360,18 +359,25 @@ def main():
         lines = [
             f"views       {arguments.handoff}",
             f"clock       {CLOCK} slew {CLOCK_SLEW:g} ps at the pin",
-            f"load        {LOAD:g} fF of wire and pin on each pass_out bit, beyond the port's own capacitance",
+            "load        the wire and the view's largest pass_in pin on each pass_out bit, beyond the port's own"
+            " capacitance",
             f"wire        {WIRE_LAYER}, {length:g} um (channel_height, {arguments.settings}),"
             f" {resistance * 1000:.2f} ohm/um and {capacitance:.4f} fF/um ({arguments.rc}),"
             f" {wire[0] * 1000:.0f} ohm and {wire[1]:.2f} fF",
             "",
         ]
 
+        # Each pass_out bit drives the channel's wire and the largest pass_in pin of the view.
+        def loaded(path):
+            view = View(path)
+            view.load = wire[1] + max(view.capacitance(f"pass_in[{bit}]") for bit in range(WIDTH))
+            return view
+
         summaries = []
         for grade in arguments.grades:
-            summaries.append(hold_window(View(views[grade, "ff"]), grade, hold_margin, lines))
+            summaries.append(hold_window(loaded(views[grade, "ff"]), grade, hold_margin, lines))
             period, uncertainty = grade_period(arguments.grade_tcl, grade)
-            summaries.append(setup_window(View(views[grade, "ss"]), grade, period, uncertainty, wire, lines))
+            summaries.append(setup_window(loaded(views[grade, "ss"]), grade, period, uncertainty, wire, lines))
     except Fault as fault:
         print(f"pass-window: {fault}", file=sys.stderr)
         return 1
