@@ -1039,7 +1039,7 @@ The plan's section on the narrow slice was reviewed against the budgets of
 the new outline (area, pins per edge, the macro field and bands, the
 channel, IR with 12 bumps, the clock span, scan, spares and the build time).
 The first four findings (N1 to N4) came with the plan; the rest (N5 to N10)
-were found on the written section by a reviewer who read only the
+were found on the written section by a review that read only the
 requirements, the interface specification and that section.
 
 .. list-table::
@@ -1152,7 +1152,7 @@ requirements, the interface specification and that section.
        Manhattan distance (24.4 um at worst, limit 25 um).
      - the spare field check on the placed and final narrow layout
 
-The reviewer also recomputed the outline, the channel's tracks, the pin
+The review also recomputed the outline, the channel's tracks, the pin
 counts and free sites of every edge, the bus rows, the band widths, the row
 rule, the bump offsets and distances, the clock span, the scan groups and
 chain lengths, and the spare count and share, and found them right. Its

@@ -2,7 +2,9 @@ Alcor-DSTX integration notes
 ============================
 
 Alcor-DSTX is one port slice of the OLT line card. The chip holds eight
-identical copies of the flat hard block ``alcor_dstx``, stacked in one column.
+identical copies of the flat hard block ``alcor_dstx``, stacked in one column,
+or of its narrow derivative ``alcor_dstx_narrow`` where the slice column is
+at most 137 um wide.
 Each slice has its own frame input on the west edge, line output on the east
 edge, and AHB-Lite slave, test ports and core clock on the north edge. The
 traffic manager's 576-bit bus enters the top slice at its north edge and is
@@ -11,6 +13,137 @@ passed from the south edge of every slice to the north edge of the next.
 These notes give what the chip needs to place, power, connect and test the
 eight slices and to sign them off together. Ports and registers are specified
 in the interface specification and the implementation in the plan.
+
+Narrow slice (release 2.2)
+--------------------------
+
+Release 2.2 adds a derivative of the release 2.1 block for line card chips
+whose slice columns are at most 137 um wide. It holds the same netlist, so
+its ports, registers, functions, clocks, modes, port budgets, scan protocol
+and test control are release 2.1's, and everything in these notes holds for
+it unless this section says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard slice
+     - Narrow slice
+   * - Cell name in every hand-off view
+     - ``alcor_dstx``
+     - ``alcor_dstx_narrow``
+   * - Die
+     - 162.00 x 150.12 um
+     - 136.89 x 177.66 um (2,535 sites, 658 rows)
+   * - Slice pitch in the column; channel
+     - 200 um; 49.88 um
+     - 200 um; 22.34 um
+   * - Bumps on the die
+     - 16, VDD at the slice origin
+     - 12, VDD at (18.45, 13.83) um from the slice origin
+   * - Hand-off folder
+     - ``build/handoff``
+     - ``build/narrow/handoff``
+
+Cell name. The derivative's views name their cell ``alcor_dstx_narrow``:
+the GDS top cell, the LEF macro, the netlist module, the Liberty cell and
+library names and the SPEF design. Its outline, pins and timing differ from
+the standard slice's, and a library that holds both must not let one
+abstract stand for the other. The chip instantiates ``alcor_dstx_narrow``
+with the ports of ``alcor_dstx``.
+
+Bumps. The column must be placed so that every slice sees a VDD bump at
+(18.45, 13.83) um from its origin, with VDD and VSS alternating every 50 um
+as on the standard slice: three columns by four rows of bumps fall on the
+die, six of each net, and the array is centred on the die. The 200 um slice
+pitch keeps that phase for every slice of a column. A chip with several
+columns must set their x pitch to a multiple of 100 um with the same
+offset; any other offset needs an IR run of its own, since the sign-off
+configurations feed the rails at those points
+(``signoff/alcor_dstx_narrow.sources.toml``).
+
+Pins. The sides of every port are the standard slice's. The passing bus
+keeps ``pass_out[i]`` at the x of ``pass_in[i]`` on M5, at three-track
+spacing between the straps, and the line, AHB and test pins keep the
+standard slice's order along each edge at places scaled to the narrow
+outline. ``build/narrow/handoff/pin_order_*.txt`` give them for each edge
+and both neighbours.
+
+Passing bus. The chip joins the slices with one straight M5 wire a bit,
+22.34 um long, from ``pass_out[i]`` of the slice above to ``pass_in[i]`` of
+the slice below, with no buffer in the channel.
+
+The window across the channel comes from the narrow slice's functional
+views as for the standard slice (``make pass-window DESIGN=narrow``), with
+5.9 fF of wire and pin on each ``pass_out`` bit. The edge at the pin of the
+slice below may come up to 79.2 ps after the edge at the pin of the slice
+above (FF, both grades), and up to 336.3 ps (1.25 GHz) or 422.5 ps
+(1.125 GHz) before it (SS). The shorter wire gives about 2 ps less room
+late than the standard slice's 81.6 ps.
+
+Clocks. The mean arrival of ``clk_core`` at the registers is 345 ps at SS,
+259 ps at TT and 210 ps at FF, and the port skew at SS is 27.9 ps against
+40 ps at 1.25 GHz, with the ``pass_in`` registers 27.9 ps ahead of the mean.
+The views carry these latencies.
+
+Power and drop. The narrow slice draws what the standard slice draws, and
+drops a little more with 12 bumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Narrow, 1.25 GHz
+     - Narrow, 1.125 GHz
+     - Standard, 1.25 GHz
+     - Standard, 1.125 GHz
+   * - Power at the workload (sign-off, TT)
+     - 41.42 mW
+     - 37.70 mW
+     - 41.45 mW
+     - 37.74 mW
+   * - of which macros
+     - 18.68 mW
+     - 16.81 mW
+     - 18.67 mW
+     - 16.81 mW
+   * - Drop at the workload (sign-off, worst rail, limit 2.4%)
+     - 13.6 mV (1.95%)
+     - 12.3 mV (1.76%)
+     - 12.77 mV (1.82%)
+     - 11.60 mV (1.66%)
+   * - Drop at 1.25 times the workload, both bump phases (own check, limit
+       3%)
+     - 15.04 mV (2.15%)
+     - 13.62 mV (1.95%)
+     - 15.33 mV (2.19%)
+     - 13.93 mV (1.99%)
+   * - Drop at shift activity, both bump phases (own check)
+     - 5.76 mV (0.82%)
+     - 5.32 mV (0.76%)
+     - 6.17 mV (0.88%)
+     - 5.69 mV (0.81%)
+
+The worst functional drop lies along the north edge, at the ``clk_core``
+root and the north bus registers, and the shift drop over the table macros.
+The chip's own drop to the bump points adds to these, as on the standard
+slice (Drop budget).
+
+Hold at hand-off. The narrow slice's own hold reports read +21.0 ps at SS
+and +7.0 ps at FF in the functional and capture views, and +22.2 ps and
++8.6 ps in shift. Each scan input carries four delay cells beside its first
+register, because the handed-off shift constraints time each group's scan
+inputs against one register clock pin, which for group 2 is clocked 33 ps
+ahead of the group's mean at FF.
+
+Scan. 32 chains of 292 or 293 flops in four groups with two lockup latches,
+as on the standard slice; the chain order is
+``build/narrow/handoff/scan_chains.tsv``.
+
+Views. ``make handoff DESIGN=narrow`` writes every view of the list in
+Hand-off views into ``build/narrow/handoff``, named ``alcor_dstx_narrow``
+where the standard slice's are named ``alcor_dstx``, and checks them in the
+same way.
 
 Release 2.1
 -----------
@@ -329,31 +462,32 @@ the timing views.
 ``make pass-window`` reads that window from the functional timing views of
 each grade (``scripts/pass_window.py``, report ``pass_window.rpt`` in the
 hand-off folder). It interpolates the views' arcs at the ``clk_core`` pin for
-a clock slew of 20 ps and 9.5 fF of wire and pin on each ``pass_out`` bit
-beyond the port's own capacitance, takes the data slew at ``pass_in`` as the
-slew that the view gives at ``pass_out`` for that load, and adds the Elmore
-delay of the 49.88 um M5 wire into the largest ``pass_in`` pin at SS. It is
-no timing run, and the chip's own timing of the channel decides. On the
-release 2.1 views:
+a clock slew of 20 ps and loads each ``pass_out`` bit, beyond the port's
+own capacitance, with the channel's M5 wire and the largest ``pass_in`` pin
+of the view (10.6 fF across the 49.88 um channel). It takes the data slew at
+``pass_in`` as the slew that the view gives at ``pass_out`` for that load,
+and adds the Elmore delay of the wire into the largest ``pass_in`` pin at SS.
+It is no timing run, and the chip's own timing of the channel decides. On
+the views of the standard slice (release 2.1's layout, the script of
+release 2.2):
 
-- At FF the least delay from the clock to any ``pass_out`` bit is 254.5 ps
-  (``pass_out[254]``) and the largest hold time of any ``pass_in`` bit is
-  166.2 ps (``pass_in[432]``), so every bit leaves at least 88.4 ps later
-  than it must be held. With the 8 ps hold uncertainty, the edge at the pin
-  of the slice below may come up to 80.4 ps after the edge at the pin of the
-  slice above, in both grades. Taken bit by bit, as the chip wires them, the
-  tightest bit (293) leaves 99.3 ps.
-- At SS the slowest ``pass_out`` bit (565.4 ps, ``pass_out[241]``) and the
-  largest ``pass_in`` setup time (-68.9 ps, ``pass_in[235]``) need 496.6 ps
-  from the pin of the slice above to the setup of the slice below, and 5.8
-  ps more in the wire. The edge at the pin of the slice below may come up to
-  273.7 ps before the edge at the pin of the slice above at 1.25 GHz, and
-  359.9 ps at 1.125 GHz.
+- At FF the least delay from the clock to any ``pass_out`` bit is 255.5 ps
+  and the largest hold time of any ``pass_in`` bit is 165.9 ps, so every
+  bit leaves at least 89.6 ps later than it must be held. With the 8 ps hold
+  uncertainty, the edge at the pin of the slice below may come up to 81.6 ps
+  after the edge at the pin of the slice above, in both grades.
+- At SS the slowest ``pass_out`` bit (571.2 ps) and the largest ``pass_in``
+  setup time (-67.0 ps) need 504.2 ps from the pin of the slice above to the
+  setup of the slice below, plus the wire. The edge at the pin of the slice
+  below may come up to 266.1 ps before the edge at the pin of the slice
+  above at 1.25 GHz, and 352.3 ps at 1.125 GHz.
 
-On the release 2.0 views the same script gave 91.9 ps late at FF and 254.6
-and 340.8 ps early at SS; release 1.1's hand estimate was 91 ps and 344 ps.
-The views leave far more room than the budgets, which bound any layout that
-meets them.
+Release 2.1's script loaded every bit with a fixed 9.5 fF and read 80.4 ps
+late and 273.7 and 359.9 ps early on the same views. On the release 2.0
+views it gave 91.9 ps late at FF and 254.6 and 340.8 ps early at SS;
+release 1.1's hand estimate was 91 ps and 344 ps. The views leave far more
+room than the budgets, which bound any layout that meets them. The narrow
+slice's window is in Narrow slice (release 2.2).
 
 Clocks and resets
 -----------------
@@ -895,7 +1029,8 @@ Not done yet
 - ``make pin-order`` alone still reads the placed layout. ``make handoff``
   writes the files from the final DEF.
 - The outputs are constrained with 2 fF, but a ``pass_out`` bit drives about
-  8.6 fF of channel wire, and the chip's wires to the other pins are longer
-  still.
+  8.6 fF of channel wire on the standard slice and 3.8 fF on the narrow
+  one, and the chip's wires to the other pins are longer still.
 - The drop was measured at 1.25 times the sign-off workload of each grade
-  (66.86 and 60.76 mW), not at 1.25 times a chip budget for a slice.
+  (51.82 and 47.17 mW on the standard slice, 51.77 and 47.13 mW on the
+  narrow one), not at 1.25 times a chip budget for a slice.

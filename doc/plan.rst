@@ -1201,7 +1201,7 @@ memory of the machine sampled every 10 s:
    * - Flow, floorplan to GDS and picture
      - 4.9 min
      - 3.3 of 8
-     - under 12 GB
+     - under 15 GB for the whole machine
    * - One sign-off run (1.25 GHz, 8 jobs)
      - 24 min
      - 6.5
