@@ -412,6 +412,76 @@ and are estimates.
      - 0
      - 53,071 placed cells, 3,315 hold cells, 112 clock gates; 41.45 mW
 
+   * - standard-2.2
+     - 16
+     - the standard slice from the shared flow (DESIGN=standard): final DEF
+       byte-identical to release-2.1's; sign-off in both grades SIGNOFF
+       PASS
+     - +46.2 (sign-off)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 53,071 placed cells
+   * - narrow-1
+     - 16
+     - narrow slice, first floorplan, whole flow; spare field fails at
+       placement (29.3 um)
+     - +22.2 (flow, SS)
+     - 0
+     - +5.0 (flow, FF)
+     - 0
+     - 0
+     - 136.89 x 177.66 um
+   * - narrow-2
+     - 16
+     - spare module at the centre of a tile's rows; hold repair runs out of
+       room at the bus rows
+     - +14.4 (flow, SS)
+     - 0
+     - -153.4 (flow, shift SS)
+     - 0
+     - 0
+     - 136.89 x 177.66 um
+   * - narrow-3
+     - 16
+     - bus registers in ten rows; signed off in both grades (narrow-1250,
+       narrow-1125), hand-off shift hold -4.3 ps
+     - +25.1 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - 41.42 mW; 14.28 mV drop after the tree (flow)
+   * - narrow-4
+     - 16
+     - trial: one delay cell on each scan input ahead of the hold repair
+     - +15.4 (flow, SS)
+     - 0
+     - -1.6 (hand-off shift, FF)
+     - 0
+     - 0
+     - not kept
+   * - narrow-5
+     - 16
+     - four delay cells on each scan input; signed off in both grades
+       (narrow5-1250, narrow5-1125, --record); the release layout
+     - +25.6 (sign-off)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 0
+     - 0
+     - 53,410 placed cells; 41.42 mW
+   * - release-2.2
+     - 16
+     - make signoff from a clean checkout: both slices, four configurations
+       and --release on both 1.25 GHz configurations
+     - +46.2 and +25.6 (sign-off)
+     - 0
+     - +2.8 and +8.3 (sign-off, FF)
+     -
+     - 0
+     - both slices in 99 minutes; six verdicts SIGNOFF PASS
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
 signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst,
@@ -421,13 +491,17 @@ port budgets against sign-off) and change_1_2.rst (the functional change of
 release 1.2, change-1 to change-5), spares_1_3.rst (the spare field of
 release 1.3, spares-1), metal_1_3.rst (its metal-only ECO, metal-1 and
 metal-2), release_2_0.rst (the 1.25 GHz speed grade, baseline-1 to
-release-2.0) and release_2_1.rst (the power recovery at 1.25 GHz,
-measure-2.0 to release-2.1), with gating_checks.rst (the reset, key-residue
+release-2.0), release_2_1.rst (the power recovery at 1.25 GHz,
+measure-2.0 to release-2.1) and release_2_2.rst (the narrow slice,
+standard-2.2 to release-2.2, with the bench's added tests), with
+gating_checks.rst (the reset, key-residue
 and gate enable checks, and how each failed on a bad input). A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and
-by make hold-classes. The layout picture is alcor_dstx.png, of the release
-2.1 layout, and the hand-off excerpts with the drop maps are
-handoff_excerpts.txt and handoff_ir_*.png, now those of the release 2.1
-layout at 1.25 GHz.
+by make hold-classes. The layout pictures are alcor_dstx.png (the standard
+slice, release 2.1's layout), alcor_dstx_narrow.png (the narrow slice) and
+slices.png (both side by side, by make picture-pair), and the hand-off
+excerpts with the drop maps are handoff_excerpts.txt and handoff_ir_*.png
+for the standard slice at 1.25 GHz and handoff_narrow_excerpts.txt and
+handoff_narrow_ir_*.png for the narrow one.
