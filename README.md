@@ -23,6 +23,7 @@ from the same inputs is byte-identical to release 2.1's. Both layouts are
 signed off in both grades: `signoff/alcor_dstx_1250.toml`,
 `signoff/alcor_dstx.toml`, `signoff/alcor_dstx_narrow_1250.toml` (with the
 power and outline goals) and `signoff/alcor_dstx_narrow.toml`.
+
 **Release 2.2** is commit 339fa76: from a clean checkout with an empty build
 folder, `make signoff` built both layouts (the standard slice's final DEF
 byte-identical to release 2.1's, the narrow slice's to that of run
