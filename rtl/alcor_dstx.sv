@@ -51,6 +51,9 @@ module alcor_dstx #(
   logic rst_core_g2_n;
   logic rst_line_path_n;
   logic line_down;
+  logic rst_core_g3_n;
+  logic line_frame_left;
+  logic line_stopped;
   logic rst_line_side_n;
   logic line_ready;
   logic rst_ahb_q_n;
@@ -211,6 +214,7 @@ module alcor_dstx #(
     .rst_core_g0_n   (rst_core_g0_n),
     .rst_core_g1_n   (rst_core_g1_n),
     .rst_core_g2_n   (rst_core_g2_n),
+    .rst_core_g3_n   (rst_core_g3_n),
     .rst_line_path_n (rst_line_path_n),
     .line_down       (line_down),
     .rst_line_side_n (rst_line_side_n),
@@ -273,6 +277,8 @@ module alcor_dstx #(
     .scan_en              (scan_en),
     .rst_n                (rst_core_g1_n),
     .line_down            (line_down),
+    .line_frame_left      (line_frame_left),
+    .line_stopped         (line_stopped),
     .cfg_sci_mac          (cfg_sci_mac),
     .cfg_pn_threshold     (cfg_pn_threshold),
     .desc_valid           (desc_valid),
@@ -556,13 +562,17 @@ module alcor_dstx #(
     .clk         (clk_core_g3),
     .scan_en     (scan_en),
     .rst_n       (rst_line_path_n),
+    .rst_core_n  (rst_core_g3_n),
+    .line_down   (line_down),
     .cfg_fec_en  (cfg_fec_en),
     .xg_data     (xg_data),
     .xg_ctrl     (xg_ctrl),
     .xg_next     (xg_next),
     .clk_line    (clk_line_root),
     .rst_line_n  (rst_line_side_n),
-    .tx_data     (tx_data)
+    .tx_data     (tx_data),
+    .frame_left  (line_frame_left),
+    .line_stopped(line_stopped)
   );
 
 endmodule

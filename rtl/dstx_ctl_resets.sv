@@ -12,6 +12,7 @@ module dstx_ctl_resets (
   output logic rst_core_g0_n,
   output logic rst_core_g1_n,
   output logic rst_core_g2_n,
+  output logic rst_core_g3_n,
   output logic rst_line_path_n,    // core side of the line path, core clock
   output logic line_down,          // line reset seen in the core, core clock
   output logic rst_line_side_n,    // line domain, also held by a core reset
@@ -20,7 +21,6 @@ module dstx_ctl_resets (
 );
 
   logic core_sync_n;
-  logic rst_core_g3_n;
   logic line_pin_n;
   logic core_up_in_line;
   logic line_pin_in_core;
@@ -97,8 +97,10 @@ module dstx_ctl_resets (
 
   assign line_up = line_pin_in_core & line_up_in_core;
 
+  // The line path is reset only once the line domain has taken the reset, so that the two ends of the TX FIFO stop
+  // and restart together, and a word that the line side still reads was written before the reset.
   always_ff @(posedge clk_core_g3) begin
-    rst_line_path_n <= rst_core_g3_n & line_up;
+    rst_line_path_n <= rst_core_g3_n & line_up_in_core;
   end
 
   always_ff @(posedge clk_core_g1) begin

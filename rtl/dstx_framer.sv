@@ -4,6 +4,8 @@ module dstx_framer (
   input  logic         scan_en,
   input  logic         rst_n,
   input  logic         line_down,
+  input  logic         line_frame_left,   // a frame's last word left on the line
+  input  logic         line_stopped,      // the line side is in reset
   input  logic [47:0]  cfg_sci_mac,
   input  logic [31:0]  cfg_pn_threshold,
 
@@ -132,6 +134,7 @@ module dstx_framer (
     .clk                  (clk),
     .scan_en              (scan_en),
     .rst_n                (rst_n),
+    .line_down            (line_down),
     .cfg_sci_mac          (cfg_sci_mac),
     .cfg_pn_threshold     (cfg_pn_threshold),
     .next_ok              (next_ok),
@@ -291,6 +294,9 @@ module dstx_framer (
     .scan_en      (scan_en),
     .rst_n        (rst_n),
     .line_down    (line_down),
+    .line_left    (line_frame_left),
+    .line_stopped (line_stopped),
+    .frame_start  (accept),
     .wr_valid     (wr_valid),
     .wr_data      (wr_data),
     .wr_start     (wr_start),

@@ -92,6 +92,7 @@ module dstx_framer_build (
   // HEADER PIECES
   logic [7:0]   tci;
   logic [63:0]  preamble;
+  logic [7:0]   crc8_sent;
   logic [127:0] aad0;
   logic [127:0] aad1;
   logic [95:0]  pn_sci;           // PN and SCI in line byte order
@@ -99,7 +100,10 @@ module dstx_framer_build (
   logic [127:0] tag;
 
   assign tci = {7'b0010110, ctx_an};
-  assign preamble = {ctx_crc8, ctx_llid[7:0], ctx_llid[15:8], 8'h55, 8'h55, 8'hD5, 8'h55, 8'hFB};
+
+  // The CRC-8 goes out with crc[7] first, as IEEE 802.3 sends a CRC, and the line sends bit 0 of a byte first.
+  assign crc8_sent = {ctx_crc8[0], ctx_crc8[1], ctx_crc8[2], ctx_crc8[3], ctx_crc8[4], ctx_crc8[5], ctx_crc8[6], ctx_crc8[7]};
+  assign preamble = {crc8_sent, ctx_llid[7:0], ctx_llid[15:8], 8'h55, 8'h55, 8'hD5, 8'h55, 8'hFB};
   assign aad0 = {8'h00, tci, 8'hE5, 8'h88, line_data[95:0]};
   assign aad1 = {ctx_pn, ctx_sci_mac, ctx_llid, 32'd0};
   assign pn_sci = {ctx_llid[7:0], ctx_llid[15:8],

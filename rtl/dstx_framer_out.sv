@@ -8,6 +8,9 @@ module dstx_framer_out #(
   input  logic        scan_en,
   input  logic        rst_n,
   input  logic        line_down,
+  input  logic        line_left,         // a frame's last word left on tx_data
+  input  logic        line_stopped,      // the line side is in reset
+  input  logic        frame_start,       // the scheduler started a frame
 
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
@@ -103,16 +106,29 @@ module dstx_framer_out #(
   logic                 can_start;
   logic                 send;
   logic                 discard;
+  logic                 discard_start;
+  logic                 pop_start;
+  logic [2:0]           pipe_frames;   // started, start word not yet out of the queue
+  logic [2:0]           pipe_next;
+  logic [2:0]           doomed;        // the oldest of those, which a line reset cuts
+  logic [2:0]           tail;          // terminate taken by the line path, not yet sent on the line
+  logic                 leave;
+  logic                 lose;
 
   // A frame goes out only with START_WORDS of it queued, and not within START_IDLES pulls of a line start. While
   // its FIFO fills, the line path pulls faster than the keystream can follow, so it gets idles then.
   assign take = xg_next && !line_down;
   assign cut = line_down && (out_frame || (in_frame && !dropping));
-  assign can_start = (idle_wait == '0) && (count >= COUNT_BITS'(START_WORDS)) && head_start;
+  assign can_start = (idle_wait == '0) && (count >= COUNT_BITS'(START_WORDS)) && head_start && (doomed == '0)
+                     && !line_stopped;
+
+  // A line reset cuts every frame started before it. One already sending is cut at once, and each later one when its
+  // start word reaches the head of the queue, even after the line is back.
+  assign discard_start = !in_frame && head_start && (count != '0) && (line_down || doomed != '0) && !cut;
 
   // Words of a cut frame leave the queue without being sent, until its terminate.
   always_comb begin
-    discard = (dropping || cut) && in_frame && (count != '0);
+    discard = ((dropping || cut) && in_frame && (count != '0)) || discard_start;
     send = 1'b0;
     if (!dropping && !cut && take && gap == 2'd0) begin
       if (in_frame) begin
@@ -124,7 +140,14 @@ module dstx_framer_out #(
   end
 
   assign pop = discard || send;
+  assign pop_start = pop && head_start;
+  assign pipe_next = pipe_frames + 3'(frame_start) - 3'(pop_start);
   assign busy = (count != '0) || in_frame || out_frame;
+
+  // A frame whose terminate the line path has taken is sent once its last word leaves on tx_data. Those still in
+  // the line path when the line side stops for a reset are lost with it, one a cycle.
+  assign leave = line_left && (tail != '0);
+  assign lose = line_stopped && (tail != '0) && !line_left && !cut && !discard_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,9 +159,20 @@ module dstx_framer_out #(
       idle_wait <= WAIT_BITS'(START_IDLES);
       ev_sent <= 1'b0;
       ev_drop_line <= 1'b0;
+      pipe_frames <= '0;
+      doomed <= '0;
+      tail <= '0;
     end else begin
-      ev_sent <= take && out_term;
-      ev_drop_line <= cut;
+      ev_sent <= leave;
+      ev_drop_line <= cut || discard_start || lose;
+      pipe_frames <= pipe_next;
+      tail <= tail + 3'(take && out_term) - 3'(leave) - 3'(lose);
+
+      if (line_down) begin
+        doomed <= pipe_next;
+      end else if (discard_start) begin
+        doomed <= doomed - 1'b1;
+      end
 
       if (line_down) begin
         idle_wait <= WAIT_BITS'(START_IDLES);
@@ -159,8 +193,12 @@ module dstx_framer_out #(
         end
       end
 
-      if (pop && head_start) begin
+      if (pop_start) begin
         in_frame <= 1'b1;
+      end
+
+      if (discard_start) begin
+        dropping <= 1'b1;
       end
 
       if (pop && head_term) begin

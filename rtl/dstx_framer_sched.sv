@@ -3,6 +3,7 @@ module dstx_framer_sched (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         rst_n,
+  input  logic         line_down,       // no frame starts while the core sees a line reset
   input  logic [47:0]  cfg_sci_mac,
   input  logic [31:0]  cfg_pn_threshold,
   input  logic         next_ok,         // the previous frame has left the GCM and the reader
@@ -80,7 +81,7 @@ module dstx_framer_sched (
 
       case (state)
         STATE_IDLE: begin
-          if (desc_valid && next_ok && !ctx_valid) begin
+          if (desc_valid && next_ok && !ctx_valid && !line_down) begin
             tbl_req <= 1'b1;
             tbl_index <= desc_sa;
             state <= STATE_REQUEST;

@@ -2,11 +2,13 @@
 module dstx_pcs_enc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        hold,        // the framer sends nothing while the core sees a line reset
   input  logic [63:0] xg_data,
   input  logic [7:0]  xg_ctrl,
   output logic        xg_next,
   output logic        out_valid,
   output logic [65:0] out_block,   // bit 0 is sent first
+  output logic        out_end,     // the block is a frame's terminate block
   input  logic        out_take
 );
 
@@ -22,9 +24,12 @@ module dstx_pcs_enc (
   };
 
   logic        pull;
+  logic        take;
   logic        block_valid;
   logic [65:0] block;
+  logic        block_end;
   logic [65:0] encoded;
+  logic        terminate;
 
   // BLOCK FORMING
   // The framer sends only data, start (ctrl 0x01), terminate (ctrl 0xFF << k)
@@ -67,28 +72,36 @@ module dstx_pcs_enc (
     end
   end
 
+  assign terminate = xg_ctrl[7] && (!xg_ctrl[0] || xg_data[7:0] == CODE_TERMINATE);
+
   // PULL AND HOLD
   // The framer is pulled only while the block register is empty, so xg_next
   // never waits on the rate loop. It is gated with rst_n because the pull
-  // flop still holds its old value in the first cycle of a reset.
+  // flop still holds its old value in the first cycle of a reset. While hold
+  // is set the framer takes no word, so none is encoded either, and the pull
+  // waits.
+  assign take = pull && !hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pull <= 1'b0;
       block_valid <= 1'b0;
     end else begin
-      pull <= !(pull || (block_valid && !out_take));
-      block_valid <= pull || (block_valid && !out_take);
+      pull <= !(take || (block_valid && !out_take));
+      block_valid <= take || (block_valid && !out_take);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pull) begin
+    if (take) begin
       block <= encoded;
+      block_end <= terminate;
     end
   end
 
-  assign xg_next = pull && rst_n;
+  assign xg_next = take && rst_n;
   assign out_valid = block_valid;
   assign out_block = block;
+  assign out_end = block_end;
 
 endmodule

@@ -5,6 +5,7 @@ module dstx_rate_loop (
   input  logic        cfg_fec_en,
   input  logic        data_valid,
   input  logic [65:0] data_block,
+  input  logic        data_end,
   output logic        data_take,
   input  logic        rs_ready,
   output logic        rs_take,
@@ -15,7 +16,8 @@ module dstx_rate_loop (
   output logic        parity_done,
   input  logic        out_ready,
   output logic        out_valid,
-  output logic [65:0] out_block
+  output logic [65:0] out_block,
+  output logic        out_end
 );
 
   localparam int LAST_SLOT = 30;
@@ -45,6 +47,7 @@ module dstx_rate_loop (
 
   assign out_valid = issue;
   assign out_block = parity_slot ? {parity_block, parity_sync} : data_block;
+  assign out_end = !parity_slot && data_end;
 
   // SLOT COUNT
   // The FEC setting is followed only while slot 0 waits to issue, so a change

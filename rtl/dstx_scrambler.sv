@@ -4,15 +4,18 @@ module dstx_scrambler (
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [65:0] in_block,
+  input  logic        in_end,
   output logic        in_take,
   output logic        out_valid,
   output logic [65:0] out_block,
+  output logic        out_end,
   input  logic        out_take
 );
 
   logic [57:0] state;         // last 58 bits sent, bit 57 the latest
   logic        block_valid;
   logic [65:0] block;
+  logic        block_end;
   logic [63:0] scrambled;
 
   // PARALLEL SCRAMBLE
@@ -44,10 +47,12 @@ module dstx_scrambler (
   always_ff @(posedge clk) begin
     if (in_take) begin
       block <= {scrambled, in_block[1:0]};
+      block_end <= in_end;
     end
   end
 
   assign out_valid = block_valid;
   assign out_block = block;
+  assign out_end = block_end;
 
 endmodule

@@ -5,11 +5,13 @@ module dstx_tx_fifo (
   input  logic        rst_n,
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
+  input  logic        wr_end,
   output logic        wr_ready,
   input  logic        clk_line,
   input  logic        rd_rst_n,
   input  logic        rd_en,
   output logic [63:0] rd_data,
+  output logic        rd_end,
   output logic [3:0]  rd_count
 );
 
@@ -24,7 +26,7 @@ module dstx_tx_fifo (
 
   // Each entry is written on its own gated clock, so the memory is kept as registers.
   /* verilator lint_off MULTIDRIVEN */
-  logic [7:0][63:0] memory;
+  logic [7:0][64:0] memory;    // end flag and word
   /* verilator lint_on MULTIDRIVEN */
   logic [3:0]  wr_pointer;
   logic [3:0]  wr_gray;
@@ -60,7 +62,7 @@ module dstx_tx_fifo (
   for (genvar i = 0; i < 8; i++) begin : g_entry
     assign memory_open[i] = write && wr_pointer[2:0] == 3'(i);
 
-    dstx_clock_gate #(.LOAD(64)) u_gate_memory (
+    dstx_clock_gate #(.LOAD(65)) u_gate_memory (
       .clk         (clk),
       .enable      (memory_open[i]),
       .test_enable (scan_en),
@@ -69,7 +71,7 @@ module dstx_tx_fifo (
 
     always_ff @(posedge clk_memory[i]) begin
       if (write && wr_pointer[2:0] == 3'(i)) begin
-        memory[i] <= wr_data;
+        memory[i] <= {wr_end, wr_data};
       end
     end
 
@@ -110,7 +112,7 @@ module dstx_tx_fifo (
 
   // The word read was written at least two line cycles before its pointer
   // arrived here, so the memory is read across clocks without a register.
-  assign rd_data = memory[rd_pointer[2:0]];
+  assign {rd_end, rd_data} = memory[rd_pointer[2:0]];
   assign rd_count = gray_to_binary(wr_gray_line) - rd_pointer;
 
 endmodule

@@ -104,6 +104,11 @@ from = ["u_line_path.u_tx_fifo.wr_gray", "u_line_path.u_tx_fifo.rd_gray"]
 reason = "Gray-coded pointers of the TX FIFO, through two flops on the far side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_line_path.u_line_out.ends_sent", "u_line_path.u_line_out.stopped", "u_line_path.core_alive"]
+reason = "Gray count of frame ends sent and the read side's reset level, each through two flops in the core, and the core reset level through two flops in the line domain"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_line_path.u_tx_fifo.memory"]
 reason = "FIFO words, read on the line side only once the synchronized write pointer shows them written"
