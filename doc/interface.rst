@@ -166,15 +166,20 @@ frame holds 60 to 1996 bytes at this port. The queue manager may hold
 - A frame is sent only once it is wholly in the frame buffer (store and
   forward). The buffer holds 8,192 bytes, over four frames of the largest
   length, so a legal frame never waits for its own end.
-- A frame of more than 1996 bytes is not stored past byte 1996. Its remaining
-  words are taken and discarded at full rate up to ``frm_eop``, and the frame
-  is dropped as oversize. A frame of under 60 bytes is dropped as undersize.
+- A frame of more than 1996 bytes is not stored past byte 1996. Its
+  remaining words are taken as ``frm_ready`` allows and discarded up to
+  ``frm_eop``, and the frame is dropped as oversize. A frame of under 60
+  bytes is dropped as undersize.
 - A ``frm_sop`` inside a frame ends the open frame, which is dropped as
   malformed, and starts a new one. Words outside a frame (no ``frm_sop``
   seen) are taken and discarded.
-- ``frm_ready`` is 0 while the core is in reset and until the table sweep
-  that follows it has ended, and while the buffer has no room for a word or
-  the descriptor queue (16 frames) is full.
+- ``frm_ready`` is 0 while the core is in reset and until the sweep that
+  follows it has ended, during every zeroize sweep, and while the buffer has
+  no room for a word or the descriptor queue (16 frames) is full. The buffer
+  is 512 lines of 16 bytes. Each frame takes whole lines from its first word,
+  and its lines are free once the framer has read them. ``frm_ready`` is 1
+  within 8 cycles whenever at least four lines are free and the queue holds
+  fewer than 16 frames.
 - Frames leave in the order in which they arrived.
 
 Line output
@@ -264,6 +269,8 @@ and C=1, and AN is ``{1'b0, frm_sa[0]}``.
 CRC-8 uses x\ :sup:`8` + x\ :sup:`2` + x + 1 with a start value of 0 over the
 five bytes from 0xD5 to LLID[7:0], each byte taken bit 0 first: for each bit,
 ``f = crc[7] ^ bit``, ``crc = {crc[6:0], 1'b0} ^ (f ? 8'h07 : 8'h00)``.
+The seventh preamble byte is the register with crc[7] sent first (its bit i
+is crc[7-i]), as IEEE 802.3 sends a CRC, so LLID 0x0000 gives 0x07.
 
 GCM follows NIST SP 800-38D with a 96-bit IV:
 
@@ -373,7 +380,9 @@ manager's.
   is written back, or 0 where P is 0xFFFFFFFF, so that a number is never used
   twice under a key.
 - A frame on an unusable entry is dropped and the entry is left unchanged, so
-  every later frame on it is dropped too, until a key load.
+  every later frame on it is dropped too, until a key load. A frame on an
+  entry whose parity check fails counts in CNT_PARITY and sets DROP_PARITY,
+  whatever its packet number.
 - The read of an entry and its write-back are one atomic step against key
   loads and zeroize. Back-to-back frames on one entry get consecutive packet
   numbers.
@@ -388,6 +397,9 @@ manager's.
   state and output, and the command crossing's key) reads 0 once
   ZEROIZE_DONE is set, and once the sweep after a core reset has ended. A
   scan unload then shows 0 in every bit of them.
+- Software cannot read an entry's packet number, so after a zeroize or a core
+  reset it loads new keys. A key loaded again with a PN_INIT already used
+  repeats packet numbers.
 
 Registers
 ---------
@@ -396,8 +408,9 @@ The AHB-Lite slave answers every transfer with zero wait states and an OKAY
 response. Registers are 32 bits, at word addresses. A read of an unmapped
 address returns 0 and a write to one is ignored. Transfers other than 32 bits
 are ignored on write and read the whole word. Register bits that the table
-below does not name read 0. A read returns the register as
-it was before any write in the same cycle.
+below does not name read 0. A read whose address phase falls in the data
+phase of a write returns the registers as they were before that write, so a
+STATUS read right behind a CMD write can still show PENDING at 0.
 
 .. list-table::
    :header-rows: 1
@@ -488,11 +501,23 @@ it was before any write in the same cycle.
 after the change. An event and a write that clears the same bit in one cycle
 leave the bit set.
 
+Each EVENTS bit is set at most 4 ``clk_core`` and then 4 ``clk_ahb`` cycles
+after the core raises its event, or 10 ``clk_core`` and 12 ``clk_ahb`` cycles
+where the same bit was raised less than that before, as for bit 8. The core
+raises DROP_LENGTH with the word that decides it (``frm_eop``, or a
+``frm_sop`` inside a frame), DROP_UNUSABLE and DROP_PARITY at the frame's
+entry read, and LOAD_DONE when the entry is written. It raises DROP_LINE for
+each frame that a line reset cuts: when it sees the reset for a frame that
+is being sent, when the line side has stopped for a frame whose end was
+still in the line path, and when its first word is due for a frame started
+but not yet sending. CMD_ERROR is set at the end of the write's data phase.
+
 Counters
 ~~~~~~~~
 
 The core counts frames in 32-bit counters that stop at 0xFFFFFFFF. Each frame
-counts once: a frame cut by a line reset counts only in CNT_LINE. The
+counts once: a frame cut by a line reset counts only in CNT_LINE. A frame
+counts in CNT_SENT once its last word has left on ``tx_data``. The
 CNT registers hold a snapshot, taken by the command SNAPSHOT. A core reset
 clears the core's counters, and an AHB reset clears the snapshot.
 
@@ -522,7 +547,7 @@ A write to CMD issues one command to the core. OP selects it:
      - copy the core's counters into the CNT registers
    * - 0, 5 to 7
      -
-     - none; CMD_ERROR is set
+     - none; CMD_ERROR is set and PENDING stays 0
 
 STATUS.PENDING is 1 from the write of CMD until the core accepts the command.
 The core accepts one command at a time, when the previous one has ended and
@@ -530,16 +555,21 @@ no sweep runs. STATUS.BUSY is 1 while the core runs a command or a sweep.
 
 - A LOAD copies the staging registers at acceptance, and KEY0 to KEY3 and
   PN_INIT clear in the cycle of acceptance. The entry is written once the
-  hash subkey is ready and the handshake has closed, about 15 core cycles
-  later when the AES core is free, and LOAD_DONE is set after that.
+  hash subkey is ready and the handshake has closed, at most 40 core cycles
+  after acceptance with the wait for the AES core included, or 8 core cycles
+  after the handshake has closed where that is later. LOAD_DONE is set after
+  that.
 - A ZEROIZE is accepted only when no load runs. It also clears the staging
   registers when written. ZEROIZE_DONE is set when the sweep (256 core
   cycles) has ended and no frame that read its entry before then still has
   words to send. A zeroize cut short by a core reset sets no ZEROIZE_DONE,
   since the reset's own sweep clears the table.
-- A CONFIG takes CTRL, SCI_HI and SCI_LO as they were when CMD was written,
-  and takes effect at the next frame boundary. After a core reset the
-  core uses FEC_EN = 1 and SCI_MAC = 0 until the next CONFIG.
+- A CONFIG takes CTRL, SCI_HI and SCI_LO as they were when CMD was written.
+  SCI_MAC and PN_THRESHOLD apply from the first frame whose entry the core
+  reads after it accepts the CONFIG (the entry is read after the frame's last
+  word is taken and before its start block leaves). FEC_EN takes effect at
+  the start of the next group of 31 slots, inside a frame too. After a core
+  reset the core uses FEC_EN = 1 and SCI_MAC = 0 until the next CONFIG.
 - SNAPSHOT sets SNAPSHOT_DONE when the CNT registers hold the new values. It
   does not clear the core's counters.
 - The staging registers clear only when a LOAD is accepted or a ZEROIZE is
@@ -599,28 +629,37 @@ Each reset alone:
 
 - Core reset: frames in the buffer are lost. A load accepted but not yet
   written is lost too: PENDING has already fallen and no LOAD_DONE comes, so
-  software repeats a load whose LOAD_DONE does not arrive. ``frm_ready`` is 0 until the
-  sweep ends, 256 cycles after the release. The line sends zeros, as given
-  under Line side during resets. STATUS.CORE_READY is 0, and a pending
-  command waits.
+  software repeats a load whose LOAD_DONE does not arrive. ``frm_ready`` is
+  0 until the sweep ends, after the 261st rising edge of ``clk_core`` that
+  samples ``rst_core_n`` high. The line sends zeros, as given under Line
+  side during resets. STATUS.CORE_READY is 0, and a pending command waits.
 - Core reset and commands: PENDING, read once the reset has ended, tells
   what happens to a command that met the reset. A command still pending is
   accepted after the sweep, and a load then sets LOAD_DONE after
-  STATUS.CORE_READY rises. A command no longer pending was accepted before
-  the reset, and a load of it sets no LOAD_DONE after the sweep. An event
-  that the core raises less than one ``clk_ahb`` period before the reset
-  takes effect, three core cycles after the pin falls, may be lost.
+  STATUS.CORE_READY rises. PENDING is read with CORE_READY: a command no
+  longer pending while CORE_READY is 0 was accepted before the reset, and a
+  load of it sets no LOAD_DONE after the sweep. While CORE_READY is 1 it may
+  instead have been accepted after the sweep, and a load of it then sets
+  LOAD_DONE. An event that the core raises less than one ``clk_ahb`` period
+  before the reset takes effect, three core cycles after the pin falls, may
+  be lost.
 - Line reset: ``tx_data`` is 0. The core sees the reset, holds its line path
   (encoder, scrambler, FEC, rate loop, gearbox, FIFO write side) in reset, and
-  cuts a frame in progress, which is counted as DROP_LINE. Buffered frames
-  wait. After the release the line path starts a new codeword, with the
-  first word at the time given under Line side during resets.
-  STATUS.LINE_READY is 0 meanwhile.
+  cuts every frame that the framer has started and that has not wholly left
+  on ``tx_data``. Each counts once, in CNT_LINE, and sets DROP_LINE. The
+  framer starts no frame while it sees the line reset, so buffered frames
+  wait unread and commands do not wait for the line. After the release the
+  line path starts a new codeword, with the first word at the time given
+  under Line side during resets. STATUS.LINE_READY follows ``rst_line_n`` two
+  ``clk_line`` edges late and shows in STATUS within 3 ``clk_ahb`` cycles.
 - AHB reset: the registers take their reset values, and a command whose
   handshake has not closed is withdrawn. A load withdrawn so is not written
-  and sets no LOAD_DONE, even where PENDING had already fallen. The core and the line carry on, with the
-  core's configuration unchanged. The slave takes a transfer in the first
-  cycle after ``rst_ahb_n`` rises.
+  and sets no LOAD_DONE, even where PENDING had already fallen. The core and
+  the line carry on, with the core's configuration unchanged. Software that
+  had not read a load's LOAD_DONE before an AHB reset cannot tell from
+  EVENTS whether the load was written, so it repeats such a load only with a
+  new key. The slave takes a transfer in the first cycle after ``rst_ahb_n``
+  rises.
 - AHB reset and commands: a load is withdrawn when ``rst_ahb_n`` is first
   sampled low at or before the edge of ``clk_ahb`` at which PENDING falls.
   It is written, and sets LOAD_DONE, when that sample comes two ``clk_core``
@@ -628,9 +667,9 @@ Each reset alone:
 - AHB reset and events: an event of the core that has not reached EVENTS
   when ``rst_ahb_n`` is first sampled low is set in EVENTS after the reset.
   One that has is cleared with the register and may be set once more.
-  STATUS reads its reset value 0 in the first three cycles after the reset,
-  while its synchronizers restart, and follows the core and the line after
-  that.
+  STATUS reads 0 in every read whose address phase is in one of the first
+  three ``clk_ahb`` cycles after ``rst_ahb_n`` rises, while its
+  synchronizers restart, and follows the core and the line after that.
 
 No port takes a transfer while the logic behind it is in reset.
 

@@ -244,11 +244,15 @@ Crossings and resets
 --------------------
 
 - Core to line: the TX FIFO, with Gray pointers through two-flop
-  synchronizers.
+  synchronizers. Each word carries a flag that marks a frame's last word.
+- Line to core: the Gray count of frame ends sent and the level of the line
+  side's reset, through two-flop synchronizers. A frame counts as sent when
+  its last word has left on ``tx_data``.
 - AHB to core: commands over one request and acknowledge handshake, with the
   AHB side holding the payload stable while the request is up.
-- Core to AHB: status levels through synchronizers, events through toggle
-  synchronizers, counters by a snapshot held stable over the handshake.
+- Core to AHB: status levels through synchronizers, each event by a
+  four-phase request and acknowledge of its own, counters by a snapshot held
+  stable over the handshake.
 - ``rst_core_n`` and ``rst_line_n`` are synchronized in their own domains and
   act synchronously. ``rst_ahb_n`` is registered once as an AHB input.
 

@@ -48,14 +48,15 @@ grade-design:
 
 # CLOCK GATE ENABLES
 # No register behind a bank clock gate may change while its gate is closed: proved on the RTL for every such
-# register, with all inputs and register values free. The shift-group and capture gates are not bank gates.
+# register, with all inputs and register values free. The shift-group gates are not bank gates, and each capture
+# gate is its register's only load condition.
 GATE_ENABLES_DIR := $(BUILD)/gate_enables
 GATE_ENABLES_MIN ?= 1
 
 check-gate-enables:
 	@$(PYTHON) scripts/gate_enables.py --design design.json --min-gates $(GATE_ENABLES_MIN) --out $(GATE_ENABLES_DIR) \
 	  --exclude 'u_clk_ctrl\.u_gate_shift=a shift-group gate on a phase of the shift clock, ahead of a core root multiplexer' \
-	  --exclude 'u_frame_buffer\.u_capture_gate_=a capture gate of the SRAM read, opened by the test capture alone'
+	  --exclude 'u_frame_buffer\.u_capture_gate_=the gate is the only load condition of the capture register, opened by each macro read'
 
 own-checks: check-floorplan check-slvt check-pass-bus check-bumps check-grade-design
 

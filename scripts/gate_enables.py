@@ -5,8 +5,9 @@ The RTL is read flat by Yosys, every process becomes a register whose D input is
 included), and the kit's clock gates and memories stay black boxes. For each register clocked by a clock gate's
 output, the check adds (D == Q) | ENA and proves it true for every value of the inputs and of every register:
 where D differs from Q, the register would take a new value on this edge, so its gate must be open. An enable
-that leaves out a load, the reset, zeroize or a clear fails here with a counterexample. Gates that are not bank
-gates (the shift-group gates, the frame buffer's capture gates) are left out by name, each with a reason.
+that leaves out a load, the reset, zeroize or a clear fails here with a counterexample. The shift-group gates,
+which are not bank gates, and the frame buffer's capture gates, each its register's only load condition, are left
+out by name, each with a reason.
 """
 
 import argparse
