@@ -65,9 +65,19 @@ def _crc8_by_division(llid):
     return dividend & 0xFF
 
 
+# The remainder is sent highest coefficient first, so the byte on the line is the remainder bit-reversed.
+def _as_sent(remainder):
+    return int("{:08b}".format(remainder)[::-1], 2)
+
+
 def test_crc8_against_division():
     for llid in (0, 1, 0x7FFF, 0x8000, 0x1234, 0xFFFF, 0x0ABC):
-        assert ref.crc8_preamble(llid) == _crc8_by_division(llid)
+        assert ref.crc8_preamble(llid) == _as_sent(_crc8_by_division(llid))
+
+
+def test_crc8_known_bytes():
+    assert [ref.crc8_preamble(llid) for llid in (0x0000, 0x1234, 0x7FFF)] == [0x07, 0xEB, 0x8B]
+    assert ref.preamble(0x1234)[6] == 0xEB
 
 
 def test_secure_frame_layout():

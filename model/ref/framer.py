@@ -14,13 +14,14 @@ def line_length(input_length):
 
 
 # PREAMBLE
+# The register goes on the line crc[7] first, as IEEE 802.3 sends every CRC, so the byte's bit i is crc[7 - i].
 def crc8_preamble(llid):
     crc = 0
     for byte in (0xD5, 0x55, 0x55, llid >> 8, llid & 0xFF):
         for bit_index in range(8):
             feedback = ((crc >> 7) & 1) ^ ((byte >> bit_index) & 1)
             crc = ((crc << 1) & 0xFF) ^ (0x07 if feedback else 0)
-    return crc
+    return sum(((crc >> (7 - i)) & 1) << i for i in range(8))
 
 
 def preamble(llid):
