@@ -44,9 +44,12 @@ proc spare_row_under {x y} {
     return 0
 }
 
-# Where a macro covers the point but rows cover at least a quarter of its tile, as beside the narrow slice's frame
-# buffers and table field, the module stands at the centre of those rows instead, so that no such tile is left
-# without one.
+# Where a macro covers the point but rows cover at least 15% of its tile, as beside the narrow slice's frame buffers
+# and table field, the module stands at the centre of those rows instead. The field check wants a module in every
+# tile with a quarter of rows; on the narrow slice the two tiles below the table field hold 19% rows, and without a
+# module of their own their sites lie about 25 um from the nearest spare.
+set spare_row_share 0.15
+
 proc spare_row_centre {x y} {
     set half [expr {$::spare_pitch / 2}]
     set area 0.0
@@ -64,7 +67,7 @@ proc spare_row_centre {x y} {
         set sum_x [expr {$sum_x + $piece * ($x0 + $x1) / 2}]
         set sum_y [expr {$sum_y + $piece * ($y0 + $y1) / 2}]
     }
-    if {$area < 0.25 * $::spare_pitch * $::spare_pitch} {
+    if {$area < $::spare_row_share * $::spare_pitch * $::spare_pitch} {
         return {}
     }
     list [expr {round($sum_x / $area)}] [expr {round($sum_y / $area)}]
