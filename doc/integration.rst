@@ -14,6 +14,26 @@ These notes give what the chip needs to place, power, connect and test the
 eight slices and to sign them off together. Ports and registers are specified
 in the interface specification and the implementation in the plan.
 
+Release 2.3
+-----------
+
+Release 2.3 mends three faults at the ports and lays out both slices again
+from the mended netlist, with the same outlines, pins, pin order, bumps,
+clocks, modes, port budgets and scan protocol. What the chip sees changes
+only in function, as the interface specification now states:
+
+- The seventh preamble byte is the CRC-8 sent crc[7] first, so an ONU that
+  checks the preamble as IEEE 802.3 defines it accepts the frames (LLID
+  0x0000 gives 0x07).
+- A frame counts in CNT_SENT once its last word has left on ``tx_data``.
+  Every frame that a line reset cuts, in the framer or in the line path,
+  counts once in CNT_LINE and sets DROP_LINE.
+- While ``rst_line_n`` is held, the framer starts no frame and commands,
+  ZEROIZE among them, run as usual, so a SerDes without link holds up no
+  command.
+
+The figures in these notes are those of the release 2.3 layouts.
+
 Narrow slice (release 2.2)
 --------------------------
 
@@ -76,18 +96,18 @@ the slice below, with no buffer in the channel.
 The window across the channel comes from the narrow slice's functional
 views as for the standard slice (``make pass-window DESIGN=narrow``), with
 5.9 fF of wire and pin on each ``pass_out`` bit. The edge at the pin of the
-slice below may come up to 79.2 ps after the edge at the pin of the slice
-above (FF, both grades), and up to 336.3 ps (1.25 GHz) or 422.5 ps
-(1.125 GHz) before it (SS). The shorter wire gives about 2 ps less room
-late than the standard slice's 81.6 ps.
+slice below may come up to 74.3 ps after the edge at the pin of the slice
+above (FF, both grades), and up to 330.0 ps (1.25 GHz) or 416.2 ps
+(1.125 GHz) before it (SS), against 90.9, 198.3 and 284.5 ps on the
+standard slice.
 
-Clocks. The mean arrival of ``clk_core`` at the registers is 345 ps at SS,
-259 ps at TT and 210 ps at FF, and the port skew at SS is 27.9 ps against
-40 ps at 1.25 GHz, with the ``pass_in`` registers 27.9 ps ahead of the mean.
+Clocks. The mean arrival of ``clk_core`` at the registers is 315 ps at SS,
+236 ps at TT and 192 ps at FF, and the port skew at SS is 31.0 ps against
+40 ps at 1.25 GHz, with a ``pass_in`` register 31.0 ps ahead of the mean.
 The views carry these latencies.
 
 Power and drop. The narrow slice draws what the standard slice draws, and
-drops a little more with 12 bumps:
+drops about as much with 12 bumps:
 
 .. list-table::
    :header-rows: 1
@@ -98,43 +118,43 @@ drops a little more with 12 bumps:
      - Standard, 1.25 GHz
      - Standard, 1.125 GHz
    * - Power at the workload (sign-off, TT)
-     - 41.42 mW
-     - 37.70 mW
-     - 41.45 mW
-     - 37.74 mW
+     - 41.02 mW
+     - 37.36 mW
+     - 41.44 mW
+     - 37.73 mW
    * - of which macros
-     - 18.68 mW
+     - 18.67 mW
      - 16.81 mW
      - 18.67 mW
      - 16.81 mW
    * - Drop at the workload (sign-off, worst rail, limit 2.4%)
-     - 13.6 mV (1.95%)
-     - 12.3 mV (1.76%)
-     - 12.77 mV (1.82%)
-     - 11.60 mV (1.66%)
+     - 13.07 mV (1.87%)
+     - 11.85 mV (1.69%)
+     - 12.90 mV (1.84%)
+     - 11.70 mV (1.67%)
    * - Drop at 1.25 times the workload, both bump phases (own check, limit
        3%)
-     - 15.04 mV (2.15%)
-     - 13.62 mV (1.95%)
-     - 15.33 mV (2.19%)
-     - 13.93 mV (1.99%)
+     - 15.43 mV (2.20%)
+     - 14.03 mV (2.00%)
+     - 15.48 mV (2.21%)
+     - 14.03 mV (2.00%)
    * - Drop at shift activity, both bump phases (own check)
-     - 5.76 mV (0.82%)
-     - 5.32 mV (0.76%)
-     - 6.17 mV (0.88%)
-     - 5.69 mV (0.81%)
+     - 5.78 mV (0.83%)
+     - 5.37 mV (0.77%)
+     - 6.20 mV (0.89%)
+     - 5.72 mV (0.82%)
 
 The worst functional drop lies along the north edge, at the ``clk_core``
 root and the north bus registers, and the shift drop over the table macros.
 The chip's own drop to the bump points adds to these, as on the standard
 slice (Drop budget).
 
-Hold at hand-off. The narrow slice's own hold reports read +21.0 ps at SS
-and +7.0 ps at FF in the functional and capture views, and +22.2 ps and
-+8.6 ps in shift. Each scan input carries four delay cells beside its first
-register, because the handed-off shift constraints time each group's scan
-inputs against one register clock pin, which for group 2 is clocked 33 ps
-ahead of the group's mean at FF.
+Hold at hand-off. The narrow slice's own hold reports read +18.6 ps at SS
+and +4.0 ps at FF in the functional and capture views (``pass_out`` bits),
+and +19.1 ps and +5.2 ps in shift. Each scan input carries four delay cells
+beside its first register, because the handed-off shift constraints time
+each group's scan inputs against one register clock pin rather than the
+group's mean.
 
 Scan. 32 chains of 292 or 293 flops in four groups with two lockup latches,
 as on the standard slice; the chain order is
@@ -468,26 +488,21 @@ of the view (10.6 fF across the 49.88 um channel). It takes the data slew at
 ``pass_in`` as the slew that the view gives at ``pass_out`` for that load,
 and adds the Elmore delay of the wire into the largest ``pass_in`` pin at SS.
 It is no timing run, and the chip's own timing of the channel decides. On
-the views of the standard slice (release 2.1's layout, the script of
-release 2.2):
+the views of the standard slice (release 2.3):
 
-- At FF the least delay from the clock to any ``pass_out`` bit is 255.5 ps
-  and the largest hold time of any ``pass_in`` bit is 165.9 ps, so every
-  bit leaves at least 89.6 ps later than it must be held. With the 8 ps hold
-  uncertainty, the edge at the pin of the slice below may come up to 81.6 ps
+- At FF the least delay from the clock to any ``pass_out`` bit is 243.7 ps
+  and the largest hold time of any ``pass_in`` bit is 144.8 ps, so every
+  bit leaves at least 98.9 ps later than it must be held. With the 8 ps hold
+  uncertainty, the edge at the pin of the slice below may come up to 90.9 ps
   after the edge at the pin of the slice above, in both grades.
-- At SS the slowest ``pass_out`` bit (571.2 ps) and the largest ``pass_in``
-  setup time (-67.0 ps) need 504.2 ps from the pin of the slice above to the
+- At SS the slowest ``pass_out`` bit (600.8 ps) and the largest ``pass_in``
+  setup time (-29.0 ps) need 571.8 ps from the pin of the slice above to the
   setup of the slice below, plus the wire. The edge at the pin of the slice
-  below may come up to 266.1 ps before the edge at the pin of the slice
-  above at 1.25 GHz, and 352.3 ps at 1.125 GHz.
+  below may come up to 198.3 ps before the edge at the pin of the slice
+  above at 1.25 GHz, and 284.5 ps at 1.125 GHz.
 
-Release 2.1's script loaded every bit with a fixed 9.5 fF and read 80.4 ps
-late and 273.7 and 359.9 ps early on the same views. On the release 2.0
-views it gave 91.9 ps late at FF and 254.6 and 340.8 ps early at SS;
-release 1.1's hand estimate was 91 ps and 344 ps. The views leave far more
-room than the budgets, which bound any layout that meets them. The narrow
-slice's window is in Narrow slice (release 2.2).
+The views leave more room than the budgets, which bound any layout that
+meets them. The narrow slice's window is in Narrow slice (release 2.2).
 
 Clocks and resets
 -----------------
@@ -496,13 +511,13 @@ The three functional clocks are asynchronous to each other. The chip
 balances ``clk_core`` between neighbouring slices as above. Port budgets count
 from the mean arrival of the clock at the slice's registers, and the chip must
 allow for the insertion delay inside the slice that the timing views give.
-In release 2.1, with the bank clock gates in the tree, the mean arrival of
-``clk_core`` at the registers is 327 ps at SS, 244 ps at TT and 198 ps at FF
-(278, 211 and 173 ps in release 2.0), and the port registers lie within
-29.8 ps of it at SS, 23.3 ps at TT and 19.6 ps at FF (sign-off's port skew,
-against 40 ps; the earliest is a north bus register), in both grades. The
-shift clocks of the four groups arrive 705 to 754 ps after the ``clk_core``
-pin at SS (means at the registers), against 599 to 629 ps in release 2.0.
+On the standard slice of release 2.3, with the bank clock gates in the tree,
+the mean arrival of ``clk_core`` at the registers is 311 ps at SS, 232 ps at
+TT and 188 ps at FF, and the port registers lie within 27.7 ps of it at SS,
+20.8 ps at TT and 17.5 ps at FF (sign-off's port skew, against 40 ps; the
+earliest is a north bus register), in both grades. The shift clocks of the
+four groups arrive 700 to 717 ps after the ``clk_core`` pin at SS (means at
+the registers).
 
 .. list-table::
    :header-rows: 1
@@ -706,12 +721,11 @@ ideal source.
 - The origin of every slice sits on a VDD bump. A column placed one bump pitch
   off in x puts it on a VSS bump and swaps the rails.
 - The sign-off workload, which is the peak load of the requirements,
-  measured 41.45 mW at TT with the core at 1.25 GHz (18.67 mW of it in the
-  macros, counted at 1.333 and 3.333 mW each) and 37.74 mW at 1.125 GHz
-  (16.81 mW of macros, at 1.2 and 3.0 mW), in runs gate-1250 and gate-1125
-  of release 2.1 (53.49 and 48.61 mW in release 2.0). At 1.25 GHz, 1.25
-  times the workload is 51.82 mW, or about 74 mA at 0.7 V over the eight
-  VDD bumps. The 1.25 GHz grade holds the workload under the 48.6 mW that
+  measured 41.44 mW at TT with the core at 1.25 GHz (18.67 mW of it in the
+  macros, counted at 1.333 and 3.333 mW each) and 37.73 mW at 1.125 GHz
+  (16.81 mW of macros, at 1.2 and 3.0 mW), in runs repair-1250 and
+  repair-1125 of release 2.3. At 1.25 GHz, 1.25 times the workload is
+  51.80 mW, or about 74 mA at 0.7 V over the eight VDD bumps. The 1.25 GHz grade holds the workload under the 48.6 mW that
   the line card's budget for eight slices allows.
 
 Drop budget
@@ -725,8 +739,8 @@ the chip's supply through the package, the bumps and the chip's own grid to
 those points must fit in what the chip's budget leaves after that 3%.
 
 Because the workload is the peak load, sign-off holds the drop at the
-workload itself to 2.4% of 0.7 V (3% divided by 1.25). On the release 2.1
-layout it measured 12.77 mV (1.82%) at 1.25 GHz and 11.60 mV (1.66%) at
+workload itself to 2.4% of 0.7 V (3% divided by 1.25). On the release 2.3
+layout it measured 12.90 mV (1.84%) at 1.25 GHz and 11.70 mV (1.67%) at
 1.125 GHz on the worst rail. Our own check of the same layout feeds both
 activities from both bump phases, at each grade's workload and macro power.
 The drops are measured at 0.7 V (TT), and each is given as a percentage of
@@ -739,39 +753,38 @@ The drops are measured at 0.7 V (TT), and each is given as a percentage of
      - Bumps
      - VDD drop (% of 0.7 V, % of 0.63 V)
      - VSS drop (% of 0.7 V, % of 0.63 V)
-   * - 1.25 times the workload at 1.25 GHz (51.82 mW)
+   * - 1.25 times the workload at 1.25 GHz (51.80 mW)
      - as signed off
-     - 14.01 mV (2.00%, 2.22%)
-     - 14.64 mV (2.09%, 2.32%)
-   * - 1.25 times the workload at 1.25 GHz (51.82 mW)
+     - 14.90 mV (2.13%, 2.37%)
+     - 14.73 mV (2.10%, 2.34%)
+   * - 1.25 times the workload at 1.25 GHz (51.80 mW)
      - VDD and VSS swapped
-     - 14.18 mV (2.03%, 2.25%)
-     - 15.33 mV (2.19%, 2.43%)
-   * - 1.25 times the workload at 1.125 GHz (47.17 mW)
+     - 14.83 mV (2.12%, 2.35%)
+     - 15.48 mV (2.21%, 2.46%)
+   * - 1.25 times the workload at 1.125 GHz (47.16 mW)
      - as signed off
-     - 12.69 mV (1.81%, 2.01%)
-     - 13.29 mV (1.90%, 2.11%)
-   * - 1.25 times the workload at 1.125 GHz (47.17 mW)
+     - 13.50 mV (1.93%, 2.14%)
+     - 13.37 mV (1.91%, 2.12%)
+   * - 1.25 times the workload at 1.125 GHz (47.16 mW)
      - VDD and VSS swapped
-     - 12.85 mV (1.84%, 2.04%)
-     - 13.93 mV (1.99%, 2.21%)
+     - 13.45 mV (1.92%, 2.14%)
+     - 14.03 mV (2.00%, 2.23%)
    * - scan shift
      - as signed off
-     - 5.69 mV (0.81%, 0.90%)
-     - 6.17 mV (0.88%, 0.98%)
+     - 5.72 mV (0.82%, 0.91%)
+     - 6.20 mV (0.89%, 0.98%)
    * - scan shift
      - VDD and VSS swapped
-     - 5.70 mV (0.81%, 0.90%)
-     - 6.00 mV (0.86%, 0.95%)
+     - 5.73 mV (0.82%, 0.91%)
+     - 6.03 mV (0.86%, 0.96%)
 
 The shift rows count the macros at the 1.25 GHz grade's power, the higher
-of the two. The slice therefore uses at most 15.33 mV of its 21.0 mV at
-1.25 GHz and 13.93 mV at 1.125 GHz, in either bump phase (17.85 and 16.17
-mV in release 2.0), which is within 3% of 0.63 V as well. The worst
-functional drop lies at the south and north edges near the middle of the
-slice: the core clock root under the ``clk_core`` pin and the north bus
-registers on VDD, and buffers along the south edge on VSS. The shift drop
-peaks over the table macros.
+of the two. The slice therefore uses at most 15.48 mV of its 21.0 mV at
+1.25 GHz and 14.03 mV at 1.125 GHz, in either bump phase, which is within
+3% of 0.63 V as well. The worst functional drop lies at the south and
+north edges near the middle of the slice: the core clock root under the
+``clk_core`` pin on VDD, and output buffers and the rows along the south
+edge on VSS. The shift drop peaks over the table macros.
 
 Test mode control
 -----------------
@@ -957,9 +970,9 @@ in them.
 Hold at hand-off
 ~~~~~~~~~~~~~~~~
 
-The hold reports of the release 2.1 layout sum up as follows, with slack in
-ps. The functional views of both grades give the same figures, since hold
-does not depend on the period:
+The hold reports of the standard slice of release 2.3 sum up as follows,
+with slack in ps. The functional views of both grades give the same
+figures, since hold does not depend on the period:
 
 .. list-table::
    :header-rows: 1
@@ -971,46 +984,43 @@ does not depend on the period:
      - Failing endpoints
    * - func_1250, func_1125
      - SS
-     - +21.2
+     - +17.4
      - 0
      - 0
    * - func_1250, func_1125
      - FF
-     - +1.9
+     - +7.6
      - 0
      - 0
    * - shift
      - SS
-     - +8.4
+     - +10.5
      - 0
      - 0
    * - shift
      - FF
-     - +4.1
+     - +2.3
      - 0
      - 0
    * - capture
      - SS
-     - +21.2
+     - +17.4
      - 0
      - 0
    * - capture
      - FF
-     - +1.9
+     - +7.6
      - 0
      - 0
 
-Sign-off of the same layout found +20.1 ps at SS and +2.8 ps at FF. In func
-and capture at FF the binding paths run from ``pass_in`` bits to their
-north registers (``pass_in[417]`` +1.9 ps, ``pass_in[432]`` +1.9 ps), at SS
-from a scan hop between two key-load registers (``u_key_load.key[56]`` to
-``key[55]``), and in shift from a ``scan_in`` port to the first flop of its
-chain (``scan_in[22]`` at SS, ``scan_in[20]`` at FF). The
-handed-off constraints fix the port budgets' reference register, which at
-FF gives the bus inputs about 1 ps less than sign-off's own pick; these
-hold figures are under the 5 ps that the flow aims at, and the chip's
-timing of the bus with its own clock decides. Hold at the macro pins rests
-on the macros' typical-only views with a 10% derate, so its slack is an
+Sign-off of the same layout found +23.6 ps at SS and +7.6 ps at FF. In func
+and capture the binding path runs from a north bus register to
+``scan_out[4]``, and in shift from ``scan_in[20]`` to the first flop of its
+chain (+2.3 ps at FF). The handed-off constraints fix the port budgets'
+reference register, which gives the ports a few ps less than sign-off's own
+pick; the shift figure is under the 5 ps that the flow aims at, and the
+chip's timing with its own clocks decides. Hold at the macro pins rests on
+the macros' typical-only views with a 10% derate, so its slack is an
 estimate.
 
 Not done yet
@@ -1032,5 +1042,5 @@ Not done yet
   8.6 fF of channel wire on the standard slice and 3.8 fF on the narrow
   one, and the chip's wires to the other pins are longer still.
 - The drop was measured at 1.25 times the sign-off workload of each grade
-  (51.82 and 47.17 mW on the standard slice, 51.77 and 47.13 mW on the
+  (51.80 and 47.16 mW on the standard slice, 51.27 and 46.70 mW on the
   narrow one), not at 1.25 times a chip budget for a slice.

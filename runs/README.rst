@@ -482,6 +482,36 @@ and are estimates.
      -
      - 0
      - both slices in 99 minutes; six verdicts SIGNOFF PASS
+   * - repair-1
+     - 16
+     - both slices from the repaired netlist (line reset and CRC-8 repair)
+     - +20.5 and +29.8 (flow, SS)
+     - 0
+     - +8.5 and +5.0 (flow, FF)
+     - 0
+     - 0
+     - the narrow slice's spare field 25.03 um (limit 25)
+   * - repair-2
+     - 16
+     - a spare module also in tiles with 15% rows on a macro point; signed
+       off in both grades (repair-1250, repair-1125, repair-narrow-1250,
+       repair-narrow-1125, --record); the release layouts
+     - +23.0 and +31.1 (sign-off)
+     - 0
+     - +7.6 and +5.0 (sign-off, FF)
+     - 0
+     - 0
+     - 53,217 and 52,752 placed cells; 41.44 and 41.02 mW
+   * - release-2.3
+     - 16
+     - make signoff from a clean checkout: both slices, four configurations
+       and --release on both 1.25 GHz configurations
+     - RELEASE_SETUP
+     - 0
+     - RELEASE_HOLD
+     -
+     - 0
+     - RELEASE_NOTE
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
 signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst,
@@ -493,15 +523,18 @@ release 1.3, spares-1), metal_1_3.rst (its metal-only ECO, metal-1 and
 metal-2), release_2_0.rst (the 1.25 GHz speed grade, baseline-1 to
 release-2.0), release_2_1.rst (the power recovery at 1.25 GHz,
 measure-2.0 to release-2.1) and release_2_2.rst (the narrow slice,
-standard-2.2 to release-2.2, with the bench's added tests), with
+standard-2.2 to release-2.2, with the bench's added tests) and
+release_2_3.rst (the line reset and CRC-8 repair, repair-1 to
+release-2.3), with
 gating_checks.rst (the reset, key-residue
 and gate enable checks, and how each failed on a bad input). A second full run
 (signoff-full2, report lines in signoff_full2.txt) failed only on two pending
 rows with nothing under them. The trial runs are full flows from synthesis to
 GDS in a separate build folder, judged by the flow's own extracted timing and
 by make hold-classes. The layout pictures are alcor_dstx.png (the standard
-slice, release 2.1's layout), alcor_dstx_narrow.png (the narrow slice) and
-slices.png (both side by side, by make picture-pair), and the hand-off
-excerpts with the drop maps are handoff_excerpts.txt and handoff_ir_*.png
-for the standard slice at 1.25 GHz and handoff_narrow_excerpts.txt and
-handoff_narrow_ir_*.png for the narrow one.
+slice), alcor_dstx_narrow.png (the narrow slice) and slices.png (both side
+by side, by make picture-pair), all of release 2.3's layouts, and the
+hand-off excerpts with the drop maps are handoff_excerpts.txt and
+handoff_ir_*.png for the standard slice at 1.25 GHz and
+handoff_narrow_excerpts.txt and handoff_narrow_ir_*.png for the narrow one,
+also of release 2.3.
