@@ -506,12 +506,13 @@ and are estimates.
      - 16
      - make signoff from a clean checkout: both slices, four configurations
        and --release on both 1.25 GHz configurations
-     - RELEASE_SETUP
+     - +23.0 and +31.1 (sign-off)
      - 0
-     - RELEASE_HOLD
+     - +7.6 and +5.0 (sign-off, FF)
      -
      - 0
-     - RELEASE_NOTE
+     - both slices in 147 minutes; six verdicts SIGNOFF PASS; final DEFs
+       equal to repair-2's
 Records: place_d32.rst, route_d32.rst, route_d16.rst, signoff_full1.rst,
 signoff_full3.rst, key_residue.rst, hold_classes.rst, flow_modes.rst and
 signoff_full4.rst (signoff-full4 and signoff-full5), release_1_0.rst,

@@ -249,3 +249,20 @@ limit each), setup classes, and the hand-off with every view checked. The
 gate enable proof (196 of 196) and the four-state reset simulation of the
 RTL ran on the repaired RTL. Not run again: the timer comparison (``make
 timer-difference``) and ``make hold-classes``.
+
+Release run (release-2.3)
+-------------------------
+
+``make signoff`` in a clean clone of 515c3dd with an empty build folder and
+the lock folder beside it (report lines in release_2_3.txt): synthesis
+once, then both slices side by side, every step passed in 147
+minutes, with a CI run on the same machine for 18 of them. Each slice
+took 7 minutes to GDS, 41 to 47 minutes for each grade's sign-off run, under 2 minutes for its own steps, 3 or 4 minutes for
+the hand-off and 38 or 40 minutes for the release run. SIGNOFF PASS with 29
+checks (record included) for all four configurations and for ``--release``
+on ``alcor_dstx_1250.toml`` and ``alcor_dstx_narrow_1250.toml``. The final
+DEFs are a3fef5ba (the standard slice) and 851b9848 (the narrow slice),
+equal to those of the record runs in the working build.
+
+CI on a clean clone of 515c3dd with an empty HOME, beside the release run:
+25 passed, 0 failed in 17.9 minutes.

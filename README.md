@@ -14,131 +14,145 @@ layout serves two speed grades of the core clock: 1.25 GHz and 1.125 GHz.
 
 ![Routed layouts: the standard slice (left) and the narrow slice (right), at one scale](runs/slices.png)
 
-**Release 2.2** adds the narrow slice, a derivative of release 2.1 with the
-same RTL, bench runs, constraints, clocks, modes, port budgets, macros, scan
-rules and clock gates, under its own cell name `alcor_dstx_narrow`. The
-flow takes the slice from `DESIGN` (`standard` or `narrow`), each with its
-own settings and build folder, and the standard slice's final DEF rebuilt
-from the same inputs is byte-identical to release 2.1's. Both layouts are
-signed off in both grades: `signoff/alcor_dstx_1250.toml`,
-`signoff/alcor_dstx.toml`, `signoff/alcor_dstx_narrow_1250.toml` (with the
-power and outline goals) and `signoff/alcor_dstx_narrow.toml`.
+**Release 2.3** mends three faults at the ports of release 2.2 and lays out
+both slices again from the mended netlist, with the same outlines, pins,
+clocks, modes, port budgets and scan protocol (runs/release_2_3.rst):
 
-**Release 2.2** is commit 339fa76: from a clean checkout with an empty build
-folder, `make signoff` built both layouts (the standard slice's final DEF
-byte-identical to release 2.1's, the narrow slice's to that of run
-narrow5-1250), passed every step of both slices in 99 minutes, and gave
-SIGNOFF PASS on all four configurations (29 checks each, record included)
-and for `--release` on both 1.25 GHz configurations (run release-2.2,
-runs/release_2_2.rst). Later commits touch only README, runs/ and doc/.
+- The seventh preamble byte is now the CRC-8 sent crc[7] first, as IEEE
+  802.3 sends a CRC (LLID 0x0000 gives 0x07, not 0xE0), so an ONU that
+  checks the preamble accepts the frames.
+- A frame counts in CNT_SENT only once its last word has left on
+  `tx_data`. Every frame that a line reset cuts, in the framer or in the
+  line path, counts once in CNT_LINE and sets DROP_LINE.
+- While the line is held in reset the framer starts no frame and cuts
+  every frame it had started, so ZEROIZE and the commands behind it no
+  longer wait for the line.
 
-Releases 1.0 to 2.1 build from their own commits (see Building).
+The bench checks each rule at the ports and its passing bus check now
+fails on every wrong cycle with its own data on every bit; the interface
+specification states the rules that a reader had to guess.
+
+**Release 2.3** is commit 515c3dd: from a clean checkout with an
+empty build folder, `make signoff` built both layouts, passed every step of
+both slices in 147 minutes, and gave SIGNOFF PASS on all four
+configurations (29 checks each, record included) and for `--release` on
+both 1.25 GHz configurations (run release-2.3, runs/release_2_3.rst).
+Later commits touch only README, runs/ and doc/.
+
+Releases 1.0 to 2.2 build from their own commits (see Building).
 
 ## Targets and results
 
-Figures come from the sign-off runs of each layout, recorded in
-runs/signoff.csv: gate-1250 and gate-1125 for the standard slice (release
-2.1's layout, rebuilt unchanged), narrow5-1250 and narrow5-1125 for the
-narrow slice; and from our own checks on the same layouts. The release run
-release-2.2 gave the same figures on both. Figures through
-the SRAM macros rest on typical-only views and are estimates.
+Figures come from the sign-off runs of release 2.3's layouts (built from
+commit 515c3dd's inputs), recorded in runs/signoff.csv: repair-1250 and repair-1125 for the standard slice,
+repair-narrow-1250 and repair-narrow-1125 for the narrow slice; and from
+our own checks on the same layouts. The release run release-2.3 gave the
+same figures. Figures through the SRAM macros rest on typical-only views
+and are estimates.
 
 | Target | Limit | Standard, 1.25 GHz | Standard, 1.125 GHz | Narrow, 1.25 GHz | Narrow, 1.125 GHz | State |
 |---|---|---|---|---|---|---|
 | Outline (locked goals) | at most 24,320 um2; narrow slice at most 137 um wide, aspect at most 1.3 | 162.00 x 150.12 um, 24,319 um2 | same | 136.89 x 177.66 um, 24,320 um2, aspect 1.298 | same | met |
-| Power at the workload, TT (locked goal at 1.25 GHz) | at most 48.6 mW at 1.25 GHz | 41.45 mW | 37.74 mW | 41.42 mW | 37.70 mW | met |
-| Func setup at SS | slack >= 0 | +46.2 ps | +132.4 ps | +25.6 ps | +111.9 ps | met |
-| Shift and capture setup at SS | slack >= 0 | +423.4, +2,218.7 ps | same | +379.1, +2,248.9 ps | same | met |
-| Hold in every mode at SS, TT, FF | slack >= 0 | +20.1, +11.6, +2.8 ps | same | +22.1, +13.8, +8.3 ps | same | met |
-| Port skew of `clk_core` at SS | 40 ps at 1.25 GHz, 44.4 ps at 1.125 GHz | 29.8 ps | 29.8 ps | 27.9 ps | 27.9 ps | met |
-| Clock slew at register pins | 60 ps | 31.3 ps | 31.3 ps | 34.0 ps | 34.0 ps | met |
-| Static IR at the workload (sign-off) | 2.4% per rail | 1.82% (12.77 mV) | 1.66% (11.60 mV) | 1.95% (13.6 mV) | 1.76% (12.3 mV) | met |
-| Static IR at 1.25 times the workload, both bump phases (own check) | 3% per rail | 2.19% (15.33 mV) | 1.99% (13.93 mV) | 2.15% (15.04 mV) | 1.95% (13.62 mV) | met |
-| Static IR at shift activity, both bump phases (own check) | 3% per rail | 0.88% (6.17 mV) | 0.81% (5.69 mV) | 0.82% (5.76 mV) | 0.76% (5.32 mV) | met |
-| SLVT share (own check) | at most 28% of instances | 3.9% | same | 2.1% | same | met |
+| Power at the workload, TT (locked goal at 1.25 GHz) | at most 48.6 mW at 1.25 GHz | 41.44 mW | 37.73 mW | 41.02 mW | 37.36 mW | met |
+| Func setup at SS | slack >= 0 | +23.0 ps | +109.2 ps | +31.1 ps | +117.3 ps | met |
+| Shift and capture setup at SS | slack >= 0 | +424.4, +2,189.2 ps | same | +397.4, +2,226.8 ps | same | met |
+| Hold in every mode at SS, TT, FF | slack >= 0 | +23.6, +13.7, +7.6 ps | same | +17.9, +10.5, +5.0 ps | same | met |
+| Port skew of `clk_core` at SS | 40 ps at 1.25 GHz, 44.4 ps at 1.125 GHz | 27.7 ps | 27.7 ps | 31.0 ps | 31.0 ps | met |
+| Clock slew at register pins | 60 ps | 35.4 ps | 35.4 ps | 34.3 ps | 34.3 ps | met |
+| Static IR at the workload (sign-off) | 2.4% per rail | 1.84% (12.90 mV) | 1.67% (11.70 mV) | 1.87% (13.07 mV) | 1.69% (11.85 mV) | met |
+| Static IR at 1.25 times the workload, both bump phases (own check) | 3% per rail | 2.21% (15.48 mV) | 2.00% (14.03 mV) | 2.21% (15.43 mV) | 2.00% (14.03 mV) | met |
+| Static IR at shift activity, both bump phases (own check) | 3% per rail | 0.89% (6.20 mV) | 0.82% (5.72 mV) | 0.83% (5.78 mV) | 0.77% (5.37 mV) | met |
+| SLVT share (own check) | at most 28% of instances | 5.2% | same | 2.7% | same | met |
 | `underrun_blocks` at the grade's core period | 0 | 0 | 0 | 0 | 0 | met |
 | Passing bus latency | at most 4 cycles | 2 | 2 | 2 | 2 | met |
-| Scan chains | 32 in four groups, within 5%, lockups | 292 to 293 flops, 2 lockups | same | 292 to 293 flops, 2 lockups | same | met |
-| Spare field (own check) | every site within 25 um of a free spare of each function; 1 to 1.5% | 23.2 um; 1.24% | same | 24.95 um; 1.26% | same | met |
+| Scan chains | 32 in four groups, within 5%, lockups | 294 to 295 flops, 2 lockups | same | 294 to 295 flops, 2 lockups | same | met |
+| Spare field (own check) | every site within 25 um of a free spare of each function; 1 to 1.5% | 23.3 um; 1.24% | same | 21.2 um; 1.34% | same | met |
 | Pin sites (own count, ahead of every floorplan) | a free site for each pin on every edge and layer | north M5 838 for 576 | same | north M5 706 for 576 | same | met |
 | Gated flops known after reset; bank gate proof; key residue (own checks) | all; all; 0 bits | 1,239; 196; 0 of 1,568 | same | 1,239; 196; 0 of 1,568 | same | met |
 | Router violations, DRC, LVS | none | 0, 0, pass | same | 0, 0, pass | same | met |
-| Coverage | 90% of lines and branches | 99.4%, 97.2% | same | 99.4%, 97.2% | same | met |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 95% | same | 100%, 95% | same | met |
+| Coverage | 90% of lines and branches | 99.25%, 97.14% | same | 99.25%, 97.14% | same | met |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 95% | same | 93.3%, 95% | same | met |
 | Gate-level bench, synthesized and final netlists | every run | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | met |
-| Instances | about 49,000 | 45,143 synthesized; 53,071 placed | same | 45,143 synthesized; 53,410 placed | same | see note |
+| Instances | about 49,000 | 45,303 synthesized; 53,217 placed | same | 45,303 synthesized; 52,752 placed | same | see note |
 
 The GHASH digit is 16 bits; the hold cells, the spares and the gates bring
 the placed count above the planned 49,000. Drop percentages are of 0.7 V at
-TT; the own IR reports also give them against the slow corner's 0.63 V. The
-bench of release 2.2, with its added tests, catches 30 of 30 mutants in
-every run (29 of 30 in release 2.1).
+TT; the own IR reports also give them against the slow corner's 0.63 V.
 
 ## Standard slice against narrow slice
 
-| Figure (1.25 GHz unless stated) | Standard slice (gate-1250) | Narrow slice (narrow5-1250) |
+| Figure (1.25 GHz unless stated) | Standard slice (repair-1250) | Narrow slice (repair-narrow-1250) |
 |---|---|---|
 | Outline | 162.00 x 150.12 um, aspect 1.08, 16 bumps | 136.89 x 177.66 um, aspect 1.298, 12 bumps centred |
 | Channel to the next slice | 49.88 um | 22.34 um |
-| Power at the workload; at 1.125 GHz | 41.45 mW; 37.74 mW | 41.42 mW; 37.70 mW |
-| Sequential, combinational, clock network, macros | 8.04, 10.89, 3.85, 18.67 mW | 7.91, 10.87, 3.96, 18.68 mW |
-| Func setup at SS, TT, FF | +46.2, +125.7, +165.8 ps | +25.6, +112.3, +158.5 ps |
-| Func setup at 1.125 GHz, SS, TT, FF | +132.4, +212.0, +252.1 ps | +111.9, +198.5, +244.8 ps |
-| Shift setup at SS, TT, FF | +423.4, +601.9, +697.0 ps | +379.1, +594.0, +712.5 ps |
-| Capture setup at SS, TT, FF | +2,218.7, +2,254.6, +2,274.8 ps | +2,248.9, +2,278.8, +2,293.8 ps |
-| Hold at SS, TT, FF (every mode) | +20.1, +11.6, +2.8 ps | +22.1, +13.8, +8.3 ps |
-| Placed instances; hold cells | 53,071; 3,315 | 53,410; 3,378 and 128 scan input delay cells |
-| Clock tree cells (flow's count); clock gates | 829; 112 | 907; 112 |
-| Cell area; SLVT | 7,714.4 um2; 3.9% | 7,760.5 um2; 2.1% |
-| Sign-off drop; own IR at 1.25 times; at shift | 12.77; 15.33; 6.17 mV | 13.6; 15.04; 5.76 mV |
-| Chains; lockup latches | 292 to 293; 2 | 292 to 293; 2 |
-| Wire length | 444,988 um | 449,899 um |
-| Hand-off hold at FF, func and shift | +1.9, +4.1 ps | +7.0, +8.6 ps |
-| Passing bus window across the channel, late (FF); early (SS, 1.25 GHz) | 81.6 ps; 266.1 ps | 79.2 ps; 336.3 ps |
+| Power at the workload; at 1.125 GHz | 41.44 mW; 37.73 mW | 41.02 mW; 37.36 mW |
+| Sequential, combinational, clock network, macros | 8.14, 10.89, 3.74, 18.67 mW | 7.95, 10.66, 3.74, 18.67 mW |
+| Func setup at SS, TT, FF | +23.0, +112.4, +157.6 ps | +31.1, +119.4, +158.3 ps |
+| Func setup at 1.125 GHz, SS, TT, FF | +109.2, +198.6, +243.8 ps | +117.3, +205.6, +244.5 ps |
+| Shift setup at SS, TT, FF | +424.4, +624.8, +737.9 ps | +397.4, +597.6, +701.7 ps |
+| Capture setup at SS, TT, FF | +2,189.2, +2,235.7, +2,261.9 ps | +2,226.8, +2,261.2, +2,281.8 ps |
+| Hold at SS, TT, FF (every mode) | +23.6, +13.7, +7.6 ps | +17.9, +10.5, +5.0 ps |
+| Placed instances; hold cells | 53,217; 3,216 | 52,752; 2,071 and 128 scan input delay cells |
+| Cell area; SLVT | 7,706.2 um2; 5.2% | 7,693.0 um2; 2.7% |
+| Sign-off drop; own IR at 1.25 times; at shift | 12.90; 15.48; 6.20 mV | 13.07; 15.43; 5.78 mV |
+| Chains; lockup latches | 294 to 295; 2 | 294 to 295; 2 |
+| Wire length | 462,781 um | 466,295 um |
+| Hand-off hold at FF, func and shift | +7.6, +2.3 ps | +4.0, +5.2 ps |
+| Passing bus window across the channel, late (FF); early (SS, 1.25 GHz) | 90.9 ps; 198.3 ps | 74.3 ps; 330.0 ps |
 
-The narrow slice loses about 20 ps of setup on the same bus inputs, whose
-576 registers spread over ten rows at each edge instead of eight, and its
-tree needs 78 more buffers for the taller span; power and drop stay within a
-few percent. The attempts and the measurements are in runs/release_2_2.rst.
+## Worst paths
 
-## Worst paths of the narrow slice
-
-- Setup at 1.25 GHz, SS: the bus input `pass_in[81]` to its north register,
-  +25.6 ps (+111.9 ps at 1.125 GHz). The flow's timer reads seven bus
-  inputs under +25 ps, the worst +20.8 ps; no internal path comes near.
-- Shift setup at SS: a clock gate's enable, `u_line_path.u_tx_fifo.wr_pointer[2]`
-  to a TX FIFO entry's gate, +379.1 ps.
-- Hold: +8.3 ps at FF, on a scan hop between framer read entries; +22.1 ps
-  at SS on a framer builder path.
+- Setup at 1.25 GHz, SS: bus inputs to their north registers on both
+  slices, `pass_in[106]` at +23.0 ps on the standard slice and `pass_in[85]`
+  at +31.1 ps on the narrow one. The flow's timer reads 70 bus inputs of
+  the standard slice under +25 ps (worst +18.3 ps) and one of the narrow
+  slice (+24.6 ps); no internal path comes near.
+- Shift setup at SS: clock gate enables, from a core reset register on the
+  standard slice (+424.4 ps) and from the frame builder on the narrow one
+  (+397.4 ps).
+- Hold at FF: scan hops, into the pack stage's CRC on the standard slice
+  (+7.6 ps) and between word queue entries on the narrow one (+5.0 ps).
 
 ## Open items
 
-- The standard slice's hold at FF is +2.8 ps at sign-off (`pass_in[432]`),
-  under the 5 ps that the flow aims at, and its hand-off hold reports read
-  +1.9 ps there, since the handed-off constraints fix the port budgets'
-  reference register. The narrow slice reads +8.3 and +7.0 ps.
-- The hand-off's resolved constraints time each clock's port budgets
-  against one register clock pin, picked with both corners loaded. On the
-  narrow slice that pin lay 33 ps ahead of the mean of shift group 2 at FF,
-  and four scan inputs read down to -4.3 ps in the hand-off's hold reports
-  while sign-off read them near +28 ps; each scan input of the narrow slice
-  now carries four delay cells for that margin (runs/release_2_2.rst). The
-  chip should time the scan inputs with its own latencies.
-- The narrow slice's spare field reaches 24.95 um at its farthest site
-  (limit 25 um), in the tiles below the table field that hold 24% rows and
-  no module.
-- Mutant survivor (within the bars): a redundant compare of the key-stream
-  queue's write pointer inside a gated entry, which no test at the ports
-  can reach, because the entry's gate already holds it outside reset and the
-  value loaded in reset is never read (runs/release_2_2.rst, Bench). The
-  line output's survivor of release 2.1 is now killed by a line reset with
-  `clk_core` stopped, a case the interface specification now states.
+- Hold margins under the flow's 5 ps aim: the narrow slice reads +5.0 ps at
+  FF at sign-off and +4.0 ps in its hand-off reports (func and capture,
+  `pass_out` bits), and the standard slice's hand-off shift report reads
+  +2.3 ps on `scan_in[20]`, where sign-off reads +7.6 ps. The hand-off's
+  resolved constraints time each clock's port budgets against one register
+  clock pin, picked with both corners loaded, so the chip should time the
+  ports with its own latencies.
+- Mutant survivors, within the bars (runs/release_2_3.rst, Tests): the core
+  reset of the new line-stop synchronizer stuck inactive, which differs
+  only in the two cycles after a core reset while the sweep runs; bit 3 of
+  the gearbox's end position, which nothing reads, an equivalent mutant
+  that the sign-off proof did not decide; and the redundant compare of the
+  key-stream queue's write pointer, as in release 2.2. No test at the ports
+  can reach them.
+- Release 2.3's bench tests leave some cases to reasoning: whether the
+  framer had started the second frame of a counting trial cannot be seen at
+  the ports (the test accepts either outcome and checks its packet number,
+  a path seen only on the old RTL); the bound on frames counted in CNT_LINE
+  in the streaming zeroize case is looser than the rule, since the cycle in
+  which the core sees the reset is internal; 2 and 3 words to go are 4 of
+  the 20 counting trials; and the SNAPSHOT check with the line held was
+  never seen to fail on a bad input. The receiver now ends its lock on an
+  all-zero word.
+- The passing bus stimulus is one fixed sequence in every run and every
+  gate-level start; a pair of bits crossed in one cycle only is caught about
+  half the time, and a fault late in a run only by runs that reach it.
+- The interface specification's figures for the latency of each EVENTS bit,
+  the 8-cycle bound on `frm_ready` and the 40-cycle bound from a LOAD's
+  acceptance to its write come from reading the RTL; no test measures them.
+- With `clk_line` stopped through a line reset, the line side never stops,
+  so frames whose end was in the line path stay uncounted until the line
+  runs again, and are then counted as they leave.
 - The event watcher of the older threshold tests can still give one index
   to two events within about 5 `clk_ahb` cycles; those tests' events come
-  at least 6 cycles apart, and the new back-to-back test uses a watcher
-  that reads the index in the clear's data phase. The one-cycle-lag
-  mutation of the threshold compare is still caught by only two rounds in
-  each direction of the against-frame sweep.
+  at least 6 cycles apart, and the back-to-back test uses a watcher that
+  reads the index in the clear's data phase. The one-cycle-lag mutation of
+  the threshold compare is still caught by only two rounds in each
+  direction of the against-frame sweep.
 - The bank-hold assertions hold from the first reset on, so the bench's
   reset runs from random starts drop them, and sign-off's mutant reader
   drops assertions; a widened gate enable is proved harmless by the gate
@@ -148,7 +162,8 @@ few percent. The attempts and the measurements are in runs/release_2_2.rst.
 - `make signoff` runs the RTL's own steps (gate enable proof, reset
   simulation of the RTL) once for each slice.
 - The 157 line, AHB and test pins of the standard slice are drawn 1 nm
-  longer than release 1.3's; pin order and centres are equal.
+  longer than release 1.3's; pin order and centres are equal, and every pin
+  of both slices is placed as in release 2.2.
 - The three SPEF files of each hand-off are one extraction, because the kit
   has one set of RC rules.
 - The SRAM views are typical-only, so every figure through the macros is an
@@ -159,31 +174,29 @@ few percent. The attempts and the measurements are in runs/release_2_2.rst.
 
 ## Release notes
 
-Release 2.2, since release 2.1:
+Release 2.3, since release 2.2:
 
-- The narrow slice (plan, Narrow slice derivative; design review, N1 to
-  N10): its own settings (`flow/slice_narrow.tcl`: outline, centred table
-  field, 16 um line band, bumps centred, ten bus rows, scaled pin site
-  table, scan input delay cells), sign-off configurations and bump feeds,
-  and hand-off views named `alcor_dstx_narrow`.
-- `DESIGN` picks the slice; synthesis is shared; `make signoff` builds and
-  judges both slices side by side and runs `--release` on both 1.25 GHz
-  configurations.
-- `scripts/pin_sites.py count` runs ahead of every floorplan and stops it
-  where an edge and layer have fewer free pin sites than pins between the
-  straps; `tests/pin_sites` shows it failing on a short edge.
-- The floorplan check holds the narrow slice to its width and its centred
-  table field; a spare module goes to the centre of the rows of a tile
-  whose centre falls on a macro.
-- `make ir-estimate` gives the flow's own drop before routing;
-  `make picture-pair` draws both slices side by side.
-- The passing bus window loads each bit with the channel's own wire.
-- The bench gains three tests inside two existing runs (a line reset inside
-  a core reset, a line reset with `clk_core` stopped, and back-to-back
-  threshold events), and the interface specification states the line start
-  with `clk_core` stopped.
+- RTL: the preamble's CRC-8 byte reversed; a frame-end flag through the
+  line path and TX FIFO, the line side's count of frame ends sent and its
+  reset level brought back to the core, so CNT_SENT counts frames that left
+  whole and CNT_LINE every frame a line reset cuts; no frame starts while
+  the core sees a line reset, and frames started before it are cut; the
+  core's line path is reset once the line domain has taken the reset.
+- Bench and model: the CRC-8 byte as sent, three port-level tests in the
+  kat and reset_line runs, CNT_SENT held to the frames received whole, and
+  a passing bus check that fails on every wrong cycle with its own data on
+  every bit. The known-answer frames and line streams are the new locked
+  copies.
+- Flow: a spare module also in each tile with 15% rows whose lattice point
+  falls on a macro, which mends the narrow slice's field (21.2 um).
+- Interface specification: the CRC-8 byte order, which frames a line reset
+  cuts and that commands do not wait for the line, `frm_ready`, EVENTS
+  latencies, read-after-write phases, CONFIG timing, the sweep length after
+  a core reset, PENDING with CORE_READY, and recovery after an AHB reset.
 
-Release 2.1 gated the clocks of 71 register banks at 1.25 GHz
+Release 2.2 added the narrow slice, a derivative with its own settings,
+sign-off configurations and hand-off views named `alcor_dstx_narrow`
+(runs/release_2_2.rst). Release 2.1 gated the clocks of 71 register banks at 1.25 GHz
 (runs/release_2_1.rst); release 2.0 added the 1.25 GHz speed grade on a new
 layout (runs/release_2_0.rst); release 1.3 the spare field and a metal-only
 change, release 1.2 the packet number threshold event as a functional ECO,
@@ -205,6 +218,7 @@ slice.
 
 | Release | Commit | Command, in a checkout of its own with an empty build folder |
 |---|---|---|
+| 2.3 | 515c3dd | `make signoff` (both slices) |
 | 2.2 | 339fa76 | `make signoff` (both slices) |
 | 2.1 | 1851bdd | `make signoff` |
 | 2.0 | 2e3969d | `make signoff` |
